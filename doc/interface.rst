@@ -1,0 +1,193 @@
+tributary interface
+===================
+
+This document specifies what is seen at the ports and registers of
+``tributary``.
+Cycle timing inside the block is given in :doc:`specification`.
+
+
+Ports
+-----
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output is
+loaded with 20 fF.
+Port budgets count from the mean clock arrival at the registers, except the
+observation inputs, which are timed against the clk_obs pin.
+
+.. table:: Ports
+
+   ==================  ===  =====  ========  ======  =====================================================
+   port                dir  width  clock     edge    function and budget
+   ==================  ===  =====  ========  ======  =====================================================
+   clk_core            in   1      (clock)   north   81.84 MHz, next to the PLL keep-out
+   rst_core_n          in   1      async     north   clk_core logic reset, active low
+   clk_cfg             in   1      (clock)   west    clk_core / 2, rising with every other clk_core edge
+   rst_cfg_n           in   1      clk_cfg   west    AXI slave reset, active low
+   s_axi_awaddr        in   16     clk_cfg   west    write address, input 11 ns
+   s_axi_awvalid       in   1      clk_cfg   west
+   s_axi_awready       out  1      clk_cfg   west    output 11 ns
+   s_axi_wdata         in   32     clk_cfg   west
+   s_axi_wstrb         in   4      clk_cfg   west
+   s_axi_wvalid        in   1      clk_cfg   west
+   s_axi_wready        out  1      clk_cfg   west
+   s_axi_bresp         out  2      clk_cfg   west    OKAY (00) or SLVERR (10)
+   s_axi_bvalid        out  1      clk_cfg   west
+   s_axi_bready        in   1      clk_cfg   west
+   s_axi_araddr        in   16     clk_cfg   west
+   s_axi_arvalid       in   1      clk_cfg   west
+   s_axi_arready       out  1      clk_cfg   west
+   s_axi_rdata         out  32     clk_cfg   west
+   s_axi_rresp         out  2      clk_cfg   west
+   s_axi_rvalid        out  1      clk_cfg   west
+   s_axi_rready        in   1      clk_cfg   west
+   clk_chip            in   1      (clock)   west    10.23 MHz, asynchronous
+   rst_chip_n          in   1      async     west    clk_chip logic reset, active low
+   chip_data_a         in   1      clk_chip  west    input 39 ns
+   chip_pilot_a        in   1      clk_chip  west
+   chip_data_b         in   1      clk_chip  west
+   chip_pilot_b        in   1      clk_chip  west
+   chip_epoch          in   1      clk_chip  west    1 on the first chip of a code period
+   clk_obs             in   1      (clock)   east    81.84 MHz, forwarded with the ADC data
+   rst_obs_n           in   1      async     east    clk_obs logic reset, active low
+   obs_i               in   12     clk_obs   east    observation I, input 6.1 ns against the clk_obs pin
+   obs_q               in   12     clk_obs   east    observation Q
+   dac_i               out  14     clk_core  south   DAC I, output 5.5 ns
+   dac_q               out  14     clk_core  south   DAC Q
+   scan_en             in   1      (static)  north   scan shift enable, 0 in func
+   scan_mode           in   1      (static)  north   test mode, 0 in func
+   scan_in             in   9      shift     north   chain inputs, 10 ns in shift
+   scan_out            out  9      shift     north   chain outputs, 10 ns in shift
+   ==================  ===  =====  ========  ======  =====================================================
+
+Chip inputs are sampled at the rising edge of clk_chip, one chip per cycle.
+The observation inputs are sampled at every rising edge of clk_obs.
+The DAC port changes after the rising edge of clk_core and holds one sample
+per cycle.
+Scan outputs are 0 until the chains are stitched in the layout.
+
+
+AXI4-Lite slave
+---------------
+
+The slave follows AXI4-Lite with 16-bit byte addresses and 32-bit data.
+Address bits 1:0 are ignored.
+The write address and data channels are accepted independently and in either
+order, and the write is performed once both have been accepted.
+Each channel accepts one transfer and then holds its ready signal low until
+the response of that access has been accepted.
+Responses are held until the master accepts them.
+
+When a write and a read are both ready to start in the same clk_cfg cycle,
+the write is performed first, so a read of the same address returns the
+written value.
+Accesses are handed one at a time to clk_core logic, which holds every
+register, and each completes in 4 to 10 clk_cfg cycles.
+
+An access to an unmapped address, a write to a memory with fewer than four
+byte strobes, an access to a memory that is busy (see Concurrency) and any
+access while clk_core logic is in reset completes with SLVERR, writes nothing
+and reads 0.
+Writes to registers apply the byte strobes.
+Writes to read-only registers are ignored with OKAY.
+
+
+Registers
+---------
+
+.. table:: Register map
+
+   ===========  ==============  ======  ============  ===============================================================
+   address      name            access  reset         function
+   ===========  ==============  ======  ============  ===============================================================
+   0x0000       ID              RO      0x54524942    block identifier
+   0x0004       CONTROL         RW      0x00000000    bit 0 DPD_ENABLE, bit 1 BANK; both take effect at the next epoch
+   0x0008       STATUS          W1C/RO  0x00000000    sticky faults and state, see below
+   0x000C       RATIO           RW      0xC0000000    accumulator step (0.32), takes effect at the next epoch
+   0x0010       START_PHASE     RW      0x00000000    accumulator value loaded at each epoch
+   0x0014       FILL            RO      0x00000000    bits 3:0 chip FIFO fill, bits 11:8 observation FIFO fill
+   0x0018       CAPTURE_DELAY   RW      0x00000000    bits 15:0, cycles from the epoch to the capture start
+   0x001C       LOOP_DELAY      RW      0x00000000    bits 7:0, D in cycles
+   0x0020       CAPTURE         WO      0x00000000    write bit 0 = 1 to arm a capture, reads 0
+   0x0024       LMS             RW      0x0000000E    bits 4:0 LMS_SHIFT; write bit 8 = 1 to start a pass, reads 0
+   0x0028       G_OBS           RW      0x00004000    bits 15:0 I, bits 31:16 Q, Q2.14
+   0x0400       PHASE_TABLE     RW      0             bank b entry n at 0x0400 + 0x200 b + 4 n, bits 2:0
+   0x1000       GAIN            RW      (SRAM)        tap k entry n at 0x1000 + 0x800 k + 4 n, k < DPD_TAPS
+   0x4000       CAP_TX          RW      (SRAM)        sample j at 0x4000 + 4 j, j < 1024
+   0x5000       CAP_OBS         RW      (SRAM)        sample j at 0x5000 + 4 j, j < 1024
+   ===========  ==============  ======  ============  ===============================================================
+
+.. table:: STATUS bits
+
+   ===  ==============  ======  ==========================================================
+   bit  name            access  set by
+   ===  ==============  ======  ==========================================================
+   0    CHIP_UNDERFLOW  W1C     a regular pop from an empty chip FIFO
+   1    CHIP_OVERFLOW   W1C     a chip word dropped because the FIFO was full
+   2    CHIP_RESTART    W1C     a reset of clk_chip logic seen by clk_core
+   3    OBS_UNDERFLOW   W1C     the observation read side found the FIFO empty
+   4    OBS_OVERFLOW    W1C     an observation word dropped because the FIFO was full
+   5    OBS_RESTART     W1C     a reset of clk_obs logic seen by clk_core
+   8    SYNCED          RO      1 while the mapper follows the chip stream
+   9    OBS_RUNNING     RO      1 while the observation read side pops every cycle
+   10   CAPTURE_BUSY    RO      1 from arming until both capture streams are written
+   11   LMS_BUSY        RO      1 during a pass
+   12   CAPTURE_DONE    W1C     a capture completed
+   13   LMS_DONE        W1C     a pass completed
+   ===  ==============  ======  ==========================================================
+
+A sticky bit that is set in the same cycle as its clearing write stays set.
+The phase table resets to 0 in both banks.
+The SRAMs keep their contents through every reset.
+
+
+Concurrency
+-----------
+
+.. table:: Requests that meet on one resource
+
+   ===============================================  =================================================================
+   requests                                         outcome
+   ===============================================  =================================================================
+   LMS write and predistorter read, one gain entry  the predistorter gets the written word, through the bypass
+   AXI and LMS on gain port 0                       AXI access while LMS_BUSY completes with SLVERR
+   AXI and capture on a capture SRAM                AXI access while CAPTURE_BUSY or LMS_BUSY completes with SLVERR
+   AXI write to a capture SRAM while idle           performed; the next pass uses the written samples
+   arming a capture while CAPTURE_BUSY or LMS_BUSY  SLVERR, nothing changes
+   starting a pass while CAPTURE_BUSY or LMS_BUSY   SLVERR, nothing changes
+   bank swap at the epoch and a table write         order is free: writes address a bank by number, not by role
+   RATIO or CONTROL write and the epoch load        a write completed before the load cycle applies at that epoch,
+                                                    a later one at the next
+   AXI write and read in the same cycle             the write is performed first
+   sticky bit set and cleared in one cycle          the bit stays set
+   ===============================================  =================================================================
+
+
+Resets
+------
+
+.. table:: Each reset alone
+
+   ==========  ========================================================================================================
+   reset       effect
+   ==========  ========================================================================================================
+   rst_core_n  Settings, phase table, status, crossing read sides, LMS and capture return to their reset state.
+               The DAC port holds zero, the SRAM chip selects go inactive at the next clk_core edge and the SRAM
+               contents are kept. AXI accesses complete with SLVERR. Both FIFOs are cleared. After release the
+               mapper waits for an epoch.
+   rst_cfg_n   The AXI slave drops its ready signals and any pending response within two clk_cfg edges and holds
+               them low. An access already handed to clk_core completes there, and its response is lost. The
+               datapath and every setting are unchanged.
+   rst_chip_n  The chip input register and the chip FIFO write side clear. clk_core sets CHIP_RESTART, clears the
+               read side, mutes the DAC and waits for an epoch after release.
+   rst_obs_n   The observation input register and write side clear. clk_core sets OBS_RESTART, clears the read
+               side and starts again at a fill of 2 after release. A capture in progress records zero samples
+               for the missing words.
+   ==========  ========================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset: the AXI
+ready signals are low while clk_cfg logic is in reset, chip and observation
+words are not written while their domain is in reset, and the DAC port holds
+zero while clk_core logic is in reset.
+In the first cycle after a reset ends, each port behaves as in normal
+operation: an AXI access is accepted, a chip or observation word is written,
+and a core access (register or memory) is performed.

@@ -1,0 +1,545 @@
+tributary specification
+=======================
+
+tributary is the constant-envelope modulator of the signal-generator ASIC.
+It takes four chip streams and the code epoch from the code generator and
+produces one 14-bit I/Q sample per clk_core cycle (81.84 MHz) for the
+transmit DAC.
+The signal is predistorted by a three-tap lookup-table memory model whose
+gains are adapted on chip by LMS from captured transmit and observation
+samples.
+The block is implemented flat as one level, ``tributary``, in sky130hd with
+seven ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+The ports and registers are specified in :doc:`interface`.
+This document gives the function, the cycle timing that the reference model
+and the testbench rely on, the clocking, the memories, the floorplan and the
+derived sizes and margins.
+
+
+Data flow
+---------
+
+.. code-block:: text
+
+   clk_chip        clk_core (gated by adv)                  clk_core (every cycle)
+   chip_* -> chip FIFO -> mapper -> halfband -> window -> Farrow -> predistorter -> dac_*
+                            ^                     ^          ^          ^   |
+                            +------ adv ----------+-- phase accumulator  |   +-> capture tx
+   clk_obs                                                        gain SRAMs
+   obs_*  -> observation FIFO ------------------------------------------> capture obs
+                                                         LMS engine <-> gain and capture SRAMs
+
+The chip streams cross from clk_chip into clk_core through a Johnson-coded
+FIFO.
+The mapper takes one chip word per chip period and produces two
+eight-phase samples on every advance cycle.
+The halfband decimator turns each pair into one sample.
+The Farrow resampler moves its four-sample window on every advance cycle and
+produces one complex sample on every cycle.
+The predistorter applies the gain tables, and the output stage registers the
+DAC port.
+
+The phase accumulator decides in every cycle whether the next cycle is an
+advance cycle.
+Its advance register is the clock-gate enable of the mapper, the halfband
+decimator and the Farrow window.
+At the nominal ratio 3:4 the pattern repeats as one idle cycle and three
+advance cycles, so the mapper runs at 12 samples per chip (122.76 MS/s), the
+decimator output at 61.38 MS/s and the DAC at 81.84 MS/s.
+A strobe that leaves a gated unit for ungated logic (the FIFO pop, the epoch
+mark) is ANDed with the advance register at the boundary, because a gated
+register holds its value through the idle cycle.
+
+.. table:: Units
+
+   ===========================  ==========  ====================================================
+   unit                         clock       work per cycle
+   ===========================  ==========  ====================================================
+   chip crossing                clk_chip,   one 5-bit word per chip, FIFO of 8, epoch look-ahead
+                                clk_core
+   observation crossing         clk_obs,    one 24-bit word per cycle, FIFO of 8
+                                clk_core
+   AXI4-Lite slave              clk_cfg     one access at a time, handed to clk_core
+   settings and status          clk_core    registers, shadows applied at the epoch
+   mapper and phase table       clk_core    two table reads, phase to I/Q, 2 x 128 x 3-bit table
+   halfband decimator           clk_core    47 taps, two samples in, one out, I and Q
+   Farrow resampler             clk_core    phase accumulator, cubic Lagrange, I and Q
+   predistorter                 clk_core    power index, three gain reads, complex products
+   LMS engine                   clk_core    error, one complex product per cycle, gain update
+   capture unit                 clk_core    one transmit and one observation write per cycle
+   output stage                 clk_core    mute and DAC register
+   ===========================  ==========  ====================================================
+
+
+Sample formats
+--------------
+
+All samples are two's complement.
+A complex value in a 32-bit word holds I in bits 15:0 and Q in bits 31:16.
+In the equations below ``>>>`` is an arithmetic right shift (rounding towards
+minus infinity), ``sat_N`` clamps to the range of an N-bit signed number and
+``clip_N`` clamps an unsigned number to 2^N - 1.
+
+.. table:: Formats
+
+   =====================  ======  ===============================================
+   signal                 bits    note
+   =====================  ======  ===============================================
+   mapper output          12      amplitude 1024
+   halfband output        14      gain 4 from the mapper, so amplitude near 4096
+   Farrow output x(n)     14      predistorter input
+   gain G                 16      Q2.14, unity is 16384
+   DAC sample             14      predistorter output
+   observation sample     12      per rail at the port
+   captured obs z(n)      16      the port value times 4, so that z matches x
+   =====================  ======  ===============================================
+
+
+Cycle notation
+--------------
+
+Edge t is the t-th rising edge of clk_core and cycle t is the time between
+edge t and edge t+1.
+``r@t`` is the value of register r during cycle t.
+A register loaded "at edge t+1" takes a value computed from the registers
+of cycle t.
+A gated register loads at edge t+1 only when ``adv@t`` is 1.
+
+
+Phase accumulator and advance
+-----------------------------
+
+The accumulator ``acc`` is 32 bits wide, and ``adv`` is the advance register.
+The step ``step`` is the ratio of the decimator rate to the DAC rate in
+unsigned 0.32 format (0xC0000000 for 3:4).
+
+At edge t+1 in a cycle without an epoch load::
+
+   {carry, acc@(t+1)} = acc@t + step
+   adv@(t+1)          = carry
+
+In the epoch load cycle (``epoch_load@t`` = 1, see below) the accumulator is
+reloaded and an advance is forced::
+
+   acc@(t+1) = START_PHASE
+   adv@(t+1) = 1
+
+and the shadow settings (step, phase-table bank, predistorter enable) become
+active at the same edge.
+The Farrow fraction is ``mu@t = acc@(t-1)[31:16]``.
+It is registered from the accumulator and travels down the Farrow pipeline
+with the window that it belongs to.
+
+The accumulator, ``adv`` and the ``mu`` register form the advance loop, which
+must close in one cycle because ``adv`` enables the clock gates of the
+mapper, the halfband and the window.
+That path is rescued by the ``advance`` clock offset (see Clocks).
+
+
+Chip crossing and the retimed epoch
+-----------------------------------
+
+The chip inputs are sampled by the chip input register at each rising edge of
+clk_chip.
+At the following clk_chip edge the registered word
+``{epoch, pilot_b, data_b, pilot_a, data_a}`` is written into the FIFO and the
+write pointer advances, unless the FIFO looks full to the write side.
+The FIFO is 8 words deep and uses 8-bit Johnson-coded pointers, as in the
+document "Design and Implementation of a GALS Adapter for ANoC based
+Architectures" (section "Johnson encoding for FIFO design"): each pointer bit
+is the access parity of one word, the FIFO is empty when the pointers are
+equal and full when one is the complement of the other.
+Each pointer crosses to the other clock through three flip-flops.
+The reset state of the other side crosses through two, so that a side always
+learns of the other side's reset no later than of the pointer change that the
+reset causes.
+
+A word is *visible* in the first clk_core cycle in which the third
+synchronizer stage shows the write pointer that includes it.
+With no metastability that is the cycle that starts at the third rising edge
+of clk_core after the clk_chip edge that wrote the word.
+The *retimed epoch* E is the cycle in which a word with the epoch flag becomes
+visible.
+The read side registers the flagged word's FIFO position in cycle E and
+asserts ``epoch_load`` in cycle E+1.
+In cycle E+2, which is an advance cycle by the forced ``adv``, the mapper
+takes the flagged word, and the read pointer moves past it at edge E+3.
+Words ahead of the flagged word that are still in the FIFO at that edge are
+dropped.
+In cycles E and E+1 the regular pop may take older words but never the
+flagged one.
+If the regular pop would take the flagged word early, it is held, and the
+mapper repeats its previous chip for that step.
+Because the pop of the epoch word, the forced advance and the accumulator
+reload all follow E by a fixed number of cycles, the latency from E to the
+DAC port does not depend on where the epoch falls in the advance pattern or
+on the phase of clk_chip.
+
+Between epochs the mapper pops one word at the first advance cycle of each
+chip, that is once per six advance cycles.
+The ratio must be programmed to 6 f_chip / f_core (3:4 when both clocks come
+from one reference), because the FIFO absorbs phase wander only.
+
+Synchronisation state:
+
+- After a reset of clk_core or clk_chip logic the read side is *waiting*.
+  While waiting it pops every visible word without an epoch flag in the cycle
+  after it becomes visible, the mapper produces zero samples, and the DAC is
+  muted.
+- ``epoch_load`` ends the wait.
+- A regular pop from an empty FIFO (underflow), a push into a full FIFO
+  (overflow, reported by the write side through a toggle that crosses to
+  clk_core), or the other side's reset puts the read side back into waiting,
+  sets the matching sticky status bit and mutes the DAC.
+
+The fill level seen by the read side is readable in FILL.
+
+
+Mapper
+------
+
+The mapper holds a chip register C (4 bits), a step counter k (0 to 5) and a
+subcarrier phase s (3 bits, even values).
+All three are gated by adv.
+In an advance cycle t:
+
+- ``pop@t = adv@t and k@t = 0 and synced@t``.
+  The chip used by the step is the head word when the crossing offers it
+  (``head_valid``), else the previous chip.
+- The pair register R1 loads ``{chip, s, valid = synced}``.
+  Then ``s`` advances by 2 and ``k`` by 1 (modulo 6).
+- ``epoch_load`` sets k to 0 and s to 0 at its edge, so the epoch step uses
+  subcarrier phases 0 and 1.
+
+Stages, each gated:
+
+=====  ==================================================================================
+R1     chip, subcarrier phase, valid and epoch mark of the step
+R2     two phase-table reads: p0 = T[bank][{C, s}], p1 = T[bank][{C, s+1}]
+R3     phase to I/Q for both samples, or zeros when the step is not valid
+=====  ==================================================================================
+
+The table index is ``{data_a, pilot_a, data_b, pilot_b, s}`` (7 bits, data_a
+in bit 6).
+The bank is the active bank, which changes only at the epoch load.
+
+.. table:: Phase to I/Q (A = 1024, B = 724)
+
+   =====  =====  =====  =====  =====  =====  =====  =====  =====
+   p      0      1      2      3      4      5      6      7
+   =====  =====  =====  =====  =====  =====  =====  =====  =====
+   I      A      B      0      -B     -A     -B     0      B
+   Q      0      B      A      B      0      -B     -A     -B
+   =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The epoch mark is set in R1 for the epoch step and travels with the samples.
+
+
+Halfband decimator
+------------------
+
+The decimator has 47 taps, of which the centre tap and the 24 taps at even
+distance from the ends are non-zero.
+Each advance step shifts the pair (a, b) into the delay line, b being the
+newer sample (phase s+1).
+With d[0] the newest sample and d[46] the oldest::
+
+   y = sat_14( (sum_{m=0..11} h[2m] (d[2m] + d[46-2m]) + 65536 d[23] + 2^14) >>> 15 )
+
+.. table:: Halfband coefficients h[2m] (h[46-2m] is equal, h[23] = 65536, sum 2^17)
+
+   ====  ====  ====  ====  ====  =====  =====  =====  =====  =====  ======  =====
+   m=0   1     2     3     4     5      6      7      8      9      10      11
+   ====  ====  ====  ====  ====  =====  =====  =====  =====  =====  ======  =====
+   -27   93    -218  428   -755  1243   -1956  3002   -4600  7322   -13273  41509
+   ====  ====  ====  ====  ====  =====  =====  =====  =====  =====  ======  =====
+
+The coefficients are a Kaiser-windowed (beta 6) ideal halfband, rounded so
+that the DC gain is exactly 4 from the mapper.
+Passband ripple is under 0.01 dB to 25.6 MHz and stopband rejection 61.8 dB
+from 35.1 MHz at the mapper rate.
+I and Q are filtered alike.
+
+Stages, each gated: DL (delay line shift), PA (12 pre-adds and the centre
+sample), PR (13 products), SUM (sum, rounding, saturation).
+The sum of a step depends on the pair shifted in by that step through h[0].
+The epoch mark follows the newest pair.
+
+
+Farrow resampler
+----------------
+
+The window holds four decimator outputs x0 (oldest) to x3 (newest) and shifts
+in the SUM output at each advance edge.
+The output is a cubic Lagrange interpolation between x1 and x2 at fraction
+mu = mu@t / 2^16.
+The Farrow form is evaluated with integer coefficients scaled by 6::
+
+   c3 = -x0 + 3 x1 - 3 x2 + x3
+   c2 = 3 x0 - 6 x1 + 3 x2
+   c1 = -2 x0 - 3 x1 + 6 x2 - x3
+   c0 = 6 x1
+   h2 = ((c3 mu) >>> 16) + c2
+   h1 = ((h2 mu) >>> 16) + c1
+   h0 = ((h1 mu) >>> 16) + c0
+   x  = sat_14( (h0 * 10923 + 2^15) >>> 16 )
+
+Here mu is the unsigned 16-bit fraction.
+The constant 10923 is 2^16 / 6 rounded.
+
+Stages, ungated, one per line: F1 (c0 to c3), F2 (h2), F3 (h1), F4 (h0),
+F5 (h0 times 10923), F6 (rounding and saturation into the x register).
+The window content and mu of cycle t enter F1 at edge t+1, so x@(t+6) is the
+output for the window of cycle t.
+The epoch mark leaves the window as a one-cycle pulse in the first cycle after
+the window loads the marked sample, and travels with the sample.
+
+
+Predistorter
+------------
+
+The predistorter computes, for the x register value x(n) of cycle n::
+
+   i(n)  = clip_9( (xI^2 + xQ^2) >> 17 )
+   y(n)  = sat_14( (sum_{k<DPD_TAPS} G_k[i(n-k)] x(n-k) + 2^13) >>> 14 )
+
+with complex products
+``(gI xI - gQ xQ) + j (gI xQ + gQ xI)``.
+Tap k reads its table G_k on the SRAM's read-only port 1 at address i(n-k).
+When the predistorter is disabled (the reset state), the read data are
+replaced by G_0 = 16384 and G_k = 0 for k > 0, so that y(n) = x(n) with the
+same latency.
+
+Stages from x@t: D1 (squares), D2 (index, which is the SRAM address
+register, and its delayed copies for taps 1 and 2), D3 (the SRAM cycle), D4
+(read data register with the collision bypass), D5 (the four real products of
+each tap), D6 (complex sums of each tap), D7 (sum of the taps), D8 (rounding
+and saturation).
+The DAC register loads at the next edge, so the sample x@t reaches the DAC
+port in cycle t+9.
+
+The gain SRAM returns read data after the falling edge of the cycle in which
+it latched the address, and D4 registers it at the next rising edge.
+When port 0 writes the address that port 1 reads at the same SRAM edge, D4
+takes the written word from a bypass register and discards port 1's data,
+because the macro does not define such a read.
+
+
+Output stage and mute
+---------------------
+
+The output stage has the DAC register and the mute flag.
+At each edge the DAC register loads the predistorter output, or zero while
+muted.
+Mute is set by reset and by each crossing fault of the chip FIFO, and is
+cleared by the edge that loads the first sample carrying an epoch mark.
+So after a reset or a fault the port stays at zero until the first sample
+that depends on the next epoch chip.
+While the read side waits, the mapper produces zeros, which flush the
+pipeline within 36 advance steps.
+If an epoch follows a fault by fewer cycles than that, samples from before
+the fault can follow the first marked sample.
+
+
+Latency
+-------
+
+The epoch latency is the number of cycles from the retimed epoch E to the
+cycle in which the first DAC sample that carries the epoch mark is on the
+port.
+At 3:4 with START_PHASE = 0 the advance cycles after the reload are E+2,
+E+4, E+5, E+6, E+8, E+9, E+10, E+12 and so on.
+
+.. table:: Epoch latency at 3:4, START_PHASE = 0
+
+   ==========================================================  ===========
+   event                                                       edge
+   ==========================================================  ===========
+   epoch_load registered (accumulator reload, forced advance)  E+2
+   R1 takes the epoch word                                     E+3
+   R2, R3, DL, PA, PR, SUM                                     E+5 to E+11
+   window takes the first marked sample                        E+13
+   F1 to F6                                                    E+14 to E+19
+   D1 to D8                                                    E+20 to E+27
+   DAC register                                                E+28
+   ==========================================================  ===========
+
+The latency is therefore 28 cycles, against the limit of 32.
+Other start phases at 3:4 give 28 or 29, and the latency is fixed for a given
+ratio and start phase.
+In the first marked cycle mu is 0.5, so the output depends on the epoch
+sample with a non-zero weight.
+
+
+Observation crossing
+--------------------
+
+The observation inputs are sampled by the input register at each rising edge
+of clk_obs and written into an 8-deep Johnson FIFO at the next clk_obs edge,
+unless the FIFO looks full to the write side, in which case the word is
+dropped and the overflow toggle changes.
+Pointers cross through three flip-flops and reset states through two, as in
+the chip FIFO.
+
+The read side starts when the fill that it sees reaches 2, and from the
+next cycle pops one word on every cycle into the observation register zr.
+It does not stall, so the latency from the port to zr is constant until the
+next reset of either side.
+A fill of 2 at the read side leaves about 2.5 words in flight through the
+synchronizers, so the write side sees 5 or 6 words out of 8 and keeps margin
+in both directions when clk_obs wanders.
+If the read side sees an empty FIFO while running, it sets the underflow bit,
+stops and starts again at a fill of 2.
+zr is zero while the read side is not running.
+After any reset of either side the loop delay must be measured again by
+software.
+
+
+Capture
+-------
+
+A capture records 1,024 consecutive predistorter inputs and 1,024
+observation samples.
+It is armed by a write to CAPTURE and starts in the first advance cycle t0
+that is at least CAPTURE_DELAY cycles after the forced advance cycle of the
+next epoch (t0 >= E + 2 + CAPTURE_DELAY and adv@t0 = 1).
+An epoch that is already being handled when the arming write arrives (its
+``epoch_load`` cycle is at or before the write) does not start the capture.
+Then, for j = 0 to 1023::
+
+   cap_tx[j]  = x@(t0 + j)
+   cap_obs[j] = 4 zr@(t0 + LOOP_DELAY + j)
+
+Both streams are written on every cycle; the advance signal only fixes the
+start.
+Samples 0 to 511 go to cap_tx0 and cap_obs0, samples 512 to 1023 to cap_tx1
+and cap_obs1.
+
+
+Adaptation
+----------
+
+A pass of the LMS engine works on the captured samples with the gain tables
+in place.
+With x(n) = cap_tx[n], z(n) = cap_obs[n], g the complex gain G_OBS and s the
+shift LMS_SHIFT, for n = DPD_TAPS-1 to 1023 in order::
+
+   gz    = ( (gI zI - gQ zQ + 2^13) >>> 14 ) + j ( (gI zQ + gQ zI + 2^13) >>> 14 )
+   e(n)  = sat_16(xI - gzI) + j sat_16(xQ - gzQ)
+   for k = 0 to DPD_TAPS-1:
+       u  = e(n) conj(x(n-k))     (uI = eI xI + eQ xQ, uQ = eQ xI - eI xQ)
+       d  = (u + 2^(s-1)) >>> s   (no rounding term when s = 0)
+       G_k[i(n-k)] = sat_16(G_k[i(n-k)] + d)   (per component)
+
+Each update reads the value left by all earlier updates of the pass.
+The engine has one complex multiplier and takes four cycles for each n, so a
+pass lasts about 4,100 cycles.
+It reads a gain at port 0 at one SRAM edge, registers the data at the next
+and writes the sum at the edge after.
+A read of an address whose write has not yet reached the SRAM takes the
+pending value from a bypass register.
+The datapath keeps reading port 1 throughout, with the collision bypass, so
+the transmitted signal follows each update as it is written.
+
+The loop delay between x and z has an integer part only.
+A fractional part would be fitted by the LMS as a delay in the taps, so
+software measures it in bypass and, where it matters, writes observation
+samples interpolated to the transmit sample times into cap_obs over AXI
+before starting the pass.
+
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ========  ==================================  ===========  ===========================================
+   clock     source                              period (ns)  domain
+   ========  ==================================  ===========  ===========================================
+   clk_core  DAC clock synthesizer               12.218       datapath, settings, SRAMs, LMS, capture,
+                                                              FIFO read sides
+   clk_cfg   SoC divider, half of clk_core       24.437       AXI4-Lite slave
+   clk_chip  code generator, asynchronous        97.751       chip input register, chip FIFO write side
+   clk_obs   forwarded with the ADC data         12.218       observation input register, FIFO write side
+   ========  ==================================  ===========  ===========================================
+
+clk_cfg rises with every other rising edge of clk_core at the block's ports.
+It is declared as a divide-by-2 generated clock of clk_core on its own port,
+so paths between the two are timed with one clk_core period, and its tree is
+balanced to the clk_core tree.
+clk_chip and clk_obs are asynchronous to everything else.
+Every crossing out of them goes through a Johnson FIFO or a two-flop
+synchronizer behind a wrapper, bounded by ``set_max_delay
+-ignore_clock_latency`` of one clk_core period with ``set_false_path -hold``.
+
+The clk_core tree has a trunk from the north edge to a root near the die
+centre and a balanced tree to the flip-flops, with separate branches to the
+SRAM clock pins and to the advance loop for their scheduled offsets.
+
+.. table:: Scheduled clock offsets (clock early against the tree)
+
+   ========  =======================================  ==================  ============================================
+   offset    members                                  ss / tt / ff (ns)   path it rescues
+   ========  =======================================  ==================  ============================================
+   ram       clk0 and clk1 of all SRAMs               0.50 / 0.35 / 0.25  read data after the falling edge to D4
+   advance   acc, adv and mu registers                0.80 / 0.55 / 0.40  adv to the clock-gate enables
+   ========  =======================================  ==================  ============================================
+
+Each offset is at most 1.5 ns and must lie within 0.2 ns of its plan at
+each corner as extracted.
+The SRAM holds its read data for only about 1 ns after its own rising edge
+(typical model), and the Liberty view has no arc for it.
+The capturing flip-flop's clock must therefore arrive no more than the
+corner's hold window after the SRAM's, less the derates, the hold uncertainty
+and the flip-flop's hold time; at ff that leaves about 0.45 ns, which the
+0.25 ns offset meets.
+The project's clock report checks this at every corner.
+
+
+Resets and modes
+----------------
+
+Each domain has its own active-low reset port.
+The effect of each reset alone is given in :doc:`interface`.
+rst_core_n, rst_chip_n and rst_obs_n are asserted asynchronously and
+released through a two-flop synchronizer of their domain.
+rst_cfg_n is synchronized in both directions, so the AXI slave's registers,
+which clk_core samples, can change only at a clk_cfg edge; an access
+handed to clk_core is then either complete or absent.
+Each FIFO side clears its pointer when its own reset or the other side's
+synchronized reset is asserted, and resumes only when both are out of reset.
+The flip-flops that drive SRAM inputs have no asynchronous reset.
+The synchronized core reset forces both chip selects inactive at the next
+edge, so a reset never cuts a write short.
+
+The modes are ``func`` and ``shift``.
+In shift all four clock ports run at 25 MHz, and scan_en and scan_mode are 1.
+Every flip-flop is a scan flip-flop, and the chains never mix clock domains.
+There are nine chains: six on clk_core and one each on clk_cfg, clk_chip and
+clk_obs.
+No chain ends on a synchronizer's first stage.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the
+test enable driven by scan_en.
+scan_mode forces every reset synchronizer output inactive.
+
+
+Memories
+--------
+
+All SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind one wrapper.
+Port 0 is read-write and port 1 is read-only, both on clk_core.
+
+.. table:: SRAM instances
+
+   ==================  =========================================  ==============================================  ======================
+   instance            content                                    port 0                                          port 1
+   ==================  =========================================  ==============================================  ======================
+   gain0 to gain2      tap k gain table, 512 x (I, Q), Q2.14      LMS read-modify-write, AXI when the LMS is idle predistorter, every cycle
+   cap_tx0, cap_tx1    predistorter inputs 0 to 511, 512 to 1023  capture writes, LMS and AXI access              unused, deselected
+   cap_obs0, cap_obs1  observation samples 0 to 511, 512 to 1023  capture writes, LMS and AXI access              unused, deselected
+   ==================  =========================================  ==============================================  ======================
+
+The SRAMs are not cleared by any reset.
+``DPD_TAPS`` (2 to 4, 3 in this design) sets the number of gain tables.
+Each tap brings one gain SRAM and about 3,600 cells.
