@@ -222,7 +222,10 @@ R3     phase to I/Q for both samples, or zeros when the step is not valid
 
 The table index is ``{data_a, pilot_a, data_b, pilot_b, s}`` (7 bits, data_a
 in bit 6).
-The bank is the active bank, which changes only at the epoch load.
+The bank is the active bank of R2's own cycle, which changes only at the
+epoch load.
+The step taken in the cycle before the epoch pop can therefore already read
+the new bank.
 
 .. table:: Phase to I/Q (A = 1024, B = 724)
 
@@ -257,8 +260,8 @@ With d[0] the newest sample and d[46] the oldest::
 
 The coefficients are a Kaiser-windowed (beta 6) ideal halfband, rounded so
 that the DC gain is exactly 4 from the mapper.
-Passband ripple is under 0.01 dB to 25.6 MHz and stopband rejection 61.8 dB
-from 35.1 MHz at the mapper rate.
+Passband ripple is under 0.01 dB to 25.6 MHz, and the rejection is at least
+60 dB from 35.8 MHz (0.2915 of the mapper rate).
 I and Q are filtered alike.
 
 Stages, each gated: DL (delay line shift), PA (12 pre-adds and the centre
@@ -365,11 +368,19 @@ E+4, E+5, E+6, E+8, E+9, E+10, E+12 and so on.
    DAC register                                                E+28
    ==========================================================  ===========
 
-The latency is therefore 28 cycles, against the limit of 32.
-Other start phases at 3:4 give 28 or 29, and the latency is fixed for a given
-ratio and start phase.
-In the first marked cycle mu is 0.5, so the output depends on the epoch
-sample with a non-zero weight.
+The first marked sample therefore reaches the port 28 cycles after the
+retimed epoch, against the limit of 32.
+Start phases from 0x40000000 up make E+3 an advance cycle and give 27, and
+the latency is fixed for a given ratio and start phase.
+
+The first marked sample is numerically zero for every chip sequence.
+It carries the epoch pair only through h[0] (-27), which gives a halfband
+output of at most 1, weighted by -1/16 in the Farrow output.
+The first non-zero DAC sample after a mute is therefore 30 cycles after the
+retimed epoch with the test stimulus, and that is the latency that the
+testbench measures at the port (``epoch_latency_cycles``).
+It depends on the chips only through which of the first outputs round to
+zero, which the model reports for each stimulus.
 
 
 Observation crossing
@@ -379,21 +390,29 @@ The observation inputs are sampled by the input register at each rising edge
 of clk_obs and written into an 8-deep Johnson FIFO at the next clk_obs edge,
 unless the FIFO looks full to the write side, in which case the word is
 dropped and the overflow toggle changes.
-Pointers cross through three flip-flops and reset states through two, as in
-the chip FIFO.
+Pointers and reset states cross through two flip-flops.
 
-The read side starts when the fill that it sees reaches 2, and from the
-next cycle pops one word on every cycle into the observation register zr.
+The read side pops its first word in the first cycle in which the fill that
+it sees reaches 2, and then one word on every cycle into the observation
+register zr.
 It does not stall, so the latency from the port to zr is constant until the
 next reset of either side.
-A fill of 2 at the read side leaves about 2.5 words in flight through the
-synchronizers, so the write side sees 5 or 6 words out of 8 and keeps margin
-in both directions when clk_obs wanders.
+The start decision is not registered, because a registered start leaves one
+more word in the FIFO.
+With two synchronizer stages each way the write side then sees at most 6
+words out of 8 before a write, and the read side at least 1, for any phase
+of clk_obs and wander of up to 0.45 cycle in either direction.
+A start at a fill of 4, or a registered start at 2, brings the write side to
+full.
 If the read side sees an empty FIFO while running, it sets the underflow bit,
 stops and starts again at a fill of 2.
 zr is zero while the read side is not running.
 After any reset of either side the loop delay must be measured again by
 software.
+Because the pointers and the reset states take the same two stages, the read
+side can see the write pointer's reset one cycle before the reset state, and
+zr can carry one stale word before the restart; captures that span a reset
+of clk_obs logic are discarded by software in any case.
 
 
 Capture
