@@ -297,12 +297,12 @@ class Predistorter:
             mark,
         )
 
-        samples, data, mark = self.d3
-        self.d4 = (samples, data if dpd_enable else self.unity, mark)
+        self.d4 = self.d3
 
+        # the bypass gains are chosen at the SRAM edge, from the enable of the address cycle
         samples, addresses, mark = self.d2
         data = tuple(table[address] for table, address in zip(self.tables, addresses))
-        self.d3 = (samples, data, mark)
+        self.d3 = (samples, data if dpd_enable else self.unity, mark)
 
         sample, squares, mark = self.d1
         samples, addresses, _ = self.d2

@@ -1,0 +1,218 @@
+module farrow (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               epoch_load,
+  input  logic [31:0]        ratio,
+  input  logic [31:0]        start_phase,
+  input  logic signed [13:0] hb_i,
+  input  logic signed [13:0] hb_q,
+  input  logic               hb_mark,
+  output logic               adv,
+  output logic signed [13:0] x_i,
+  output logic signed [13:0] x_q,
+  output logic               x_mark
+);
+
+  // the addend enters the product ahead of the shift, which leaves the floor
+  // unchanged and puts the add into the multiplier tree
+  function automatic logic signed [19:0] horner(input logic signed [18:0] value,
+                                                 input logic [15:0] fraction,
+                                                 input logic signed [17:0] addend);
+    logic signed [36:0] total;
+    total = 37'(value) * 37'(signed'({1'b0, fraction})) + (37'(addend) <<< 16);
+    return 20'(total >>> 16);
+  endfunction
+
+  // phase accumulator
+  logic [31:0] step;
+  logic [31:0] acc;
+  logic [15:0] mu;
+  logic [32:0] next_acc;
+  logic        window_loaded;
+
+  assign next_acc = {1'b0, acc} + {1'b0, step};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 32'hC000_0000;
+      acc <= '0;
+      adv <= 1'b0;
+      mu <= '0;
+      window_loaded <= 1'b0;
+    end else begin
+      mu <= acc[31:16];
+      window_loaded <= adv;
+      if (epoch_load) begin
+        step <= ratio;
+        acc <= start_phase;
+        adv <= 1'b1;
+      end else begin
+        acc <= next_acc[31:0];
+        adv <= next_acc[32];
+      end
+    end
+  end
+
+  // window clock
+  logic window_clk;
+
+  clock_gate gate (
+    .clk(clk),
+    .enable(adv),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  // mark and fraction pipeline
+  // the window mark holds through idle cycles and is passed on only in the
+  // cycle after the window load
+  logic        window_mark;
+  logic [15:0] f1_fraction;
+  logic [15:0] f2_fraction;
+  logic [15:0] f3_fraction;
+  logic [5:1]  stage_mark;
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_mark <= 1'b0;
+    end else begin
+      window_mark <= hb_mark;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_fraction <= '0;
+      f2_fraction <= '0;
+      f3_fraction <= '0;
+      stage_mark <= '0;
+      x_mark <= 1'b0;
+    end else begin
+      f1_fraction <= mu;
+      f2_fraction <= f1_fraction;
+      f3_fraction <= f2_fraction;
+      stage_mark <= {stage_mark[4:1], window_mark & window_loaded};
+      x_mark <= stage_mark[5];
+    end
+  end
+
+  logic signed [13:0] sample [2];
+  logic signed [13:0] x [2];
+
+  assign sample[0] = hb_i;
+  assign sample[1] = hb_q;
+  assign x_i = x[0];
+  assign x_q = x[1];
+
+  for (genvar r = 0; r < 2; r++) begin : rail
+
+    // window, x0 oldest
+    logic signed [13:0] x0;
+    logic signed [13:0] x1;
+    logic signed [13:0] x2;
+    logic signed [13:0] x3;
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        x0 <= '0;
+        x1 <= '0;
+        x2 <= '0;
+        x3 <= '0;
+      end else begin
+        x0 <= x1;
+        x1 <= x2;
+        x2 <= x3;
+        x3 <= sample[r];
+      end
+    end
+
+    // F1 coefficients
+    logic signed [17:0] c3;
+    logic signed [17:0] c2;
+    logic signed [17:0] c1;
+    logic signed [16:0] c0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        c3 <= '0;
+        c2 <= '0;
+        c1 <= '0;
+        c0 <= '0;
+      end else begin
+        c3 <= 18'(x3) - 18'(x0) + 18'sd3 * (18'(x1) - 18'(x2));
+        c2 <= 18'sd3 * (18'(x0) + 18'(x2)) - 18'sd6 * 18'(x1);
+        c1 <= 18'sd6 * 18'(x2) - 18'sd2 * 18'(x0) - 18'sd3 * 18'(x1) - 18'(x3);
+        c0 <= 17'sd6 * 17'(x1);
+      end
+    end
+
+    // F2 to F4 Horner steps
+    logic signed [18:0] h2;
+    logic signed [17:0] f2_c1;
+    logic signed [16:0] f2_c0;
+    logic signed [18:0] h1;
+    logic signed [16:0] f3_c0;
+    logic signed [19:0] h0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h2 <= '0;
+        f2_c1 <= '0;
+        f2_c0 <= '0;
+      end else begin
+        h2 <= 19'(horner(19'(c3), f1_fraction, c2));
+        f2_c1 <= c1;
+        f2_c0 <= c0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h1 <= '0;
+        f3_c0 <= '0;
+      end else begin
+        h1 <= 19'(horner(h2, f2_fraction, f2_c1));
+        f3_c0 <= f2_c0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h0 <= '0;
+      end else begin
+        h0 <= horner(h1, f3_fraction, 18'(f3_c0));
+      end
+    end
+
+    // F5 scaling by 10923
+    logic signed [34:0] scaled;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scaled <= '0;
+      end else begin
+        scaled <= 35'(h0) * 35'sd10923;
+      end
+    end
+
+    // F6 rounding and saturation
+    logic signed [18:0] rounded;
+
+    assign rounded = 19'((scaled + 35'sd32768) >>> 16);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        x[r] <= '0;
+      end else if (rounded > 19'sd8191) begin
+        x[r] <= 14'sd8191;
+      end else if (rounded < -19'sd8192) begin
+        x[r] <= -14'sd8192;
+      end else begin
+        x[r] <= 14'(rounded);
+      end
+    end
+
+  end
+
+endmodule

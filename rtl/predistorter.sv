@@ -1,0 +1,238 @@
+module predistorter #(
+  parameter int DPD_TAPS = 3
+) (
+  input  logic                      clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                      rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic signed [13:0]        x_i,
+  input  logic signed [13:0]        x_q,
+  input  logic                      x_mark,
+  input  logic                      dpd_enable,
+  input  logic [DPD_TAPS-1:0]       gain_csb0,
+  input  logic [DPD_TAPS-1:0]       gain_web0,
+  input  logic [9*DPD_TAPS-1:0]     gain_addr0,
+  input  logic [32*DPD_TAPS-1:0]    gain_din0,
+  output logic [32*DPD_TAPS-1:0]    gain_dout0,
+  output logic signed [13:0]        y_i,
+  output logic signed [13:0]        y_q,
+  output logic                      y_mark
+);
+
+  localparam int LINE_LENGTH = DPD_TAPS + 3;
+  localparam int SUM_WIDTH = 31 + $clog2(DPD_TAPS);
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - 14;
+
+  // sample and mark delay lines
+  logic [LINE_LENGTH-1:0][13:0] line_i;
+  logic [LINE_LENGTH-1:0][13:0] line_q;
+  logic [7:0] mark_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_i <= '0;
+      line_q <= '0;
+      mark_line <= '0;
+    end else begin
+      line_i <= {line_i[LINE_LENGTH-2:0], x_i};
+      line_q <= {line_q[LINE_LENGTH-2:0], x_q};
+      mark_line <= {mark_line[6:0], x_mark};
+    end
+  end
+
+  assign y_mark = mark_line[7];
+
+  // D1 squares
+  logic [26:0] square_i;
+  logic [26:0] square_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_i <= '0;
+      square_q <= '0;
+    end else begin
+      square_i <= 27'(x_i * x_i);
+      square_q <= 27'(x_q * x_q);
+    end
+  end
+
+  // D2 power index
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0] power;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0] index;
+
+  assign power = {1'b0, square_i} + {1'b0, square_q};
+  assign index = |power[27:26] ? 9'd511 : power[25:17];
+
+  // SRAM address and select registers
+  // These drive SRAM inputs, so they have no asynchronous reset. The select
+  // turns off at the first edge of a reset, which lets a latched read finish.
+  logic [DPD_TAPS-1:0][8:0] address;
+  logic gain_csb1;
+
+  always_ff @(posedge clk) begin
+    address[0] <= index;
+    for (int k = 1; k < DPD_TAPS; k++)
+      address[k] <= address[k-1];
+    gain_csb1 <= !rst_n;
+  end
+
+  // taps
+  logic [DPD_TAPS-1:0][30:0] tap_i;
+  logic [DPD_TAPS-1:0][30:0] tap_q;
+
+  for (genvar k = 0; k < DPD_TAPS; k++) begin : tap
+    localparam logic [31:0] FORCED_GAIN = k == 0 ? 32'h0000_4000 : 32'h0000_0000;
+
+    logic [8:0] write_address;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    logic collision;
+
+    assign write_address = gain_addr0[9*k +: 9];
+    assign write_data = gain_din0[32*k +: 32];
+    assign collision = !gain_csb0[k] && !gain_web0[k] && !gain_csb1 && write_address == address[k];
+
+    sram_512x32 gain (
+      .clk(clk),
+      .csb0(gain_csb0[k]),
+      .web0(gain_web0[k]),
+      .wmask0(4'hF),
+      .addr0(write_address),
+      .din0(write_data),
+      .dout0(gain_dout0[32*k +: 32]),
+      .csb1(gain_csb1),
+      .addr1(address[k]),
+      .dout1(read_data)
+    );
+
+    // D3 read source
+    // Decided from the registers that the SRAM latches, so that only a 2:1
+    // mux sits between the late read data and D4.
+    logic take_read;
+    logic [31:0] held_gain;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_read <= 1'b0;
+        held_gain <= '0;
+      end else begin
+        take_read <= dpd_enable && !gain_csb1 && !collision;
+        if (!dpd_enable)
+          held_gain <= FORCED_GAIN;
+        else if (collision)
+          held_gain <= write_data;
+        else
+          held_gain <= '0;
+      end
+    end
+
+    // D4 gain register
+    logic [31:0] gain_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        gain_word <= '0;
+      else
+        gain_word <= take_read ? read_data : held_gain;
+    end
+
+    // D5 real products
+    logic signed [15:0] gain_i;
+    logic signed [15:0] gain_q;
+    logic signed [13:0] sample_i;
+    logic signed [13:0] sample_q;
+    logic signed [29:0] product_ii;
+    logic signed [29:0] product_qq;
+    logic signed [29:0] product_iq;
+    logic signed [29:0] product_qi;
+
+    assign gain_i = gain_word[15:0];
+    assign gain_q = gain_word[31:16];
+    assign sample_i = line_i[3+k];
+    assign sample_q = line_q[3+k];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_ii <= '0;
+        product_qq <= '0;
+        product_iq <= '0;
+        product_qi <= '0;
+      end else begin
+        product_ii <= gain_i * sample_i;
+        product_qq <= gain_q * sample_q;
+        product_iq <= gain_i * sample_q;
+        product_qi <= gain_q * sample_i;
+      end
+    end
+
+    // D6 complex sum
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_i[k] <= '0;
+        tap_q[k] <= '0;
+      end else begin
+        tap_i[k] <= 31'(product_ii) - 31'(product_qq);
+        tap_q[k] <= 31'(product_iq) + 31'(product_qi);
+      end
+    end
+  end
+
+  // D7 sum of taps
+  logic signed [SUM_WIDTH-1:0] tap_sum_i;
+  logic signed [SUM_WIDTH-1:0] tap_sum_q;
+  logic signed [SUM_WIDTH-1:0] sum_i;
+  logic signed [SUM_WIDTH-1:0] sum_q;
+
+  always_comb begin
+    tap_sum_i = '0;
+    tap_sum_q = '0;
+    for (int k = 0; k < DPD_TAPS; k++) begin
+      tap_sum_i += SUM_WIDTH'(signed'(tap_i[k]));
+      tap_sum_q += SUM_WIDTH'(signed'(tap_q[k]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else begin
+      sum_i <= tap_sum_i;
+      sum_q <= tap_sum_q;
+    end
+  end
+
+  // D8 rounding and saturation
+  localparam logic signed [13:0] Y_MAX = 14'sh1FFF;
+  localparam logic signed [13:0] Y_MIN = 14'sh2000;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [SUM_WIDTH-1:0] biased_i;
+  logic signed [SUM_WIDTH-1:0] biased_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign biased_i = sum_i + SUM_WIDTH'(8192);
+  assign biased_q = sum_q + SUM_WIDTH'(8192);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_i <= '0;
+      y_q <= '0;
+    end else begin
+      y_i <= saturate(biased_i[SUM_WIDTH-1:14]);
+      y_q <= saturate(biased_q[SUM_WIDTH-1:14]);
+    end
+  end
+
+  function automatic logic signed [13:0] saturate(input logic signed [ROUNDED_WIDTH-1:0] value);
+    if (value > ROUNDED_WIDTH'(Y_MAX))
+      return Y_MAX;
+    else if (value < ROUNDED_WIDTH'(Y_MIN))
+      return Y_MIN;
+    else
+      return 14'(value);
+  endfunction
+
+endmodule
