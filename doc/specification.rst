@@ -390,7 +390,8 @@ The observation inputs are sampled by the input register at each rising edge
 of clk_obs and written into an 8-deep Johnson FIFO at the next clk_obs edge,
 unless the FIFO looks full to the write side, in which case the word is
 dropped and the overflow toggle changes.
-Pointers and reset states cross through two flip-flops.
+The write pointer crosses to clk_core through three flip-flops and the read
+pointer back through two.
 
 The read side pops its first word in the first cycle in which the fill that
 it sees reaches 2, and then one word on every cycle into the observation
@@ -399,20 +400,20 @@ It does not stall, so the latency from the port to zr is constant until the
 next reset of either side.
 The start decision is not registered, because a registered start leaves one
 more word in the FIFO.
-With two synchronizer stages each way the write side then sees at most 6
-words out of 8 before a write, and the read side at least 1, for any phase
-of clk_obs and wander of up to 0.45 cycle in either direction.
-A start at a fill of 4, or a registered start at 2, brings the write side to
-full.
+The write side then sees 5 or 6 words out of 8 before a write, and 7 when
+wander carries a clk_obs edge across a clk_core edge, while the read side
+sees at least 1, for any phase of clk_obs and wander of up to 0.45 cycle in
+either direction.
+A start at a fill of 4, a registered start at 2, or three stages on the read
+pointer as well brings the write side to full.
 If the read side sees an empty FIFO while running, it sets the underflow bit,
 stops and starts again at a fill of 2.
 zr is zero while the read side is not running.
 After any reset of either side the loop delay must be measured again by
 software.
-Because the pointers and the reset states take the same two stages, the read
-side can see the write pointer's reset one cycle before the reset state, and
-zr can carry one stale word before the restart; captures that span a reset
-of clk_obs logic are discarded by software in any case.
+The FIFO words are cleared by the reset of clk_obs logic, so the read side
+can pop up to two zero words before it learns of that reset, and captures
+that span such a reset are discarded by software.
 
 
 Capture
