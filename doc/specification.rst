@@ -453,12 +453,20 @@ shift LMS_SHIFT, for n = DPD_TAPS-1 to 1023 in order::
        G_k[i(n-k)] = sat_16(G_k[i(n-k)] + d)   (per component)
 
 Each update reads the value left by all earlier updates of the pass.
-The engine has one complex multiplier and takes four cycles for each n, so a
-pass lasts about 4,100 cycles.
-It reads a gain at port 0 at one SRAM edge, registers the data at the next
-and writes the sum at the edge after.
-A read of an address whose write has not yet reached the SRAM takes the
-pending value from a bypass register.
+The engine has one complex multiplier, built from three real multipliers,
+and gives each n a slot of four cycles (five with four taps), so a pass of
+1,027 slots lasts 4,108 cycles with three taps.
+Sample n is read from the capture memories in slot n, its error is formed in
+slot n+1 and its gain updates are made in slot n+2, one tap per cycle.
+Each update reads a gain at port 0, registers the data two cycles later and
+loads the write at the next edge.
+A table is read at most once per slot and written three cycles after its
+read, so every write reaches the SRAM before the next read of that table,
+and no read-modify-write bypass is needed.
+The settings G_OBS and LMS_SHIFT are taken when the pass starts, and
+CAPTURE_DELAY and LOOP_DELAY when a capture is armed.
+While scan_en is 1, port 0 of every SRAM is deselected, so scan shift never
+writes a word.
 The datapath keeps reading port 1 throughout, with the collision bypass, so
 the transmitted signal follows each update as it is written.
 

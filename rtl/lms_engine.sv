@@ -1,0 +1,276 @@
+module lms_engine #(
+  parameter int DPD_TAPS = 3
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    start,
+  input  logic [4:0]              lms_shift,
+  input  logic [31:0]             g_obs,
+  output logic                    busy,
+  output logic                    done,
+  output logic                    sample_read,
+  output logic [9:0]              sample_address,
+  input  logic [1:0][31:0]        tx_dout,
+  input  logic [1:0][31:0]        obs_dout,
+  output logic [DPD_TAPS-1:0]     gain_read,
+  output logic [8:0]              gain_read_address,
+  output logic [DPD_TAPS-1:0]     gain_write,
+  output logic [8:0]              gain_write_address,
+  output logic [31:0]             gain_write_data,
+  input  logic [32*DPD_TAPS-1:0]  gain_dout
+);
+
+  localparam int SAMPLES = 1024;
+
+  // a table is read and written three cycles apart, so with four or more
+  // cycles per slot every write lands before the next read of that table and
+  // no bypass register is needed
+  localparam int SLOT_CYCLES = (DPD_TAPS > 3) ? DPD_TAPS + 1 : 4;
+
+  // the error word loads at a slot boundary and holds through the updates of
+  // the next slot
+  localparam logic [2:0]  ERROR_PHASE = 3'(SLOT_CYCLES - 4);
+  localparam logic [2:0]  FETCH_PHASE = 3'(SLOT_CYCLES - 3);
+  localparam logic [2:0]  LAST_PHASE = 3'(SLOT_CYCLES - 1);
+  localparam logic [10:0] FIRST_UPDATE_SLOT = 11'(DPD_TAPS + 1);
+  localparam logic [10:0] LAST_UPDATE_SLOT = 11'(SAMPLES + 1);
+  localparam logic [10:0] LAST_SLOT = 11'(SAMPLES + 2);
+
+  function automatic logic [15:0] saturate_16(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [15:0] error_part(input logic signed [15:0] sample,
+                                             input logic signed [32:0] product);
+    logic signed [19:0] difference;
+    difference = 20'(sample) - 20'(product >>> 14) - 20'(product[13]);
+    return saturate_16(difference);
+  endfunction
+
+  // round half up by shifting one place less, adding one and halving, then
+  // clamp to 17 bits, beyond which the gain saturates anyway
+  function automatic logic signed [16:0] step_size(input logic signed [32:0] product,
+                                                   input logic [4:0] amount);
+    logic signed [33:0] scaled;
+    scaled = {product, 1'b0};
+    scaled = scaled >>> amount;
+    scaled = scaled + 34'(amount != 5'd0);
+    scaled = scaled >>> 1;
+    if (scaled > 34'sd65535) begin
+      return 17'sd65535;
+    end
+    if (scaled < -34'sd65536) begin
+      return -17'sd65536;
+    end
+    return scaled[16:0];
+  endfunction
+
+  function automatic logic [15:0] updated_gain(input logic signed [15:0] gain,
+                                               input logic signed [16:0] step);
+    return saturate_16(20'(gain) + 20'(step));
+  endfunction
+
+  logic [10:0]               slot;
+  logic [2:0]                phase;
+  logic [2:0]                tap;
+  logic                      boundary;
+  logic                      fetching;
+  logic                      error_step;
+  logic                      update_step;
+
+  logic [15:0]               g_i;
+  logic [15:0]               g_q;
+  logic [4:0]                shift;
+
+  logic [31:0]               tx_data;
+  logic [31:0]               obs_data;
+  logic signed [15:0]        sample_i;
+  logic signed [15:0]        sample_q;
+  logic signed [15:0]        square_input;
+  logic [30:0]               square;
+  logic [30:0]               first_square;
+  logic [14:0]               power;
+  logic [8:0]                index;
+  logic [DPD_TAPS-1:0][31:0] x_history;
+  logic [DPD_TAPS-1:0][8:0]  index_history;
+  logic [31:0]               history_word;
+  logic [8:0]                history_entry;
+
+  logic [31:0]               operand_a;
+  logic [31:0]               operand_b;
+  logic signed [32:0]        product_i;
+  logic signed [32:0]        product_q;
+  logic [2:0]                error_stage;
+  logic [3:0]                update_stage;
+  logic [3:0][2:0]           tap_stage;
+  logic [3:0][8:0]           entry_stage;
+
+  logic [31:0]               error_word;
+  logic signed [16:0]        step_i;
+  logic signed [16:0]        step_q;
+  logic [31:0]               gain_word;
+  logic [31:0]               gain_data;
+
+  // slots, sample m fetched in slot m, error in m + 1, updates in m + 2
+  assign boundary = busy && phase == LAST_PHASE;
+  assign fetching = busy && slot < 11'(SAMPLES);
+  assign tap = (phase >= FETCH_PHASE) ? phase - FETCH_PHASE : phase + 3'd3;
+  assign error_step = busy && phase == ERROR_PHASE;
+  assign update_step = busy && phase != ERROR_PHASE && tap < 3'(DPD_TAPS)
+                       && slot >= FIRST_UPDATE_SLOT && slot <= LAST_UPDATE_SLOT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      slot <= '0;
+      phase <= '0;
+      g_i <= '0;
+      g_q <= '0;
+      shift <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start && !busy) begin
+        busy <= 1'b1;
+        slot <= '0;
+        phase <= '0;
+        g_i <= g_obs[15:0];
+        g_q <= g_obs[31:16];
+        shift <= lms_shift;
+      end else if (boundary) begin
+        phase <= '0;
+        slot <= slot + 11'd1;
+        if (slot == LAST_SLOT) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end else if (busy) begin
+        phase <= phase + 3'd1;
+      end
+    end
+  end
+
+  // capture reads
+  assign sample_read = fetching && phase == FETCH_PHASE;
+  assign sample_address = slot[9:0];
+
+  assign sample_i = tx_data[15:0];
+  assign sample_q = tx_data[31:16];
+
+  // one squarer serves both rails, I in phase 0 and Q from phase 1 on
+  assign square_input = (phase == 3'd0) ? sample_i : sample_q;
+  assign power = 15'(({1'b0, first_square} + {1'b0, square}) >> 17);
+  assign index = (power[14:9] != 6'd0) ? 9'd511 : power[8:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_data <= '0;
+      obs_data <= '0;
+      square <= '0;
+      first_square <= '0;
+      x_history <= '0;
+      index_history <= '0;
+    end else begin
+      if (boundary && fetching) begin
+        tx_data <= tx_dout[slot[9]];
+        obs_data <= obs_dout[slot[9]];
+      end
+      square <= 31'(32'(square_input) * 32'(square_input));
+      if (phase == 3'd1) begin
+        first_square <= square;
+      end
+      if (boundary) begin
+        x_history <= {x_history[DPD_TAPS-2:0], tx_data};
+        index_history <= {index_history[DPD_TAPS-2:0], index};
+      end
+    end
+  end
+
+  // operand select
+  always_comb begin
+    history_word = '0;
+    history_entry = '0;
+    for (int k = 0; k < DPD_TAPS; k++) begin
+      if (tap == 3'(k)) begin
+        history_word = x_history[k];
+        history_entry = index_history[k];
+      end
+    end
+  end
+
+  assign operand_a = error_step ? {g_q, g_i} : error_word;
+  assign operand_b = error_step ? obs_data : history_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_stage <= '0;
+      update_stage <= '0;
+      tap_stage <= '0;
+      entry_stage <= '0;
+    end else begin
+      error_stage <= {error_stage[1:0], error_step};
+      update_stage <= {update_stage[2:0], update_step};
+      tap_stage <= {tap_stage[2:0], tap};
+      entry_stage <= {entry_stage[2:0], history_entry};
+    end
+  end
+
+  complex_multiplier u_multiplier (
+    .clk(clk),
+    .rst_n(rst_n),
+    .a_i(operand_a[15:0]),
+    .a_q(operand_a[31:16]),
+    .b_i(operand_b[15:0]),
+    .b_q(operand_b[31:16]),
+    .conjugate(!error_step),
+    .product_i(product_i),
+    .product_q(product_q)
+  );
+
+  // error and step
+  always_comb begin
+    gain_word = '0;
+    for (int k = 0; k < DPD_TAPS; k++) begin
+      if (tap_stage[2] == 3'(k)) begin
+        gain_word = gain_dout[32*k +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_word <= '0;
+      step_i <= '0;
+      step_q <= '0;
+      gain_data <= '0;
+    end else begin
+      if (error_stage[2]) begin
+        error_word <= {error_part(sample_q, product_q), error_part(sample_i, product_i)};
+      end
+      if (update_stage[2]) begin
+        step_i <= step_size(product_i, shift);
+        step_q <= step_size(product_q, shift);
+        gain_data <= gain_word;
+      end
+    end
+  end
+
+  // gain port requests
+  always_comb begin
+    for (int k = 0; k < DPD_TAPS; k++) begin
+      gain_read[k] = update_stage[0] && tap_stage[0] == 3'(k);
+      gain_write[k] = update_stage[3] && tap_stage[3] == 3'(k);
+    end
+  end
+
+  assign gain_read_address = entry_stage[0];
+  assign gain_write_address = entry_stage[3];
+  assign gain_write_data = {updated_gain(gain_data[31:16], step_q), updated_gain(gain_data[15:0], step_i)};
+
+endmodule
