@@ -101,7 +101,7 @@ module chip_crossing (
   assign head_flagged  = head_entry[4];
   assign regular_ready = !empty && !head_flagged;
 
-  assign head_valid = link_up && (epoch_take || (synced && regular_ready));
+  assign head_valid = link_up && (epoch_take || (synced && pop_req && regular_ready));
   assign head_word  = {head_entry[0], head_entry[1], head_entry[2], head_entry[3]};
 
   // retimed epoch, flagged word newly visible
