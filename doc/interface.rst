@@ -188,6 +188,15 @@ No port accepts a transfer while the logic behind it is in reset: the AXI
 ready signals are low while clk_cfg logic is in reset, chip and observation
 words are not written while their domain is in reset, and the DAC port holds
 zero while clk_core logic is in reset.
+clk_cfg logic enters and leaves reset at the second clk_cfg edge after
+rst_cfg_n falls or rises, and the other domains leave reset at the second
+edge of their clock after release.
 In the first cycle after a reset ends, each port behaves as in normal
 operation: an AXI access is accepted, a chip or observation word is written,
 and a core access (register or memory) is performed.
+
+An access that clk_core has already taken when rst_core_n is asserted can
+complete inside the core while its response reports SLVERR, because the
+response reaches clk_cfg two or three clk_core cycles later.
+Software must therefore treat a memory write answered with SLVERR around a
+core reset as possibly performed.
