@@ -277,23 +277,29 @@ The window holds four decimator outputs x0 (oldest) to x3 (newest) and shifts
 in the SUM output at each advance edge.
 The output is a cubic Lagrange interpolation between x1 and x2 at fraction
 mu = mu@t / 2^16.
-The Farrow form is evaluated with integer coefficients scaled by 6::
+It is evaluated in power form with integer coefficients scaled by 6, so that
+the three products are independent and each stage holds one multiplier::
 
    c3 = -x0 + 3 x1 - 3 x2 + x3
    c2 = 3 x0 - 6 x1 + 3 x2
    c1 = -2 x0 - 3 x1 + 6 x2 - x3
    c0 = 6 x1
-   h2 = ((c3 mu) >>> 16) + c2
-   h1 = ((h2 mu) >>> 16) + c1
-   h0 = ((h1 mu) >>> 16) + c0
-   x  = sat_14( (h0 * 10923 + 2^15) >>> 16 )
+   q2 = (mu mu) >> 16
+   q3 = (q2 mu) >> 16
+   h  = (c0 2^16 + c1 mu + c2 q2 + c3 q3) >>> 16
+   x  = sat_14( (h * 10923 + 2^15) >>> 16 )
 
 Here mu is the unsigned 16-bit fraction.
 The constant 10923 is 2^16 / 6 rounded.
+A nested (Horner) form needs three multipliers in series and does not fit
+the cycle without more stages than the latency budget allows.
 
-Stages, ungated, one per line: F1 (c0 to c3), F2 (h2), F3 (h1), F4 (h0),
-F5 (h0 times 10923), F6 (rounding and saturation into the x register).
-The window content and mu of cycle t enter F1 at edge t+1, so x@(t+6) is the
+The square q2 is registered beside mu from the accumulator, so ``q2@t``
+belongs to ``mu@t``, and the cube q3 is registered beside F1.
+Stages, ungated, one per line: F1 (c0 to c3, and q3), F2 (the three
+products), F3 (sum and shift), F4 (h times 10923), F5 (rounding and
+saturation into the x register).
+The window content and mu of cycle t enter F1 at edge t+1, so x@(t+5) is the
 output for the window of cycle t.
 The epoch mark leaves the window as a one-cycle pulse in the first cycle after
 the window loads the marked sample, and travels with the sample.
@@ -316,11 +322,11 @@ same latency.
 
 Stages from x@t: D1 (squares), D2 (index, which is the SRAM address
 register, and its delayed copies for taps 1 and 2), D3 (the SRAM cycle), D4
-(read data register with the collision bypass), D5 (the four real products of
-each tap), D6 (complex sums of each tap), D7 (sum of the taps), D8 (rounding
-and saturation).
+(read data register with the collision bypass), D5 and D6 (the four real
+products of each tap, in two halves), D7 (complex sums of each tap), D8 (sum
+of the taps), D9 (rounding and saturation).
 The DAC register loads at the next edge, so the sample x@t reaches the DAC
-port in cycle t+9.
+port in cycle t+10.
 
 The gain SRAM returns read data after the falling edge of the cycle in which
 it latched the address, and D4 registers it at the next rising edge.
@@ -363,8 +369,8 @@ E+4, E+5, E+6, E+8, E+9, E+10, E+12 and so on.
    R1 takes the epoch word                                     E+3
    R2, R3, DL, PA, PR, SUM                                     E+5 to E+11
    window takes the first marked sample                        E+13
-   F1 to F6                                                    E+14 to E+19
-   D1 to D8                                                    E+20 to E+27
+   F1 to F5                                                    E+14 to E+18
+   D1 to D9                                                    E+19 to E+27
    DAC register                                                E+28
    ==========================================================  ===========
 
@@ -511,7 +517,7 @@ SRAM clock pins and to the advance loop for their scheduled offsets.
    offset    members                                  ss / tt / ff (ns)   path it rescues
    ========  =======================================  ==================  ============================================
    ram       clk0 and clk1 of all SRAMs               0.50 / 0.35 / 0.25  read data after the falling edge to D4
-   advance   acc, adv and mu registers                0.80 / 0.55 / 0.40  adv to the clock-gate enables
+   advance   acc, adv, mu and q2 registers            0.80 / 0.55 / 0.40  adv to the clock-gate enables
    ========  =======================================  ==================  ============================================
 
 Each offset is at most 1.5 ns and must lie within 0.2 ns of its plan at

@@ -149,13 +149,13 @@ Datapath
    hb_i, hb_q      in   14     halfband SUM
    hb_mark         in   1
    adv             out  1      advance register
-   x_i, x_q        out  14     F6 register, the predistorter input
+   x_i, x_q        out  14     F5 register, the predistorter input
    x_mark          out  1      pulse with the first marked sample
    ==============  ===  =====  =================================================================
 
-The accumulator, ``adv`` and the ``mu`` register are named ``acc``,
-``adv`` and ``mu`` in ``farrow`` so that the clock-tree script finds the
-advance offset group.
+The accumulator, the advance register and the fraction and square registers
+are named ``acc``, ``adv``, ``mu`` and ``mu_square`` in ``farrow``, so that the
+clock-tree script finds the advance offset group.
 
 .. table:: predistorter
 
@@ -170,7 +170,7 @@ advance offset group.
    gain_addr0      in   9T
    gain_din0       in   32T
    gain_dout0      out  32T    port 0 read data
-   y_i, y_q        out  14     D8 register
+   y_i, y_q        out  14     D9 register
    y_mark          out  1
    ==============  ===  =====  =================================================================
 

@@ -57,9 +57,14 @@ def advance_pattern_errors(adv):
     return int(np.count_nonzero(adv[2:] != expected))
 
 
+# x register to the DAC port, predistorter stages and the DAC register
+X_TO_DAC = 10
+FIRST_MARKED_X = 18
+
+
 def bypass_errors(trace):
     dac, x = trace["dac"], trace["x"]
-    return int(np.count_nonzero(dac[9:] != x[:-9]) + np.count_nonzero(dac[:9]))
+    return int(np.count_nonzero(dac[X_TO_DAC:] != x[:-X_TO_DAC]) + np.count_nonzero(dac[:X_TO_DAC]))
 
 
 def halfband_response(taps, points=20001):
@@ -118,7 +123,7 @@ def check_latency():
 def check_epoch_marks():
     marks = np.flatnonzero(stimulus["traces"]["workload"]["x_mark"])
     epochs = len(stimulus["traces"]["workload"]["x_mark"]) // generate_cases.EPOCH_CYCLES
-    assert list(marks) == [19 + generate_cases.EPOCH_CYCLES * m for m in range(epochs)]
+    assert list(marks) == [FIRST_MARKED_X + generate_cases.EPOCH_CYCLES * m for m in range(epochs)]
 
 
 def check_bypass():
@@ -131,7 +136,7 @@ def check_bank_swap():
     swap = stimulus["traces"]["swap"]["dac"]
 
     # earliest DAC cycle that a table read with the new bank can reach
-    first_bank_1_sample = generate_cases.EPOCH_CYCLES + 2 + 7 + 6 + 9
+    first_bank_1_sample = generate_cases.EPOCH_CYCLES + 2 + 7 + 5 + X_TO_DAC
     assert np.array_equal(workload[:first_bank_1_sample], swap[:first_bank_1_sample])
     assert np.count_nonzero(np.any(workload != swap, axis=1)) > 1000
 

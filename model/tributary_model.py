@@ -76,9 +76,11 @@ class PhaseAccumulator:
         self.acc = acc
         self.adv = adv
         self.mu = ((acc - step) & WORD_MASK) >> 16
+        self.mu_square = (self.mu * self.mu) >> 16
 
     def clock(self, epoch_load, step, start_phase):
         self.mu = self.acc >> 16
+        self.mu_square = (self.mu * self.mu) >> 16
 
         if epoch_load:
             self.acc = start_phase
@@ -231,34 +233,34 @@ class Farrow:
         self.window = [(0, 0)] * 4
         self.window_mark = False
         self.loaded = False
-        self.f1 = (((0, 0, 0, 0), (0, 0, 0, 0)), 0, False)
-        self.f2 = (((0, 0, 0), (0, 0, 0)), 0, False)
-        self.f3 = (((0, 0), (0, 0)), 0, False)
-        self.f4 = ((0, 0), 0, False)
-        self.f5 = ((0, 0), False)
+        self.mu_cube = 0
+        self.f1 = (((0, 0, 0, 0), (0, 0, 0, 0)), (0, 0), False)
+        self.f2 = (((0, 0, 0, 0), (0, 0, 0, 0)), False)
+        self.f3 = ((0, 0), False)
+        self.f4 = ((0, 0), False)
         self.x = (0, 0)
         self.x_mark = False
 
-    def clock(self, adv, sample, sample_mark, mu):
-        self.x = tuple(saturate((p + (1 << 15)) >> 16, 14) for p in self.f5[0])
-        self.x_mark = self.f5[1]
+    def clock(self, adv, sample, sample_mark, mu, mu_square):
+        self.x = tuple(saturate((g + (1 << 15)) >> 16, 14) for g in self.f4[0])
+        self.x_mark = self.f4[1]
 
-        h0, _, mark = self.f4
-        self.f5 = (tuple(h * FARROW_SIXTH for h in h0), mark)
+        sums, mark = self.f3
+        self.f4 = (tuple(h * FARROW_SIXTH for h in sums), mark)
 
-        rails, f3_mu, mark = self.f3
-        self.f4 = (tuple(((h1 * f3_mu) >> 16) + c0 for h1, c0 in rails), f3_mu, mark)
+        rails, mark = self.f2
+        self.f3 = (tuple(((c0 << 16) + p1 + p2 + p3) >> 16 for c0, p1, p2, p3 in rails), mark)
 
-        rails, f2_mu, mark = self.f2
-        self.f3 = (tuple((((h2 * f2_mu) >> 16) + c1, c0) for h2, c1, c0 in rails), f2_mu, mark)
+        rails, (f1_mu, f1_square), mark = self.f1
+        self.f2 = (tuple((c0, c1 * f1_mu, c2 * f1_square, c3 * self.mu_cube) for c0, c1, c2, c3 in rails), mark)
 
-        rails, f1_mu, mark = self.f1
-        self.f2 = (tuple((((c3 * f1_mu) >> 16) + c2, c1, c0) for c0, c1, c2, c3 in rails), f1_mu, mark)
+        # the cube is formed beside F1 from the square and fraction of the window's cycle
+        self.mu_cube = (mu_square * mu) >> 16
 
         # the window mark is a pulse only in the first cycle after the marked load
         pulse = self.window_mark and self.loaded
         rails = tuple(farrow_coefficients(*(x[rail] for x in self.window)) for rail in (0, 1))
-        self.f1 = (rails, mu, pulse)
+        self.f1 = (rails, (mu, mu_square), pulse)
 
         self.loaded = adv
         if adv:
@@ -277,6 +279,7 @@ class Predistorter:
         self.d3 = (zeros, zeros, False)
         self.d4 = (zeros, zeros, False)
         self.d5 = (((0, 0, 0, 0),) * taps, False)
+        self.d5a = (((0, 0, 0, 0),) * taps, False)
         self.d6 = (zeros, False)
         self.d7 = ((0, 0), False)
         self.d8 = ((0, 0), False)
@@ -291,8 +294,11 @@ class Predistorter:
         products, mark = self.d5
         self.d6 = (tuple((gi_xi - gq_xq, gi_xq + gq_xi) for gi_xi, gq_xq, gi_xq, gq_xi in products), mark)
 
+        # the products take two stages; their split is the RTL's own
+        self.d5 = self.d5a
+
         samples, gains, mark = self.d4
-        self.d5 = (
+        self.d5a = (
             tuple((g_i * x_i, g_q * x_q, g_i * x_q, g_q * x_i) for (x_i, x_q), (g_i, g_q) in zip(samples, gains)),
             mark,
         )
@@ -363,6 +369,7 @@ class Tributary:
 
         adv = self.accumulator.adv
         mu = self.accumulator.mu
+        mu_square = self.accumulator.mu_square
         epoch_load = self.crossing.epoch_load
         epoch_pop = self.crossing.epoch_pop
         synced = self.crossing.synced
@@ -378,7 +385,7 @@ class Tributary:
         # edge t+1
         self.output.clock(y, y_mark, mute_request)
         self.predistorter.clock(x, x_mark, self.active.dpd_enable)
-        self.farrow.clock(adv, sample, sample_mark, mu)
+        self.farrow.clock(adv, sample, sample_mark, mu, mu_square)
         self.halfband.clock(adv, pair)
         self.mapper.clock(adv, epoch_load, synced, epoch_pop, head_valid, head_word, self.active.bank)
         self.crossing.clock(t, pop_request)
