@@ -14,20 +14,11 @@ module farrow (
   output logic               x_mark
 );
 
-  // the addend enters the product ahead of the shift, which leaves the floor
-  // unchanged and puts the add into the multiplier tree
-  function automatic logic signed [19:0] horner(input logic signed [18:0] value,
-                                                 input logic [15:0] fraction,
-                                                 input logic signed [17:0] addend);
-    logic signed [36:0] total;
-    total = 37'(value) * 37'(signed'({1'b0, fraction})) + (37'(addend) <<< 16);
-    return 20'(total >>> 16);
-  endfunction
-
   // phase accumulator
   logic [31:0] step;
   logic [31:0] acc;
   logic [15:0] mu;
+  logic [15:0] mu_square;
   logic [32:0] next_acc;
   logic        window_loaded;
 
@@ -39,9 +30,11 @@ module farrow (
       acc <= '0;
       adv <= 1'b0;
       mu <= '0;
+      mu_square <= '0;
       window_loaded <= 1'b0;
     end else begin
       mu <= acc[31:16];
+      mu_square <= 16'((32'(acc[31:16]) * 32'(acc[31:16])) >> 16);
       window_loaded <= adv;
       if (epoch_load) begin
         step <= ratio;
@@ -64,14 +57,11 @@ module farrow (
     .gated_clk(window_clk)
   );
 
-  // mark and fraction pipeline
+  // mark pipeline
   // the window mark holds through idle cycles and is passed on only in the
   // cycle after the window load
-  logic        window_mark;
-  logic [15:0] f1_fraction;
-  logic [15:0] f2_fraction;
-  logic [15:0] f3_fraction;
-  logic [5:1]  stage_mark;
+  logic       window_mark;
+  logic [4:1] stage_mark;
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,19 +73,18 @@ module farrow (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      f1_fraction <= '0;
-      f2_fraction <= '0;
-      f3_fraction <= '0;
       stage_mark <= '0;
       x_mark <= 1'b0;
     end else begin
-      f1_fraction <= mu;
-      f2_fraction <= f1_fraction;
-      f3_fraction <= f2_fraction;
-      stage_mark <= {stage_mark[4:1], window_mark & window_loaded};
-      x_mark <= stage_mark[5];
+      stage_mark <= {stage_mark[3:1], window_mark & window_loaded};
+      x_mark <= stage_mark[4];
     end
   end
+
+  // fraction cube
+  logic [15:0] mu_cube;
+
+  assign mu_cube = 16'((32'(mu_square) * 32'(mu)) >> 16);
 
   logic signed [13:0] sample [2];
   logic signed [13:0] x [2];
@@ -147,66 +136,83 @@ module farrow (
       end
     end
 
-    // F2 to F4 Horner steps
-    logic signed [18:0] h2;
-    logic signed [17:0] f2_c1;
+    // F1 powers
+    // each rail registers its own copy of the powers because they are the
+    // Booth-coded operands and carry the highest fan-out. keep stops synthesis
+    // from merging the copies.
+    logic [15:0] fraction;
+    logic [15:0] square;
+    logic [15:0] cube;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fraction <= '0;
+        square <= '0;
+        cube <= '0;
+      end else begin
+        fraction <= mu;
+        square <= mu_square;
+        cube <= mu_cube;
+      end
+    end
+
+    // F2 products
+    logic signed [33:0] p1;
+    logic signed [33:0] p2;
+    logic signed [33:0] p3;
     logic signed [16:0] f2_c0;
-    logic signed [18:0] h1;
-    logic signed [16:0] f3_c0;
-    logic signed [19:0] h0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        h2 <= '0;
-        f2_c1 <= '0;
+        p1 <= '0;
+        p2 <= '0;
+        p3 <= '0;
         f2_c0 <= '0;
       end else begin
-        h2 <= 19'(horner(19'(c3), f1_fraction, c2));
-        f2_c1 <= c1;
+        p1 <= 34'(c1) * 34'(signed'({1'b0, fraction}));
+        p2 <= 34'(c2) * 34'(signed'({1'b0, square}));
+        p3 <= 34'(c3) * 34'(signed'({1'b0, cube}));
         f2_c0 <= c0;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        h1 <= '0;
-        f3_c0 <= '0;
-      end else begin
-        h1 <= 19'(horner(h2, f2_fraction, f2_c1));
-        f3_c0 <= f2_c0;
-      end
-    end
+    // F3 sum and shift
+    logic signed [35:0] total;
+    logic signed [19:0] h;
+
+    assign total = (36'(f2_c0) <<< 16) + 36'(p1) + 36'(p2) + 36'(p3);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        h0 <= '0;
+        h <= '0;
       end else begin
-        h0 <= horner(h1, f3_fraction, 18'(f3_c0));
+        h <= 20'(total >>> 16);
       end
     end
 
-    // F5 scaling by 10923
-    logic signed [34:0] scaled;
+    // F4 scaling by 10923
+    logic signed [33:0] scaled;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         scaled <= '0;
       end else begin
-        scaled <= 35'(h0) * 35'sd10923;
+        scaled <= 34'(h) * 34'sd10923;
       end
     end
 
-    // F6 rounding and saturation
-    logic signed [18:0] rounded;
+    // F5 rounding and saturation
+    logic signed [17:0] rounded;
 
-    assign rounded = 19'((scaled + 35'sd32768) >>> 16);
+    assign rounded = 18'((scaled + 34'sd32768) >>> 16);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         x[r] <= '0;
-      end else if (rounded > 19'sd8191) begin
+      end else if (rounded > 18'sd8191) begin
         x[r] <= 14'sd8191;
-      end else if (rounded < -19'sd8192) begin
+      end else if (rounded < -18'sd8192) begin
         x[r] <= -14'sd8192;
       end else begin
         x[r] <= 14'(rounded);
