@@ -53,27 +53,43 @@ module lms_engine #(
     return saturate_16(difference);
   endfunction
 
-  // round half up by shifting one place less, adding one and halving, then
-  // clamp to 17 bits, beyond which the gain saturates anyway
-  function automatic logic signed [16:0] step_size(input logic signed [32:0] product,
-                                                   input logic [4:0] amount);
-    logic signed [33:0] scaled;
-    scaled = {product, 1'b0};
-    scaled = scaled >>> amount;
-    scaled = scaled + 34'(amount != 5'd0);
-    scaled = scaled >>> 1;
-    if (scaled > 34'sd65535) begin
-      return 17'sd65535;
+  // the step registers hold 2u >>> s clamped to 18 bits, beyond which the gain
+  // saturates anyway, and the rounding bit is added later as the carry of the
+  // gain adder to keep a wide add out of the shift stage
+  function automatic logic signed [17:0] doubled_step(input logic signed [32:0] product,
+                                                      input logic [7:0] coarse,
+                                                      input logic [3:0] fine,
+                                                      input logic [15:0] mask);
+    logic [48:0] extended;
+    logic [20:0] partial;
+    logic [17:0] shifted;
+    logic        overflow;
+    extended = {{15{product[32]}}, product, 1'b0};
+
+    // shift by fours, then by ones
+    partial = '0;
+    for (int j = 0; j < 8; j++) begin
+      partial = partial | ({21{coarse[j]}} & extended[4*j +: 21]);
     end
-    if (scaled < -34'sd65536) begin
-      return -17'sd65536;
+    shifted = '0;
+    for (int j = 0; j < 4; j++) begin
+      shifted = shifted | ({18{fine[j]}} & partial[j +: 18]);
     end
-    return scaled[16:0];
+
+    // the result fits when product bits 31 down to 16 + s all match the sign
+    overflow = |(mask & (product[31:16] ^ {16{product[32]}}));
+    if (overflow) begin
+      return product[32] ? -18'sd131072 : 18'sd131071;
+    end
+    return shifted;
   endfunction
 
   function automatic logic [15:0] updated_gain(input logic signed [15:0] gain,
-                                               input logic signed [16:0] step);
-    return saturate_16(20'(gain) + 20'(step));
+                                               input logic signed [17:0] step,
+                                               input logic carry);
+    logic signed [19:0] sum;
+    sum = (20'(gain) <<< 1) + 20'(step) + 20'(carry);
+    return saturate_16(sum >>> 1);
   endfunction
 
   logic [10:0]               slot;
@@ -86,7 +102,10 @@ module lms_engine #(
 
   logic [15:0]               g_i;
   logic [15:0]               g_q;
-  logic [4:0]                shift;
+  logic [7:0]                shift_coarse;
+  logic [3:0]                shift_fine;
+  logic [15:0]               overflow_mask;
+  logic                      rounding;
 
   logic [31:0]               tx_data;
   logic [31:0]               obs_data;
@@ -112,8 +131,8 @@ module lms_engine #(
   logic [3:0][8:0]           entry_stage;
 
   logic [31:0]               error_word;
-  logic signed [16:0]        step_i;
-  logic signed [16:0]        step_q;
+  logic signed [17:0]        step_i;
+  logic signed [17:0]        step_q;
   logic [31:0]               gain_word;
   logic [31:0]               gain_data;
 
@@ -133,7 +152,10 @@ module lms_engine #(
       phase <= '0;
       g_i <= '0;
       g_q <= '0;
-      shift <= '0;
+      shift_coarse <= '0;
+      shift_fine <= '0;
+      overflow_mask <= '0;
+      rounding <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start && !busy) begin
@@ -142,7 +164,12 @@ module lms_engine #(
         phase <= '0;
         g_i <= g_obs[15:0];
         g_q <= g_obs[31:16];
-        shift <= lms_shift;
+        // the shift is held as one-hot selects so that no flip-flop fans out
+        // to the whole shifter
+        shift_coarse <= 8'd1 << lms_shift[4:2];
+        shift_fine <= 4'd1 << lms_shift[1:0];
+        overflow_mask <= 16'hffff << lms_shift;
+        rounding <= lms_shift != 5'd0;
       end else if (boundary) begin
         phase <= '0;
         slot <= slot + 11'd1;
@@ -254,8 +281,8 @@ module lms_engine #(
         error_word <= {error_part(sample_q, product_q), error_part(sample_i, product_i)};
       end
       if (update_stage[2]) begin
-        step_i <= step_size(product_i, shift);
-        step_q <= step_size(product_q, shift);
+        step_i <= doubled_step(product_i, shift_coarse, shift_fine, overflow_mask);
+        step_q <= doubled_step(product_q, shift_coarse, shift_fine, overflow_mask);
         gain_data <= gain_word;
       end
     end
@@ -271,6 +298,7 @@ module lms_engine #(
 
   assign gain_read_address = entry_stage[0];
   assign gain_write_address = entry_stage[3];
-  assign gain_write_data = {updated_gain(gain_data[31:16], step_q), updated_gain(gain_data[15:0], step_i)};
+  assign gain_write_data = {updated_gain(gain_data[31:16], step_q, rounding),
+                            updated_gain(gain_data[15:0], step_i, rounding)};
 
 endmodule
