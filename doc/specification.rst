@@ -292,13 +292,14 @@ the three products are independent and each stage holds one multiplier::
 Here mu is the unsigned 16-bit fraction.
 The constant 10923 is 2^16 / 6 rounded.
 A nested (Horner) form needs three multipliers in series and does not fit
-the cycle without more stages than the latency budget allows.
+the latency budget once each multiplier takes two stages, which it needs at
+the slow corner.
 
 The square q2 is registered beside mu from the accumulator, so ``q2@t``
 belongs to ``mu@t``, and the cube q3 is registered beside F1.
-Stages, ungated, one per line: F1 (c0 to c3, and q3), F2 (the three
-products), F3 (sum and shift), F4 (h times 10923), F5 (rounding and
-saturation into the x register).
+Stages, ungated: F1 (c0 to c3, and q3), F2 and F3 (the three products, each
+in two halves), F4 (sum and shift), F5 (h times 10923 with the rounding term
+in the same adder tree, and saturation into the x register).
 The window content and mu of cycle t enter F1 at edge t+1, so x@(t+5) is the
 output for the window of cycle t.
 The epoch mark leaves the window as a one-cycle pulse in the first cycle after

@@ -50,9 +50,11 @@ module farrow (
   // window clock
   logic window_clk;
 
+  // the gate is open during reset, so gated registers are cleared even when
+  // the reset starts without an edge
   clock_gate gate (
     .clk(clk),
-    .enable(adv),
+    .enable(adv || !rst_n),
     .test_enable(scan_en),
     .gated_clk(window_clk)
   );

@@ -32,9 +32,11 @@ module mapper (
 
   logic gated_clk;
 
+  // the gate is open during reset, so gated registers are cleared even when
+  // the reset starts without an edge
   clock_gate gate (
     .clk(clk),
-    .enable(adv),
+    .enable(adv || !rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
