@@ -278,7 +278,7 @@ in the SUM output at each advance edge.
 The output is a cubic Lagrange interpolation between x1 and x2 at fraction
 mu = mu@t / 2^16.
 It is evaluated in power form with integer coefficients scaled by 6, so that
-the three products are independent and each stage holds one multiplier::
+the three products are independent::
 
    c3 = -x0 + 3 x1 - 3 x2 + x3
    c2 = 3 x0 - 6 x1 + 3 x2

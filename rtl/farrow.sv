@@ -88,6 +88,14 @@ module farrow (
 
   assign mu_cube = 16'((32'(mu_square) * 32'(mu)) >> 16);
 
+  // coefficient times unsigned byte
+  function automatic logic signed [25:0] byte_product(logic signed [17:0] coefficient, logic [7:0] operand);
+    byte_product = '0;
+    for (int j = 0; j < 8; j++) begin
+      byte_product += (26'(coefficient) & {26{operand[j]}}) <<< j;
+    end
+  endfunction
+
   logic signed [13:0] sample [2];
   logic signed [13:0] x [2];
 
@@ -139,8 +147,8 @@ module farrow (
     end
 
     // F1 powers
-    // each rail registers its own copy of the powers because they are the
-    // Booth-coded operands and carry the highest fan-out. keep stops synthesis
+    // each rail registers its own copy of the powers because they gate every
+    // partial product row and carry the highest fan-out. keep stops synthesis
     // from merging the copies.
     logic [15:0] fraction;
     logic [15:0] square;
@@ -159,31 +167,63 @@ module farrow (
       end
     end
 
-    // F2 products
+    // F2 partial products
+    // the powers are split into bytes and multiplied as and-gated rows, not
+    // booth digits, because a booth sign bit would load a full row of xor
+    // gates straight from the power flip-flop.
+    logic signed [25:0] p1_high;
+    logic signed [25:0] p1_low;
+    logic signed [25:0] p2_high;
+    logic signed [25:0] p2_low;
+    logic signed [25:0] p3_high;
+    logic signed [25:0] p3_low;
+    logic signed [16:0] f2_c0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p1_high <= '0;
+        p1_low <= '0;
+        p2_high <= '0;
+        p2_low <= '0;
+        p3_high <= '0;
+        p3_low <= '0;
+        f2_c0 <= '0;
+      end else begin
+        p1_high <= byte_product(c1, fraction[15:8]);
+        p1_low <= byte_product(c1, fraction[7:0]);
+        p2_high <= byte_product(c2, square[15:8]);
+        p2_low <= byte_product(c2, square[7:0]);
+        p3_high <= byte_product(c3, cube[15:8]);
+        p3_low <= byte_product(c3, cube[7:0]);
+        f2_c0 <= c0;
+      end
+    end
+
+    // F3 products
     logic signed [33:0] p1;
     logic signed [33:0] p2;
     logic signed [33:0] p3;
-    logic signed [16:0] f2_c0;
+    logic signed [16:0] f3_c0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         p1 <= '0;
         p2 <= '0;
         p3 <= '0;
-        f2_c0 <= '0;
+        f3_c0 <= '0;
       end else begin
-        p1 <= 34'(c1) * 34'(signed'({1'b0, fraction}));
-        p2 <= 34'(c2) * 34'(signed'({1'b0, square}));
-        p3 <= 34'(c3) * 34'(signed'({1'b0, cube}));
-        f2_c0 <= c0;
+        p1 <= (34'(p1_high) <<< 8) + 34'(p1_low);
+        p2 <= (34'(p2_high) <<< 8) + 34'(p2_low);
+        p3 <= (34'(p3_high) <<< 8) + 34'(p3_low);
+        f3_c0 <= f2_c0;
       end
     end
 
-    // F3 sum and shift
+    // F4 sum and shift
     logic signed [35:0] total;
     logic signed [19:0] h;
 
-    assign total = (36'(f2_c0) <<< 16) + 36'(p1) + 36'(p2) + 36'(p3);
+    assign total = (36'(f3_c0) <<< 16) + 36'(p1) + 36'(p2) + 36'(p3);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -193,31 +233,27 @@ module farrow (
       end
     end
 
-    // F4 scaling by 10923
-    logic signed [33:0] scaled;
+    // F5 scaling, rounding and saturation
+    // 10923 goes in as signed digits and 2^15 joins the same adder tree. the
+    // limits are compared on h in parallel, because h * 10923 + 2^15 leaves
+    // the 14-bit range exactly for h above 49147 or below -49153, so the sum
+    // may wrap at 30 bits.
+    logic signed [29:0] scaled;
+    logic signed [13:0] rounded;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        scaled <= '0;
-      end else begin
-        scaled <= 34'(h) * 34'sd10923;
-      end
-    end
-
-    // F5 rounding and saturation
-    logic signed [17:0] rounded;
-
-    assign rounded = 18'((scaled + 34'sd32768) >>> 16);
+    assign scaled = (30'(h) <<< 13) + (30'(h) <<< 11) + (30'(h) <<< 9) + (30'(h) <<< 7)
+                  + (30'(h) <<< 5) + (30'(h) <<< 4) - (30'(h) <<< 2) - 30'(h) + 30'sd32768;
+    assign rounded = 14'(scaled >>> 16);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         x[r] <= '0;
-      end else if (rounded > 18'sd8191) begin
+      end else if (h > 20'sd49147) begin
         x[r] <= 14'sd8191;
-      end else if (rounded < -18'sd8192) begin
+      end else if (h < -20'sd49153) begin
         x[r] <= -14'sd8192;
       end else begin
-        x[r] <= 14'(rounded);
+        x[r] <= rounded;
       end
     end
 
