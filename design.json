@@ -1,32 +1,98 @@
 {
   "top": "tributary",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.218, "target_ns": 12.218},
-    {"port": "clk_cfg", "period_ns": 24.437, "target_ns": 24.437},
-    {"port": "clk_chip", "period_ns": 97.751, "target_ns": 97.751},
-    {"port": "clk_obs", "period_ns": 12.218, "target_ns": 12.218}
+    {
+      "port": "clk_core",
+      "period_ns": 12.218,
+      "target_ns": 12.218
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 24.437,
+      "target_ns": 24.437
+    },
+    {
+      "port": "clk_chip",
+      "period_ns": 97.751,
+      "target_ns": 97.751
+    },
+    {
+      "port": "clk_obs",
+      "period_ns": 12.218,
+      "target_ns": 12.218
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": true},
-    {"port": "rst_chip_n", "active": "low", "sync": false},
-    {"port": "rst_obs_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_chip_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_obs_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "bench": {
     "top": "tributary_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/amplifier_model.sv",
+      "tb/tributary_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=phase_a",
+      "+test=phase_b",
+      "+test=reset_chip",
+      "+test=reset_cfg",
+      "+test=reset_obs",
+      "+test=reset_core",
+      "+test=lms",
+      "+test=axi",
+      "+test=obs_drift",
+      "+test=adapt"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tributary_model.py",
   "platform": "sky130hd",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_dac_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design and Implementation of a GALS Adapter for ANoC based Architectures"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dac_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of a GALS Adapter for ANoC based Architectures"
+    ]
+  }
 }
