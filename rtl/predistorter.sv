@@ -19,14 +19,14 @@ module predistorter #(
   output logic                      y_mark
 );
 
-  localparam int LINE_LENGTH = DPD_TAPS + 3;
+  localparam int LINE_LENGTH = DPD_TAPS + 2;
   localparam int SUM_WIDTH = 31 + $clog2(DPD_TAPS);
   localparam int ROUNDED_WIDTH = SUM_WIDTH - 14;
 
   // sample and mark delay lines
   logic [LINE_LENGTH-1:0][13:0] line_i;
   logic [LINE_LENGTH-1:0][13:0] line_q;
-  logic [7:0] mark_line;
+  logic [8:0] mark_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,23 +36,25 @@ module predistorter #(
     end else begin
       line_i <= {line_i[LINE_LENGTH-2:0], x_i};
       line_q <= {line_q[LINE_LENGTH-2:0], x_q};
-      mark_line <= {mark_line[6:0], x_mark};
+      mark_line <= {mark_line[7:0], x_mark};
     end
   end
 
-  assign y_mark = mark_line[7];
+  assign y_mark = mark_line[8];
 
-  // D1 squares
-  logic [26:0] square_i;
-  logic [26:0] square_q;
+  // D1 squares as sum and carry pairs
+  // the carries are resolved in D2 with the power sum, to leave room in D1
+  // for the route from the x register
+  logic [1:0][29:0] square_i;
+  logic [1:0][29:0] square_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_i <= '0;
       square_q <= '0;
     end else begin
-      square_i <= 27'(x_i * x_i);
-      square_q <= 27'(x_q * x_q);
+      square_i <= carry_save_product({{2{x_i[13]}}, x_i}, booth_digits(x_i));
+      square_q <= carry_save_product({{2{x_q[13]}}, x_q}, booth_digits(x_q));
     end
   end
 
@@ -62,12 +64,12 @@ module predistorter #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0] index;
 
-  assign power = {1'b0, square_i} + {1'b0, square_q};
+  assign power = 28'(square_i[0]) + 28'(square_i[1]) + 28'(square_q[0]) + 28'(square_q[1]);
   assign index = |power[27:26] ? 9'd511 : power[25:17];
 
   // SRAM address and select registers
-  // These drive SRAM inputs, so they have no asynchronous reset. The select
-  // turns off at the first edge of a reset, which lets a latched read finish.
+  // these drive SRAM inputs, so they have no asynchronous reset. the select
+  // turns off at the first edge of a reset, which lets a latched read finish
   logic [DPD_TAPS-1:0][8:0] address;
   logic gain_csb1;
 
@@ -108,8 +110,8 @@ module predistorter #(
     );
 
     // D3 read source
-    // Decided from the registers that the SRAM latches, so that only a 2:1
-    // mux sits between the late read data and D4.
+    // decided from the registers that the SRAM latches, so that only a 2:1
+    // mux sits between the late read data and D4
     logic take_read;
     logic [31:0] held_gain;
 
@@ -138,20 +140,60 @@ module predistorter #(
         gain_word <= take_read ? read_data : held_gain;
     end
 
-    // D5 real products
-    logic signed [15:0] gain_i;
-    logic signed [15:0] gain_q;
-    logic signed [13:0] sample_i;
-    logic signed [13:0] sample_q;
+    // D4 booth digits
+    // every product has its own copy of the digits, so that a select drives
+    // the rows of one multiplier only. keep stops synthesis from merging the
+    // copies of one sample back into a single flip-flop
+    logic [20:0] digits_ii;
+    logic [20:0] digits_qq;
+    logic [20:0] digits_iq;
+    logic [20:0] digits_qi;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        digits_ii <= '0;
+        digits_qq <= '0;
+        digits_iq <= '0;
+        digits_qi <= '0;
+      end else begin
+        digits_ii <= booth_digits(line_i[2+k]);
+        digits_qq <= booth_digits(line_q[2+k]);
+        digits_iq <= booth_digits(line_q[2+k]);
+        digits_qi <= booth_digits(line_i[2+k]);
+      end
+    end
+
+    // D5 carry-save products
+    logic [15:0] gain_i;
+    logic [15:0] gain_q;
+    logic [1:0][29:0] partial_ii;
+    logic [1:0][29:0] partial_qq;
+    logic [1:0][29:0] partial_iq;
+    logic [1:0][29:0] partial_qi;
+
+    assign gain_i = gain_word[15:0];
+    assign gain_q = gain_word[31:16];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        partial_ii <= '0;
+        partial_qq <= '0;
+        partial_iq <= '0;
+        partial_qi <= '0;
+      end else begin
+        partial_ii <= carry_save_product(gain_i, digits_ii);
+        partial_qq <= carry_save_product(gain_q, digits_qq);
+        partial_iq <= carry_save_product(gain_i, digits_iq);
+        partial_qi <= carry_save_product(gain_q, digits_qi);
+      end
+    end
+
+    // D6 real products
     logic signed [29:0] product_ii;
     logic signed [29:0] product_qq;
     logic signed [29:0] product_iq;
     logic signed [29:0] product_qi;
-
-    assign gain_i = gain_word[15:0];
-    assign gain_q = gain_word[31:16];
-    assign sample_i = line_i[3+k];
-    assign sample_q = line_q[3+k];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -160,14 +202,14 @@ module predistorter #(
         product_iq <= '0;
         product_qi <= '0;
       end else begin
-        product_ii <= gain_i * sample_i;
-        product_qq <= gain_q * sample_q;
-        product_iq <= gain_i * sample_q;
-        product_qi <= gain_q * sample_i;
+        product_ii <= partial_ii[0] + partial_ii[1];
+        product_qq <= partial_qq[0] + partial_qq[1];
+        product_iq <= partial_iq[0] + partial_iq[1];
+        product_qi <= partial_qi[0] + partial_qi[1];
       end
     end
 
-    // D6 complex sum
+    // D7 complex sum
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tap_i[k] <= '0;
@@ -179,7 +221,7 @@ module predistorter #(
     end
   end
 
-  // D7 sum of taps
+  // D8 sum of taps
   logic signed [SUM_WIDTH-1:0] tap_sum_i;
   logic signed [SUM_WIDTH-1:0] tap_sum_q;
   logic signed [SUM_WIDTH-1:0] sum_i;
@@ -204,7 +246,7 @@ module predistorter #(
     end
   end
 
-  // D8 rounding and saturation
+  // D9 rounding and saturation
   localparam logic signed [13:0] Y_MAX = 14'sh1FFF;
   localparam logic signed [13:0] Y_MIN = 14'sh2000;
 
@@ -225,6 +267,54 @@ module predistorter #(
       y_q <= saturate(biased_q[SUM_WIDTH-1:14]);
     end
   end
+
+  // radix-4 booth digits of a sample, three bits each as {negative, double, single}
+  function automatic logic [20:0] booth_digits(input logic [13:0] sample);
+    logic [14:0] bits;
+    logic [2:0] group;
+    bits = {sample, 1'b0};
+    for (int j = 0; j < 7; j++) begin
+      group = bits[2*j +: 3];
+      booth_digits[3*j+2] = group[2];
+      booth_digits[3*j+1] = group[2] ? group[1:0] == 2'b00 : group[1:0] == 2'b11;
+      booth_digits[3*j] = group[1] ^ group[0];
+    end
+  endfunction
+
+  function automatic logic [1:0][29:0] full_adders(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    full_adders[0] = a ^ b ^ c;
+    full_adders[1] = {(a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0]), 1'b0};
+  endfunction
+
+  // gain times sample as a sum and carry pair, modulo 2^30
+  function automatic logic [1:0][29:0] carry_save_product(input logic [15:0] gain, input logic [20:0] digits);
+    logic [29:0] row [8];
+    logic [2:0] digit;
+    logic [16:0] multiple;
+    logic [1:0][29:0] level_a;
+    logic [1:0][29:0] level_b;
+    logic [1:0][29:0] level_c;
+    logic [1:0][29:0] level_d;
+    logic [1:0][29:0] level_e;
+
+    // one row per digit, negated by inversion and a one in row 7
+    row[7] = '0;
+    for (int j = 0; j < 7; j++) begin
+      digit = digits[3*j +: 3];
+      multiple = ({17{digit[0]}} & {gain[15], gain}) | ({17{digit[1]}} & {gain, 1'b0});
+      multiple = multiple ^ {17{digit[2]}};
+      row[j] = 30'(signed'(multiple)) << (2 * j);
+      row[7][2*j] = digit[2];
+    end
+
+    // eight rows to two
+    level_a = full_adders(row[0], row[1], row[2]);
+    level_b = full_adders(row[3], row[4], row[5]);
+    level_c = full_adders(level_a[0], level_a[1], level_b[0]);
+    level_d = full_adders(level_b[1], row[6], row[7]);
+    level_e = full_adders(level_c[0], level_c[1], level_d[0]);
+    carry_save_product = full_adders(level_e[0], level_e[1], level_d[1]);
+  endfunction
 
   function automatic logic signed [13:0] saturate(input logic signed [ROUNDED_WIDTH-1:0] value);
     if (value > ROUNDED_WIDTH'(Y_MAX))
