@@ -136,6 +136,8 @@ Registers
    ===  ==============  ======  ==========================================================
 
 A sticky bit that is set in the same cycle as its clearing write stays set.
+After rst_core_n every sticky bit reads 0 until an event after the release
+sets it; an event that the reset interrupts is not reported.
 The phase table resets to 0 in both banks.
 The SRAMs keep their contents through every reset.
 

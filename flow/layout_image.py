@@ -1,0 +1,79 @@
+import os
+import struct
+import zlib
+
+import numpy
+from openroad import Design, Tech
+
+SCALE = 1.25
+WHITE = (255, 255, 255)
+CORE = (236, 236, 236)
+KEEPOUT = (250, 200, 200)
+CHANNEL = (255, 240, 190)
+MACRO = (120, 170, 220)
+MACRO_EDGE = (30, 60, 120)
+PIN = (200, 20, 20)
+
+stage = os.environ["STAGE_DIR"]
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{stage}/tributary.odb")
+block = design.getBlock()
+unit = block.getDbUnitsPerMicron() * SCALE
+die = block.getDieArea()
+width, height = int(die.dx() / unit) + 1, int(die.dy() / unit) + 1
+image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+image[:] = WHITE
+
+
+def pixels(box):
+    x0, x1 = int(box.xMin() / unit), max(int(box.xMin() / unit) + 1, int(box.xMax() / unit))
+    y0, y1 = int(box.yMin() / unit), max(int(box.yMin() / unit) + 1, int(box.yMax() / unit))
+    return slice(height - y1, height - y0), slice(x0, x1)
+
+
+def fill(box, color):
+    image[pixels(box)] = color
+
+
+fill(block.getCoreArea(), CORE)
+for blockage in block.getBlockages():
+    fill(blockage.getBBox(), CHANNEL if blockage.isSoft() else KEEPOUT)
+
+# cell density per pixel
+density = numpy.zeros((height, width))
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    density[pixels(inst.getBBox())] += 1
+shade = numpy.clip(density / 2.0, 0, 1)[..., None]
+cells = numpy.array((20, 90, 40))
+placed = density[..., None] > 0
+image = numpy.where(placed, (image * (1 - shade) + cells * shade).astype(numpy.uint8), image)
+
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        fill(box, MACRO_EDGE)
+        rows, columns = pixels(box)
+        image[rows.start + 2:rows.stop - 2, columns.start + 2:columns.stop - 2] = MACRO
+
+for term in block.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in term.getBPins():
+        box = pin.getBBox()
+        rows, columns = pixels(box)
+        image[max(rows.start - 2, 0):rows.stop + 2, max(columns.start - 2, 0):columns.stop + 2] = PIN
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+png += chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b"")
+with open(f"{stage}/tributary.png", "wb") as output:
+    output.write(png)
+print(f"{stage}/tributary.png: {width} x {height} pixels, {SCALE} um each")

@@ -1,0 +1,26 @@
+read_db $::env(STAGE_DIR)/stitched.odb
+source $::env(FLOW_DIR)/common.tcl
+read_checked_sdc $::env(SDC)
+set_wire_parasitics
+check_constrained
+free_test_controls
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+# repair
+set tie [file rootname [file tail $::env(SLOW_LIB)]]/sky130_fd_sc_hd__conb_1
+repair_tie_fanout -separation 5 $tie/LO
+repair_tie_fanout -separation 5 $tie/HI
+estimate_parasitics -placement
+repair_design
+
+# legalization
+# conb_1 beside some cells breaks the poly spacing rule npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_DIR)/tributary.odb
