@@ -64,6 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=start_phase",
       "+test=phase_a",
       "+test=phase_b",
       "+test=reset_chip",

@@ -29,6 +29,7 @@ VECTOR_LINES = {
     "workload_adv.hex": 16384,
     "bypass_dac.hex": 16384,
     "swap_dac.hex": 16384,
+    "start_phase_dac.hex": 16384,
     "lms_params.hex": 4,
 }
 for case in "ab":

@@ -18,6 +18,8 @@ module tributary_tb;
   localparam int ADAPT_MAX_DELAY = 48;
   localparam int ADAPT_SHIFT = 14;
   localparam int ADAPT_PASSES = 4;
+  localparam int CORE_PULSE_CYCLES = 3;
+  localparam int FLUSH_SAMPLES = 16;
   localparam real CORE_START_NS = 5.0;
   localparam real DRIVE_NS = 2.0;
   localparam longint NEVER = 64'sh7fff_ffff_ffff_ffff;
@@ -63,6 +65,9 @@ module tributary_tb;
   localparam int WORKLOAD_STREAM = 0;
   localparam int BYPASS_STREAM = 1;
   localparam int SWAP_STREAM = 2;
+  localparam int START_PHASE_STREAM = 3;
+  localparam int STREAMS = 4;
+  localparam logic [31:0] OFF_GRID_PHASE = 32'h1234_5678;
 
   logic        clk_core;
   logic        rst_core_n;
@@ -184,11 +189,11 @@ module tributary_tb;
   logic [4:0]  chip_table [CHIP_LINES];
   logic [2:0]  phase_entries [256];
   logic [31:0] workload_gain [TAPS][ENTRIES];
-  logic [27:0] dac_vectors [3][LINES];
+  logic [27:0] dac_vectors [STREAMS][LINES];
   logic [31:0] x_vectors [LINES];
   bit          adv_vectors [LINES];
   bit          gain_used [ENTRIES];
-  int          expected_latency;
+  int          lift_line [STREAMS];
 
   // chip stream
   logic [4:0] chip_pins_word;
@@ -197,6 +202,7 @@ module tributary_tb;
   int chip_sampled_line;
   bit chip_sampled_valid;
   int chip_edges_since_release;
+  int core_settle_edges;
   int chip_skip;
   bit chip_playing;
   int chip_line;
@@ -446,24 +452,26 @@ module tributary_tb;
     for (int n = 0; n < LINES; n++) dac_vectors[BYPASS_STREAM][n] = file_words[n][27:0];
     load_file("swap_dac.hex", LINES);
     for (int n = 0; n < LINES; n++) dac_vectors[SWAP_STREAM][n] = file_words[n][27:0];
+    load_file("start_phase_dac.hex", LINES);
+    for (int n = 0; n < LINES; n++) dac_vectors[START_PHASE_STREAM][n] = file_words[n][27:0];
     load_file("workload_x.hex", LINES);
     for (int n = 0; n < LINES; n++) x_vectors[n] = file_words[n][31:0];
     load_file("workload_adv.hex", LINES);
     for (int n = 0; n < LINES; n++) adv_vectors[n] = file_words[n][0];
 
     // mute lift line
-    expected_latency = -1;
-    for (int n = 0; n < 100 && expected_latency < 0; n++) begin
-      if (dac_vectors[WORKLOAD_STREAM][n] != 0) expected_latency = n;
-    end
-    for (int s = 1; s < 3; s++) begin
-      for (int n = 0; n < 100; n++) begin
-        if (dac_vectors[s][n] != 0) begin
-          if (n != expected_latency) fail($sformatf("vectors: stream %0d lifts its mute at line %0d", s, n));
-          break;
-        end
+    for (int s = 0; s < STREAMS; s++) begin
+      lift_line[s] = -1;
+      for (int n = 0; n < 100 && lift_line[s] < 0; n++) begin
+        if (dac_vectors[s][n] != 0) lift_line[s] = n;
       end
     end
+    for (int s = 1; s <= SWAP_STREAM; s++) begin
+      if (lift_line[s] != lift_line[WORKLOAD_STREAM]) begin
+        fail($sformatf("vectors: stream %0d lifts its mute at line %0d", s, lift_line[s]));
+      end
+    end
+    if (lift_line[START_PHASE_STREAM] < 0) fail("vectors: start phase stream never lifts its mute");
 
     // entries the workload reads
     highest = 0;
@@ -645,7 +653,7 @@ module tributary_tb;
     chip_edges_since_release = rst_chip_n || scan_mode ? chip_edges_since_release + 1 : 0;
     chip_sampled_word = chip_pins_word;
     chip_sampled_line = chip_pins_line;
-    chip_sampled_valid = chip_edges_since_release >= 3 && core_edges_out_of_reset >= 40;
+    chip_sampled_valid = chip_edges_since_release >= 3 && core_edges_out_of_reset >= core_settle_edges;
   endfunction
 
   function automatic void drive_next_chip();
@@ -796,9 +804,9 @@ module tributary_tb;
       fail($sformatf("latency: dac still muted 400 cycles after the epoch at %0d", epoch));
       return;
     end
-    $display("FIGURE epoch_latency_cycles %0d", latency);
-    check(latency == expected_latency,
-          $sformatf("latency: %0d cycles from the epoch at %0d, the vectors give %0d", latency, epoch, expected_latency));
+    if (expect_stream != START_PHASE_STREAM) $display("FIGURE epoch_latency_cycles %0d", latency);
+    check(latency == lift_line[expect_stream], $sformatf("latency: %0d cycles from the epoch at %0d, the vectors give %0d",
+                                                         latency, epoch, lift_line[expect_stream]));
     if (latency_count == 0) latency_first = latency;
     check(latency == latency_first, $sformatf("latency: %0d here, %0d at the first epoch of the run", latency, latency_first));
     latency_count++;
@@ -1315,6 +1323,18 @@ module tributary_tb;
     expect_status(FAULT_BITS | (32'h3 << SYNCED), 32'h3 << SYNCED, "workload");
   endtask
 
+  task automatic test_start_phase();
+    longint epoch;
+    bring_up();
+    setup_tables(0, 1, 32'h1);
+    write_word(START_PHASE, OFF_GRID_PHASE);
+    expect_word(START_PHASE, OFF_GRID_PHASE, "start phase");
+    start_workload(START_PHASE_STREAM, epoch);
+    wait_for_cycle(epoch + LINES + 1);
+    check(dac_checked == LINES, $sformatf("dac: %0d of %0d samples compared", dac_checked, LINES));
+    expect_status(FAULT_BITS | (32'h3 << SYNCED), 32'h3 << SYNCED, "start phase");
+  endtask
+
   task automatic test_phase();
     longint epoch;
     longint next;
@@ -1592,6 +1612,32 @@ module tributary_tb;
     read_capture(1, 0, CAPTURE_LENGTH, 31);
     check_obs_block(0, CAPTURE_LENGTH, 31, start + 3, second_offset, offset, "rst_obs_n after");
     check(expect_until > core_cycle, "rst_obs_n: dac stream left the vectors");
+
+    // core reset at each offset behind an observation reset
+    stop_expecting();
+    for (int delay = 0; delay <= 8; delay++) begin
+      wait_status(OBS_RUNNING, 400, word);
+      wait_for_cycle(core_cycle + 6);
+      #(0.29 * period_ns);
+      fork
+        begin
+          rst_obs_n = 0;
+          #(2.0 * period_ns);
+          rst_obs_n = 1;
+        end
+        begin
+          #(delay * period_ns);
+          rst_core_n = 0;
+          #(10.0 * period_ns);
+          rst_core_n = 1;
+        end
+      join
+      repeat (3) @(posedge clk_core);
+      read_status(word);
+      check((word & STICKY_BITS) == 0,
+            $sformatf("rst_obs_n: STATUS %h after rst_core_n %0d cycles behind rst_obs_n", word, delay));
+    end
+    wait_status(OBS_RUNNING, 400, word);
   endtask
 
   task automatic test_reset_core();
@@ -1744,6 +1790,49 @@ module tributary_tb;
     start_workload(BYPASS_STREAM, epoch);
     wait_for_cycle(epoch + CODE_CYCLES + 40);
     check(expect_until > core_cycle, "rst_core_n: dac stream left the vectors");
+
+    // short pulse in traffic, capture of the first epoch after it
+    wait_for_cycle(epoch + 2 * CODE_CYCLES + 150);
+    short_core_pulse(epoch);
+    wait_status(CAPTURE_DONE, 1600, data);
+    check(core_cycle < epoch + CAPTURE_LENGTH + CODE_CYCLES,
+          $sformatf("rst_core_n: capture done at E+%0d, not started by the epoch after the pulse", core_cycle - epoch));
+    read_capture(0, 0, FLUSH_SAMPLES, 1);
+    for (int j = 0; j < FLUSH_SAMPLES; j++) begin
+      check(cap_tx_read[j] === x_vectors[j + 2],
+            $sformatf("rst_core_n: cap_tx[%0d] = %h, model %h", j, cap_tx_read[j], x_vectors[j + 2]));
+    end
+  endtask
+
+  // x samples taken before the epoch reaches the window show what the halfband held, until the mapper's zeros
+  // flush it. rst_chip_n is pulsed just before, so that the chip side writes in its first cycle and the epoch
+  // follows the core release by 24 cycles.
+  task automatic short_core_pulse(output longint epoch);
+    int line;
+    @(posedge clk_chip);
+    #(chip_period_ns - 0.1 * period_ns);
+    stop_expecting();
+    rst_chip_n = 0;
+    chip_sampled_valid = 0;
+    stop_chips();
+    chip_play_after_release = 1;
+    #(0.6 * period_ns);
+    rst_chip_n = 1;
+    #(7.7 * period_ns);
+    rst_core_n = 0;
+    zero_from = core_cycle + 1;
+    zero_until = NEVER;
+    #(CORE_PULSE_CYCLES * period_ns);
+    rst_core_n = 1;
+
+    // the reader has seen the writer cleared well before the epoch word is sampled
+    core_settle_edges = 8;
+    repeat (2) @(posedge clk_core);
+    write_word(CAPTURE, 32'h1);
+    wait_epoch(epoch, line);
+    core_settle_edges = 40;
+    check(line == 0, $sformatf("stimulus: epoch from chip line %0d after rst_core_n", line));
+    zero_until = epoch;
   endtask
 
   task automatic run_lms_case(input string name, input int index);
@@ -1816,6 +1905,7 @@ module tributary_tb;
     expect_write_error(CAPTURE, 32'h1, 4'hF, "capture armed during a pass");
     expect_write_error(LMS, 32'h100 | 32'(shift), 4'hF, "pass started during a pass");
     expect_word(LMS, 32'(shift), "lms");
+    write_word(LMS, shift == 0 ? 32'd14 : 32'd0);
     write_word(G_OBS, ~g_obs);
     wait_status(LMS_DONE, 9000, status);
     pass_cycles = core_cycle - pass_start;
@@ -2268,6 +2358,7 @@ module tributary_tb;
     chip_sampled_line = -1;
     chip_sampled_valid = 0;
     chip_edges_since_release = 0;
+    core_settle_edges = 40;
     chip_skip = 0;
     chip_playing = 0;
     chip_line = 0;
@@ -2330,6 +2421,7 @@ module tributary_tb;
 
     case (test_name)
       "workload": test_workload();
+      "start_phase": test_start_phase();
       "phase_a", "phase_b": test_phase();
       "reset_chip": test_reset_chip();
       "reset_cfg": test_reset_cfg();
