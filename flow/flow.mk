@@ -76,8 +76,20 @@ $(FLOW)/3_pdn/tributary.odb: $(FLOW)/3_pdn/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/2_floorplan/tributary.odb $(call timed,pdn.tcl) $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
 	cp $(SDC) $(@D)/tributary.sdc
 
+# global placement
+# kept apart from legalization and repair, because it takes most of the flow's time
+GLOBAL_INPUTS := $(FLOW)/3_pdn/tributary.odb $(SDC) flow/common.tcl flow/global_place.tcl
+
+$(FLOW)/4_global/inputs.sha: FORCE $(GLOBAL_INPUTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(GLOBAL_INPUTS)
+
+$(FLOW)/4_global/global_place.odb: $(FLOW)/4_global/inputs.sha
+	rm -f $(@D)/time.txt
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/3_pdn/tributary.odb $(call timed,global_place.tcl) $(OPENROAD) -log $(@D)/global_place.log flow/global_place.tcl
+
 # placement
-PLACE_INPUTS := $(FLOW)/3_pdn/tributary.odb $(SDC) flow/common.tcl flow/global_place.tcl flow/scan.py flow/place.tcl flow/report.tcl flow/layout_image.py
+PLACE_INPUTS := $(FLOW)/4_global/global_place.odb $(SDC) flow/common.tcl flow/scan.py flow/place.tcl flow/report.tcl flow/layout_image.py
 
 $(FLOW)/4_place/inputs.sha: FORCE $(PLACE_INPUTS)
 	@mkdir -p $(@D)
@@ -85,7 +97,7 @@ $(FLOW)/4_place/inputs.sha: FORCE $(PLACE_INPUTS)
 
 $(FLOW)/4_place/tributary.odb: $(FLOW)/4_place/inputs.sha
 	rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/3_pdn/tributary.odb $(call timed,global_place.tcl) $(OPENROAD) -log $(@D)/global_place.log flow/global_place.tcl
+	cp $(FLOW)/4_global/global_place.odb $(@D)/global_place.odb
 	STAGE_DIR=$(@D) $(call timed,scan.py) $(OPENROAD_PYTHON) -log $(@D)/scan.log flow/scan.py
 	STAGE_DIR=$(@D) $(call timed,place.tcl) $(OPENROAD) -log $(@D)/place.log flow/place.tcl
 	STAGE_DIR=$(@D) $(call timed,report.tcl) $(OPENROAD) -log $(@D)/report.log flow/report.tcl

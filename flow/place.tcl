@@ -19,6 +19,12 @@ repair_design
 # conb_1 beside some cells breaks the poly spacing rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# setup repair against ideal clocks, with the test controls held as in func
+hold_test_controls
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

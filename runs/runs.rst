@@ -1,0 +1,19 @@
+Runs
+====
+
+Each run is a ``make`` of the flow on the commit named; placement runs are
+judged with ideal clocks at ss_100C_1v60, 5% derates and 0.37 ns setup
+uncertainty, hold at ss and ff_n40C_1v95.
+Overflow and DRC counts need global and detailed routing, which no run has
+reached yet.
+
+.. table:: Runs
+
+   ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
+   run                 stage       WNS (ns)   TNS (ns)    hold (ns)   overflow  DRC  size          record
+   ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
+   first synthesis     synthesis   n/a        n/a         n/a         n/a       n/a  82,902 cells  first-synthesis.rst
+   placement 1         placement   -3.35      -385.97     0.04 (ff)   n/a       n/a  2.68 mm2 46%  placement-1.rst
+   placement 2         placement   -2.56      -196.80     0.02 (ff)   n/a       n/a  2.75 mm2 46%  placement-2.rst
+   placement 3         placement   -0.01      -0.01       0.03 (ff)   n/a       n/a  2.75 mm2 46%  placement-3.rst
+   ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
