@@ -35,8 +35,8 @@ clocks.
 Clock trees with the scheduled offsets, routing, GDS, the full sign-off run,
 coverage and the clock report are not built yet, and the RTL is not frozen.
 
-The figures below come from commit e272ba6 (RTL, bench, model) with the flow
-of the commit that adds this README, in the runs named.
+The figures below come from commit f77a347 (the RTL, bench and model are
+those of e272ba6), in the runs named.
 
 Targets against results
 -----------------------
