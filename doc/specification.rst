@@ -578,3 +578,109 @@ Port 0 is read-write and port 1 is read-only, both on clk_core.
 The SRAMs are not cleared by any reset.
 ``DPD_TAPS`` (2 to 4, 3 in this design) sets the number of gain tables.
 Each tap brings one gain SRAM and about 3,600 cells.
+
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, and its core is sized so that the standard
+cells, tap cells and macros at the end of the floorplan stage (scan
+flip-flops in place) cover 45% of it.
+The PLL keep-out is a square at the north-east corner, a fifth of the die
+width on a side, and holds no cell and no wire of the block, power included.
+
+.. table:: Placement of the units and macros
+
+   ===================================  =======================================================================
+   place                                content
+   ===================================  =======================================================================
+   north row, west of the keep-out      cap_tx0, cap_tx1, cap_obs0 (R0, port 0 south), flush with the core
+                                        edge, 90 um channels
+   middle row                           gain0, gain1, gain2 (MX, port 1 south to the datapath, port 0 north
+                                        to the LMS engine), 100 um channels
+   south-east corner                    cap_obs1 (MX, port 0 north), flush with the south and east core edges
+   band between the rows                LMS engine, capture unit
+   south band, west to east             chip crossing and mapper, halfband, Farrow, predistorter under the
+                                        gain row, output stage at the DAC pins
+   east edge below the keep-out         observation crossing at its pins
+   west edge                            AXI4-Lite slave and settings
+   ===================================  =======================================================================
+
+No macro is rotated, so every macro's met4 supply bars cross the horizontal
+met5 straps.
+In R0 the macro has port 0's data, mask and low address pins on its south
+edge and its clock, select and high address pins on its west edge, and port
+1's pins on the north and east edges, so MX turns port 0 north.
+Soft placement blockages cover the mouths of the channels between macros.
+Signals route on met1 to met4, so nothing crosses a macro.
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps,
+with met5 over the macros joined to their met4 supply pins, and it is fed at
+the ends of the met5 straps on the west and east die edges.
+
+.. table:: Pins
+
+   ============================  ========================================================================
+   edge                          ports
+   ============================  ========================================================================
+   west                          s_axi_*, clk_cfg, rst_cfg_n (north of the middle row), chip_*,
+                                 clk_chip, rst_chip_n (south band)
+   east, below the keep-out      obs_i, obs_q, clk_obs, rst_obs_n
+   south                         dac_i, dac_q, below the output stage
+   north, west of the keep-out   clk_core next to the keep-out, rst_core_n, scan_en, scan_mode,
+                                 scan_in, scan_out
+   ============================  ========================================================================
+
+
+Sizes and margins
+-----------------
+
+.. table:: Main sizes (placement 3)
+
+   ==================================  ===========================================================
+   item                                value
+   ==================================  ===========================================================
+   SRAM macro                          683.10 x 416.54 um, 0.2845 mm2, seven in all (1.99 mm2)
+   cells after synthesis               88,995 (7,139 flip-flops), 0.57 mm2 of standard cells
+   die                                 3029.88 x 2019.92 um (6.12 mm2)
+   starting utilization                44.97% at the end of the floorplan stage
+   PLL keep-out                        605.97 um square
+   utilization after placement         46%
+   ==================================  ===========================================================
+
+The cell count is about 2.3 times the first estimate of 38,000 cells,
+mainly because the delay-oriented mapping of the multipliers and adders uses
+many small cells; the standard-cell area is within 15% of the 0.50 mm2 that
+the die was first sized for.
+Synthesized alone, the units take about 2,900 cells (mapper and phase
+table), 10,100 (halfband), 28,500 (Farrow), 27,900 (predistorter with its
+three taps, about 9,000 a tap), 17,100 (adaptation) and 1,900 (AXI slave,
+registers and output stage).
+
+.. table:: Timing budget of a clk_core stage at ss_100C_1v60
+
+   ==========================================  ========
+   item                                        ns
+   ==========================================  ========
+   period                                      12.218
+   setup uncertainty                           0.37
+   scan flip-flop clock to output (typical)    0.75
+   scan flip-flop setup                        0.70
+   left for logic and wires                    10.4
+   ==========================================  ========
+
+A 16 x 16 product takes about 9 ns of logic at ss, so every product is
+split over two stages.
+
+.. table:: Other margins
+
+   ==========================================  ======================================================
+   item                                        margin
+   ==========================================  ======================================================
+   epoch latency at the port                   30 cycles against 32
+   chip FIFO                                   each word waits 2 cycles for its pop at 8:1 clocks, so
+                                               the FIFO holds one word and absorbs phase wander of up
+                                               to about 2 cycles either way between epochs
+   observation FIFO                            the writer sees at most 7 of 8 words and the reader at
+                                               least 1, for wander up to 0.45 cycle
+   placed setup slack at ss (ideal clocks)     -0.01 ns before the advance offset
+   ==========================================  ======================================================
