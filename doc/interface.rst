@@ -3,7 +3,7 @@ tributary interface
 
 This document specifies what is seen at the ports and registers of
 ``tributary``.
-Cycle timing inside the block is given in :doc:`specification`.
+Cycle timing inside the block is given in the specification (tributary specification).
 
 
 Ports

@@ -11,7 +11,7 @@ samples.
 The block is implemented flat as one level, ``tributary``, in sky130hd with
 seven ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 
-The ports and registers are specified in :doc:`interface`.
+The ports and registers are specified in the interface chapter (tributary interface).
 This document gives the function, the cycle timing that the reference model
 and the testbench rely on, the clocking, the memories, the floorplan and the
 derived sizes and margins.
@@ -536,7 +536,7 @@ Resets and modes
 ----------------
 
 Each domain has its own active-low reset port.
-The effect of each reset alone is given in :doc:`interface`.
+The effect of each reset alone is given in the interface chapter.
 rst_core_n, rst_chip_n and rst_obs_n are asserted asynchronously and
 released through a two-flop synchronizer of their domain.
 rst_cfg_n is synchronized in both directions, so the AXI slave's registers,
@@ -567,17 +567,17 @@ Port 0 is read-write and port 1 is read-only, both on clk_core.
 
 .. table:: SRAM instances
 
-   ==================  =========================================  ==============================================  ======================
-   instance            content                                    port 0                                          port 1
-   ==================  =========================================  ==============================================  ======================
-   gain0 to gain2      tap k gain table, 512 x (I, Q), Q2.14      LMS read-modify-write, AXI when the LMS is idle predistorter, every cycle
-   cap_tx0, cap_tx1    predistorter inputs 0 to 511, 512 to 1023  capture writes, LMS and AXI access              unused, deselected
-   cap_obs0, cap_obs1  observation samples 0 to 511, 512 to 1023  capture writes, LMS and AXI access              unused, deselected
-   ==================  =========================================  ==============================================  ======================
+   ==================  =========================================  ================================================  ======================
+   instance            content                                    port 0                                            port 1
+   ==================  =========================================  ================================================  ======================
+   gain0 to gain2      tap k gain table, 512 x (I, Q), Q2.14      LMS read-modify-write, AXI when the LMS is idle   predistorter, every cycle
+   cap_tx0, cap_tx1    predistorter inputs 0 to 511, 512 to 1023  capture writes, LMS and AXI access                unused, deselected
+   cap_obs0, cap_obs1  observation samples 0 to 511, 512 to 1023  capture writes, LMS and AXI access                unused, deselected
+   ==================  =========================================  ================================================  ======================
 
 The SRAMs are not cleared by any reset.
 ``DPD_TAPS`` (2 to 4, 3 in this design) sets the number of gain tables.
-Each tap brings one gain SRAM and about 3,600 cells.
+Each tap brings one gain SRAM and its share of the predistorter logic (see Sizes and margins).
 
 
 Floorplan

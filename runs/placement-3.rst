@@ -37,9 +37,9 @@ After it, at ss_100C_1v60 with ideal clocks::
 .. table:: Before and after
 
    ===========================  ==========  ==========  ==========
-   figure                       run 2       run 3       run 3
-                                            (repair_    (with
-                                            design)     repair)
+   figure                       run 2       run 3,      run 3,
+                                            before      after
+                                            repair      repair
    ===========================  ==========  ==========  ==========
    WNS at ss (ns)               -2.56       -1.21       -0.01
    TNS at ss (ns)               -196.80     -32.09      -0.01
