@@ -1,0 +1,91 @@
+Verification plan
+=================
+
+The RTL is checked against the reference model in ``model/``, which is
+cycle-exact from the retimed epoch and bit-exact in every unit.
+The model writes the expected streams into ``tests/cases/``, and the
+top-level testbench ``tb/tributary_tb.sv`` drives only the ports, computes the
+retimed epoch from the chip and clock edges it drives, and compares the DAC
+port and the memories read back over AXI with those streams.
+Every run ends with ``BENCH PASS`` or prints ``BENCH FAIL`` with the cycle and
+the values, and each run has a watchdog.
+
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - review findings
+   * - workload
+     - sustained 3:4 traffic with the predistorter on, DAC bit-exact over 16,384 cycles, a capture whose 1,024 transmit slots equal the model and whose observation slots are consecutive, ``dac_samples_per_cycle`` and the power activity
+     - R1, R2, R8
+   * - start_phase
+     - DAC bit-exact with START_PHASE 0x12345678, which sets the low bits of the Farrow's squared fraction
+     -
+   * - phase_a, phase_b
+     - clk_chip phases and a period off by a few hundred ppm, so that epoch words appear one cycle early or late against the advance pattern; faults and resets make new muted epochs, each with its latency; an off-nominal RATIO reaches CHIP_UNDERFLOW, mutes the DAC and recovers at the next epoch
+     - R2, R3, C1
+   * - reset_chip
+     - rst_chip_n in traffic: CHIP_RESTART, muted DAC, recovery and latency at the next epoch, access in the first cycle after the reset
+     - R3
+   * - reset_cfg
+     - rst_cfg_n in the middle of AXI writes: the DAC stays bit-exact, settings are unchanged, ready signals drop and return
+     - R4, C3
+   * - reset_obs
+     - rst_obs_n in traffic: OBS_RESTART, the observation stream resumes with constant latency; a core reset swept across an observation reset leaves every sticky bit at 0
+     - R6
+   * - reset_core
+     - rst_core_n during an LMS pass: every gain entry holds a whole value of its own update sequence, the DAC is zero in reset, AXI gets SLVERR, the mapper waits for an epoch; a short core reset followed quickly by an epoch
+     - R7
+   * - lms
+     - two LMS passes on captures and tables written over AXI, tables read back bit-exact; LMS_SHIFT and G_OBS rewritten during a pass have no effect; partial-strobe gain writes get SLVERR and change nothing
+     - R9, C2
+   * - axi
+     - back-pressure on B and R, AW before W and W before AW, a read and a write together, unmapped addresses, partial strobes on registers, full gain writes that collide with predistorter reads (each DAC sample equals the old-table or new-table prediction), bank swap at the epoch
+     - R9
+   * - obs_drift
+     - clk_obs phase wandering by 0.2 cycle in both directions: no observation overflow or underflow, constant latency
+     - R6, C4
+   * - adapt
+     - closed loop through a compressing amplifier model with a loop delay: the bench measures the delay from a capture in bypass, programs LOOP_DELAY and G_OBS, and the error power falls over four passes
+     -
+
+The SRAM simulation model (``tb/sram_model.v``) follows the kit's model and
+returns the complement of the stored word on a port-1 read that collides
+with a port-0 write, so that a missing collision bypass changes the DAC in a
+two-state simulator.
+
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - check
+     - what it holds
+     - state
+   * - ``model/test_model.py``
+     - advance pattern, latency, bypass, LMS with a perfect loop, halfband response, vectors equal to a fresh run
+     - in CI
+   * - ``scripts/four_state_sim.py``
+     - no control output unknown after reset, in a four-state simulation of a netlist
+     - in CI on the synthesized netlist
+   * - ``scripts/check_floorplan.py``
+     - starting utilization, keep-out, pin sides, macro orientations and rows, chains, routing layers
+     - in CI on the placed database
+   * - ``scripts/scan_shift_sim.py``
+     - a pattern flushed through every chain of the stitched netlist
+     - shown on a stitched netlist; the flow does not yet write one
+   * - clock report
+     - insertion delay, skew, each offset planned against extracted at ss, tt and ff, hold-buffer area, utilization, and the SRAM output-hold window at each corner: the capturing flip-flop's clock may arrive no later after the SRAM's than the corner's window less the derates of both clock branches, the 0.05 ns hold uncertainty and the flip-flop's hold time
+     - planned with the clock-tree stage
+   * - coverage
+     - 90% of lines and branches over all runs
+     - planned

@@ -20,7 +20,7 @@ corner, logic in the bands between the rows.
 The reference manual is in [doc/](doc/): the specification with clocking
 ([doc/specification.rst](doc/specification.rst)), the ports and registers
 ([doc/interface.rst](doc/interface.rst)), the unit interfaces
-([doc/units.rst](doc/units.rst)), the integration notes and the design review
+([doc/units.rst](doc/units.rst)), the verification plan, the integration notes and the design review
 table ([doc/design_review.rst](doc/design_review.rst)).
 Run records are in [runs/](runs/runs.rst).
 
