@@ -78,9 +78,10 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-On this machine it takes about 75 minutes, 40 to 50 of them in global
-placement; that is well inside the 180-minute limit but over the 20 minutes
-that CI aims at.
+A run of `.ci/run` on a clean clone of commit d5f36b1 took 52 minutes on
+this machine, 38 of them in global placement; that is well inside the
+180-minute limit but over the 20 minutes that CI aims at.
+Its placed timing equalled placement 3 (WNS -0.01 ns, TNS -0.01 ns).
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make early`, `make check-floorplan`, `make four-state`, `make vectors`
