@@ -16,7 +16,7 @@ vectors:
 	python3 model/generate_cases.py
 
 function-signoff:
-	signoff run signoff/tributary.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/tributary.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 four-state: $(FLOW)/1_synth/tributary.v
 	python3 scripts/four_state_sim.py $<

@@ -40,13 +40,13 @@ Bench runs are named by their ``+test`` argument.
    * - R5
      - high
      - An SRAM clocked 1 ns early drives its read data to X before the late capture flip-flop samples it; static timing has no arc for it.
-     - The ram offset is 0.5 ns at ss, and the clock report       c checks the capture window at every corner (see C5).        b
-     - lock report of the routed design (not uilt yet)
+     - The ram offset is 0.5 ns at ss, and the clock report checks the capture window at every corner (see C5).
+     - clock report of the routed design (not built yet)
    * - R6
      - high
-     - Observation words become visible after 2 or 3 cycles, so   T a read-when-not-empty reader slips a sample silently.
-     - he read side starts at a set fill and then pops every      b cycle with sticky underflow and overflow bits.
-     - ench ``obs_drift`` and ``reset_obs``
+     - Observation words become visible after 2 or 3 cycles, so a read-when-not-empty reader slips a sample silently.
+     - The read side starts at a set fill and then pops every cycle with sticky underflow and overflow bits.
+     - bench ``obs_drift`` and ``reset_obs``
    * - R7
      - medium
      - An asynchronous reset inside the macro's setup window writes a mixed address, and the tables start random.

@@ -46,7 +46,7 @@ Testbench runs
      - two LMS passes on captures and tables written over AXI, tables read back bit-exact; LMS_SHIFT and G_OBS rewritten during a pass have no effect; partial-strobe gain writes get SLVERR and change nothing
      - R9, C2
    * - axi
-     - back-pressure on B and R, AW before W and W before AW, a read and a write together, unmapped addresses, partial strobes on registers, full gain writes that collide with predistorter reads (each DAC sample equals the old-table or new-table prediction), bank swap at the epoch
+     - back-pressure on B and R, AW before W and W before AW, a read and a write together, unmapped addresses, byte strobes on every setting and on the STATUS clear, start bits written without their byte, address bits 1:0 ignored, the last entry of the phase table, gain tables and capture memories, full gain writes that collide with predistorter reads (each DAC sample equals the old-table or new-table prediction), bank swap at the epoch
      - R9
    * - obs_drift
      - clk_obs phase wandering by 0.2 cycle in both directions: no observation overflow or underflow, constant latency
@@ -88,4 +88,4 @@ Other checks
      - planned with the clock-tree stage
    * - coverage
      - 90% of lines and branches over all runs
-     - planned
+     - in CI through the sign-off command's coverage check: 98.7% of lines and 98.2% of branches

@@ -996,6 +996,13 @@ module tributary_tb;
     check(data === expected, $sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
   endtask
 
+  task automatic write_strobed(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [1:0] response;
+    axi_write_ext(address, data, strobe, 0, 0, 0, response);
+    check(response === OKAY,
+          $sformatf("axi: write of %h to %h with strobes %b answered %b", data, address, strobe, response));
+  endtask
+
   task automatic expect_write_error(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                     input string what);
     logic [1:0] response;
@@ -1262,6 +1269,8 @@ module tributary_tb;
     expect_stream_from(stream, epoch);
     measure_latency(epoch);
     expect_status(FAULT_BITS | (32'h1 << SYNCED), (32'h1 << CHIP_UNDERFLOW) | (32'h1 << SYNCED), "chip gap");
+    write_strobed(STATUS, 32'hFFFF_FFFF, 4'b1110);
+    expect_status(32'h1 << CHIP_UNDERFLOW, 32'h1 << CHIP_UNDERFLOW, "status clear without byte 0");
     write_word(STATUS, STICKY_BITS);
   endtask
 
@@ -2007,6 +2016,71 @@ module tributary_tb;
     collision_running = 0;
   endtask
 
+  // settings written here take effect only at an epoch, and none comes before they are restored
+  task automatic check_register_strobes();
+    logic [15:0] last_gain;
+    logic [15:0] last_tx;
+    logic [15:0] last_obs;
+    logic [15:0] last_table;
+    logic [1:0] response;
+
+    // byte lanes of each setting
+    write_strobed(RATIO, 32'h89AB_CDEF, 4'b0001);
+    expect_word(RATIO, 32'hC000_00EF, "ratio strobes");
+    write_strobed(RATIO, 32'h89AB_CDEF, 4'b0110);
+    expect_word(RATIO, 32'hC0AB_CDEF, "ratio strobes");
+    write_strobed(RATIO, 32'h0000_0000, 4'b0000);
+    expect_word(RATIO, 32'hC0AB_CDEF, "ratio strobes");
+    write_strobed(RATIO, 32'h89AB_CDEF, 4'b1000);
+    expect_word(RATIO, 32'h89AB_CDEF, "ratio strobes");
+    write_word(RATIO, 32'hC000_0000);
+    expect_word(RATIO, 32'hC000_0000, "ratio strobes");
+    write_strobed(START_PHASE, 32'hFFFF_FFFF, 4'b1010);
+    expect_word(START_PHASE, 32'hFF00_FF00, "start phase strobes");
+    write_strobed(START_PHASE, 32'h1234_5678, 4'b0101);
+    expect_word(START_PHASE, 32'hFF34_FF78, "start phase strobes");
+    write_word(START_PHASE, 32'h0);
+    expect_word(START_PHASE, 32'h0, "start phase strobes");
+    write_strobed(CONTROL, 32'hFFFF_FFFE, 4'b1110);
+    expect_word(CONTROL, 32'h1, "control strobes");
+    write_strobed(LOOP_DELAY, 32'hFFFF_FFFF, 4'b1110);
+    expect_word(LOOP_DELAY, 32'h4, "loop delay strobes");
+    write_strobed(CAPTURE_DELAY, 32'h0000_1234, 4'b0001);
+    expect_word(CAPTURE_DELAY, 32'h0000_0034, "capture delay strobes");
+
+    // start bits whose byte is not strobed
+    write_strobed(CAPTURE, 32'hFFFF_FFFF, 4'b1110);
+    write_strobed(LMS, 32'h0000_0115, 4'b0001);
+    expect_status(32'h3 << CAPTURE_BUSY, 32'h0, "start bits without their strobe");
+    expect_word(LMS, 32'h0000_0015, "lms strobes");
+    write_word(LMS, 32'h0000_000E);
+
+    // address bits 1:0
+    write_word(16'(CAPTURE_DELAY + 3), 32'h0000_0606);
+    expect_word(16'(CAPTURE_DELAY + 1), 32'h0000_0606, "address bits 1:0");
+    expect_word(16'(ID + 2), 32'h5452_4942, "address bits 1:0");
+
+    // last entry of each table and memory
+    last_table = 16'(PHASE_TABLE + 512 + 4 * 127);
+    expect_word(last_table, {29'h0, phase_entries[255]}, "last phase table entry");
+    write_strobed(last_table, {29'h0, ~phase_entries[255]}, 4'b1110);
+    expect_word(last_table, {29'h0, phase_entries[255]}, "phase table write without byte 0");
+    last_gain = 16'(GAIN + 2048 * (TAPS - 1) + 4 * (ENTRIES - 1));
+    write_word(last_gain, 32'h5A5A_A5A5);
+    expect_word(last_gain, 32'h5A5A_A5A5, "last gain entry");
+    axi_write_ext(last_gain, 32'h0, 4'b0111, 0, 0, 0, response);
+    check(response === SLVERR, $sformatf("last gain entry: write with three strobes answered %b", response));
+    expect_word(last_gain, 32'h5A5A_A5A5, "last gain entry after a partial write");
+    write_word(last_gain, workload_gain[TAPS - 1][ENTRIES - 1]);
+    last_tx = 16'(CAP_TX + 4 * (CAPTURE_LENGTH - 1));
+    last_obs = 16'(CAP_OBS + 4 * (CAPTURE_LENGTH - 1));
+    write_word(last_tx, 32'h1357_9BDF);
+    write_word(16'(last_obs + 2), 32'h2468_ACE0);
+    expect_word(last_tx, 32'h1357_9BDF, "last cap_tx sample");
+    expect_word(16'(last_obs + 1), 32'h2468_ACE0, "last cap_obs sample");
+    check(epoch_count == 0, "register strobes: an epoch came before the settings were restored");
+  endtask
+
   task automatic test_axi();
     longint epoch;
     logic [31:0] data;
@@ -2019,6 +2093,7 @@ module tributary_tb;
     bring_up();
     setup_tables(1, 1, 32'h1);
     write_word(LOOP_DELAY, 4);
+    check_register_strobes();
 
     // predictor against the vectors
     for (int n = 40; n < LINES; n++) begin
@@ -2114,6 +2189,8 @@ module tributary_tb;
     expect_read_error(16'(CAP_TX + 4 * 5), "capture read while armed");
     expect_write_error(16'(CAP_OBS + 4 * 5), 32'h0, 4'hF, "capture write while armed");
     wait_status(CAPTURE_DONE, 4000, data);
+    write_strobed(STATUS, 32'hFFFF_FFFF, 4'b1101);
+    expect_status(32'h1 << CAPTURE_DONE, 32'h1 << CAPTURE_DONE, "status clear without byte 1");
     write_word(STATUS, 32'h1 << CAPTURE_DONE);
     expect_status(32'h3 << CAPTURE_BUSY, 32'h0, "capture idle");
 
