@@ -7,7 +7,7 @@ all: place
 include flow/flow.mk
 
 # checks
-.PHONY: ci model-check vectors function-signoff four-state
+.PHONY: ci model-check vectors function-signoff four-state signoff clock-report
 
 model-check:
 	python3 model/test_model.py
@@ -22,3 +22,10 @@ four-state: $(FLOW)/1_synth/tributary.v
 	python3 scripts/four_state_sim.py $<
 
 ci: model-check function-signoff place four-state check-floorplan early
+
+clock-report: $(FLOW)/5_repair/tributary.odb
+	python3 scripts/clock_report.py $< --floorplan $(FLOW)/2_floorplan/tributary.odb --report $(FLOW)/5_repair/clock_report.txt
+
+# the whole sign-off on the final layout, with the project's own checks
+signoff: final
+	scripts/run_signoff.sh $(FLOW) build/signoff/steps

@@ -518,7 +518,7 @@ SRAM clock pins and to the advance loop for their scheduled offsets.
    offset    members                                  ss / tt / ff (ns)   path it rescues
    ========  =======================================  ==================  ============================================
    ram       clk0 and clk1 of all SRAMs               0.50 / 0.35 / 0.25  read data after the falling edge to D4
-   advance   acc, adv, mu and q2 registers            0.80 / 0.55 / 0.40  adv to the clock-gate enables
+   advance   acc, adv, mu and mu_square registers     0.80 / 0.55 / 0.40  adv to the clock-gate enables
    ========  =======================================  ==================  ============================================
 
 Each offset is at most 1.5 ns and must lie within 0.2 ns of its plan at
@@ -684,3 +684,4 @@ split over two stages.
                                                least 1, for wander up to 0.45 cycle
    placed setup slack at ss (ideal clocks)     -0.01 ns before the advance offset
    ==========================================  ======================================================
+

@@ -83,9 +83,69 @@ Other checks
    * - ``scripts/scan_shift_sim.py``
      - a pattern flushed through every chain of the stitched netlist
      - shown on a stitched netlist; the flow does not yet write one
-   * - clock report
-     - insertion delay, skew, each offset planned against extracted at ss, tt and ff, hold-buffer area, utilization, and the SRAM output-hold window at each corner: the capturing flip-flop's clock may arrive no later after the SRAM's than the corner's window less the derates of both clock branches, the 0.05 ns hold uncertainty and the flip-flop's hold time
-     - planned with the clock-tree stage
+   * - clock report (``scripts/clock_report.py``)
+     - insertion delay, skew, scheduled offsets, SRAM output hold, hold-buffer area and utilization (see Clock report)
+     - on the clock-tree database and in ``make signoff``
    * - coverage
      - 90% of lines and branches over all runs
      - in CI through the sign-off command's coverage check: 98.7% of lines and 98.2% of branches
+
+
+Clock report
+------------
+
+``scripts/clock_report.py`` times the database at ss, tt and ff and writes a
+table for each corner and a summary.
+Each corner is timed in an OpenROAD session of its own with only that
+corner's Liberty view and the SRAM's typical view loaded, because the latency
+of a generated clock mixes the corners when several are loaded.
+The clocks are propagated, and the parasitics are read from the corner's SPEF
+when one is given and are otherwise estimated from placement.
+A clock arrival is the latency at a clock pin midway between early and late.
+
+.. list-table:: Clock report checks
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - check
+     - measured
+     - limit
+   * - insertion delay
+     - latest register clock-pin arrival of each clock
+     - 3.5 ns at ss
+   * - skew
+     - spread of the register arrivals of clk_core and clk_cfg together without the advance registers, of clk_chip and of clk_obs
+     - 0.6 ns at each corner
+   * - scheduled offsets
+     - mean arrival of the clk_core registers without an offset, less the arrival of each member
+     - every member within 0.2 ns of the plan at each corner, none over 1.5 ns
+   * - SRAM output hold
+     - margin of every register behind an SRAM data output
+     - 0 ns or more at each corner
+   * - hold-buffer area
+     - cells named hold followed by a number, against the standard cells other than taps, fillers and decaps
+     - under 8%
+   * - starting utilization
+     - standard cells, tap cells and macros over the core at the end of the floorplan stage
+     - reported against the 45% plan
+
+The ram group is clk0 and clk1 of every SRAM.
+The advance group is the Farrow's acc, mu and mu_square registers and the
+adv flip-flop, which synthesis names after a unit that it feeds
+(``adaptation.adv_reg``).
+
+Every register whose D input is reached from dout0 or dout1 through
+combinational logic is paired with clk0 or clk1 of the same SRAM.
+Its margin is the corner's window less the capture arrival after the SRAM's,
+5% of both arrivals for the derates, the 0.05 ns hold uncertainty and the
+flip-flop's Liberty hold time at the corner, the larger of rise and fall.
+The window is the SRAM's typical output hold of 1.0 ns scaled like the ram
+offset: 1.43 ns at ss, 1.0 ns at tt and 0.71 ns at ff.
+No credit is taken for the logic between the SRAM and the flip-flop or for
+the part of the tree that both clock branches share.
+
+A missing file, an empty group, a member without a clock arrival, a register
+without a hold check or a result line that does not parse fails the report,
+which then exits with 1.
+The report was seen to fail on a group that matches no register, on a
+database without a clock tree and on a missing parasitics file.

@@ -1,5 +1,7 @@
-include = "signoff/tributary.limits.toml"
+include = ["signoff/tributary.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# a flat block of about 100,000 cells with seven macros
+patience = 3
 
 [files]
 synth = "build/flow/1_synth/tributary.v"
@@ -14,9 +16,95 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the kit's LEF has no antenna values; the flow's copy gives each input a gate area
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model.v"]
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM's Liberty limits input transition on these pins to 0.04 ns, which no cell of the library meets; the SDC holds them to 0.75 ns"
 
 [power]
 workload = "test=workload"
+
+# write pointers, overflow toggles and writer activity into clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["chip_crossing.link.pointer_sync.d[*]_reg", "chip_crossing.link.overflow_toggle_reg", "chip_crossing.link.write_active_reg",
+        "obs_crossing.link.pointer_sync.d[*]_reg", "obs_crossing.link.overflow_toggle_reg", "obs_crossing.link.write_active_reg"]
+to = ["chip_crossing.link.pointer_sync.stage[*]_reg", "obs_crossing.link.pointer_sync.stage[*]_reg"]
+stages = 3
+reason = "the Johnson-coded write pointer changes one bit per push and the overflow toggle and writer activity change at most once per clk_chip or clk_obs cycle, so each bit crosses alone through three flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["chip_crossing.link.write_active_reg", "obs_crossing.link.write_active_reg"]
+to = ["chip_crossing.link.idle_sync.stage[*]_reg", "obs_crossing.link.idle_sync.stage[*]_reg"]
+reason = "the writer's reset or clear reaches the read side through two flip-flops, one stage fewer than the pointer, so the read side learns of that reset no later than of the pointer change it causes"
+
+# read pointers and reader state into the write clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["chip_crossing.read_ptr[*]_reg"]
+stages = 3
+reason = "the Johnson-coded read pointer of the chip FIFO changes one bit per pop and crosses to clk_chip through three flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["obs_crossing.read_ptr[*]_reg"]
+reason = "the Johnson-coded read pointer of the observation FIFO changes one bit per pop and crosses to clk_obs through two flip-flops, because a third stage would bring the write side to full"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["chip_crossing.link.reader_ready_reg", "obs_crossing.link.reader_ready_reg"]
+reason = "reader_ready is a level that rises once after the read side saw the writer cleared and falls only with the clk_core reset, and it reaches each write side through two flip-flops"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["chip_crossing.words[*]_reg", "chip_crossing.epoch_flags[*]_reg"]
+reason = "a chip FIFO word, epoch flag included, is read only from a slot that the synchronized write pointer shows as written, and it holds from its push until the read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["obs_crossing.words[*]_reg"]
+reason = "an observation FIFO word is taken into zr only when the synchronized write pointer shows the FIFO not empty, and it holds from its push until the read pointer has passed it"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_chip_n", "rst_obs_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer clocked by its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "rst_cfg_n enters the data input of a two-flop synchronizer on clk_cfg, so both its assertion and its release reach the AXI slave at a clk_cfg edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_chip_n", "rst_obs_n"]
+modes = ["shift"]
+reason = "scan_mode holds every reset synchronizer output inactive, so in shift the asynchronous resets clear only their synchronizer flip-flops, whose outputs feed the scan chain through plain scan muxes"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop with a scan flip-flop and stitches the nine chains after global placement, and the RTL ties the chain outputs to 0"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (00) or SLVERR (10) only, so the low bit of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits 1:0 are ignored, because every register and memory word is 32 bits wide"

@@ -1,0 +1,167 @@
+set group_root sky130_fd_sc_hd__buf_16
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
+set offset_tolerance 0.05e-9
+set parasitics_stale 1
+
+# new nets have no parasitics until they are estimated again
+proc refresh_parasitics {} {
+    if {$::parasitics_stale} {
+        estimate_parasitics -placement
+        set ::parasitics_stale 0
+    }
+}
+
+# clock arrival of a pin at one corner, midway between early and late
+proc arrival_at {pin clock corner} {
+    refresh_parasitics
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock $corner]} {
+        error "no $clock arrival at [get_full_name $pin]"
+    }
+    return [dict get $times $clock $corner]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean_arrival {iterms clock corner} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival_at [sta_pin $iterm] $clock $corner]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# mean register arrival of each clock, leaving out the given instances
+proc register_means {corner skip} {
+    refresh_parasitics
+    set sums {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set total 0.0
+        set count 0
+        dict for {pin corners} $pins {
+            if {[[sta::sta_to_db_inst [$pin instance]] getName] in $skip} continue
+            set total [expr {$total + [dict get $corners $corner]}]
+            incr count
+        }
+        if {$count} {
+            dict set sums $clock [expr {$total / $count}]
+        }
+    }
+    return $sums
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# put a cell between a driver's input and its present net
+proc insert_before {driver cell name} {
+    set block [ord::get_db_block]
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    $input disconnect
+    [$inst findITerm A] connect $upstream
+    [$inst findITerm X] connect $net
+    $input connect $net
+    lassign [$driver getLocation] x y
+    place_at $inst [expr {$x - 4000}] $y
+    set ::parasitics_stale 1
+    return $inst
+}
+
+proc remove_before {driver} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set inst [[$net getFirstOutput] getInst]
+    set upstream [[$inst findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    set ::parasitics_stale 1
+}
+
+# an offset group hangs on a root buffer of its own at the clock pin, and the
+# tree builder gives it a branch of its own below that buffer
+proc start_group {name sinks port} {
+    global group_root
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $group_root] ${name}_root]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $net
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+    set box [[$block findBTerm $port] getBBox]
+    set die [$block getDieArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, 20000), [$die xMax] - 20000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, 20000), [$die yMax] - 20000)}]
+    place_at $root $x $y
+    set ::parasitics_stale 1
+    return $net
+}
+
+# delay cells go in front of each cluster's driver, largest first, until its
+# sinks arrive within the tolerance of the target; every cluster takes one step
+# a round, so parasitics are estimated once a round
+proc tune_offsets {clusters corner} {
+    global delay_cells offset_tolerance
+    for {set round 0} {$round < 16} {incr round} {
+        set open 0
+        set measured {}
+        foreach cluster $clusters {
+            if {![dict get $cluster done]} {
+                dict set cluster reached [mean_arrival [dict get $cluster sinks] [dict get $cluster clock] $corner]
+            }
+            lappend measured $cluster
+        }
+        set tuned {}
+        foreach cluster $measured {
+            if {[dict get $cluster done]} {
+                lappend tuned $cluster
+                continue
+            }
+            set driver [dict get $cluster driver]
+            set target [dict get $cluster target]
+            set reached [dict get $cluster reached]
+            if {$reached > $target + $offset_tolerance} {
+                if {[dict get $cluster added]} {
+                    remove_before $driver
+                    dict incr cluster count -1
+                    dict set cluster added 0
+                    dict incr cluster level
+                    incr open
+                } else {
+                    dict set cluster done 1
+                }
+            } elseif {$target - $reached > $offset_tolerance && [dict get $cluster level] < [llength $delay_cells]} {
+                set cell [lindex $delay_cells [dict get $cluster level]]
+                insert_before $driver $cell [dict get $cluster name]_delay[dict get $cluster count]
+                dict incr cluster count
+                dict set cluster added 1
+                incr open
+            } else {
+                dict set cluster done 1
+            }
+            lappend tuned $cluster
+        }
+        set clusters $tuned
+        utl::report "offset round $round: $open clusters changed"
+        if {!$open} break
+    }
+    foreach cluster $clusters {
+        utl::report [format "%s: %d sinks, %d delay cells, %.3f ns against %.3f ns" \
+            [dict get $cluster name] [llength [dict get $cluster sinks]] \
+            [dict get $cluster count] [expr {[dict get $cluster reached] * 1e9}] [expr {[dict get $cluster target] * 1e9}]]
+    }
+}

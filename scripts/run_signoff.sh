@@ -1,0 +1,36 @@
+#!/bin/bash
+# every sign-off step runs even when an earlier one fails, and the exit status
+# is that of the worst step
+set -u
+flow=$1
+out=$2
+mkdir -p "$out"
+failed=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "$name: passed"
+    else
+        echo "$name: FAILED (exit status $?)"
+        failed+=("$name")
+    fi
+    tail -n 4 "$out/$name.log"
+}
+
+step signoff signoff run signoff/tributary.toml
+step scan_shift python3 scripts/scan_shift_sim.py "$flow/6_final/tributary.v" --work "$out/scan_shift"
+step four_state python3 scripts/four_state_sim.py "$flow/6_final/tributary.v" --work "$out/four_state"
+step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" \
+    --floorplan "$flow/2_floorplan/tributary.odb" --report "$out/clock_report.txt" \
+    --spef "ss=$flow/6_final/tributary_ss.spef" --spef "ff=$flow/6_final/tributary_ff.spef"
+step floorplan_check openroad -no_splash -python scripts/check_floorplan.py "$flow/6_final/tributary.odb" \
+    --floorplan "$flow/2_floorplan/tributary.odb"
+
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "sign-off steps that failed: ${failed[*]}"
+    exit 1
+fi
+echo "every sign-off step passed"
