@@ -39,8 +39,9 @@ def snap_to_site(x):
 
 
 def top_on_pitch(top):
-    # an SRAM top about 0.8 um above a multiple of 6.9 um lets the router reach its pins without overflow
-    pitch, offset = dbu(6.9), dbu(0.8)
+    # the gain row's top 0.58 um above a multiple of 6.9 um lets the router reach its pins;
+    # at 0.8 um global routing overflowed on met1 and met2 along that edge
+    pitch, offset = dbu(6.9), dbu(0.58)
     return (top - offset) // pitch * pitch + offset
 
 
