@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/tree_sdc.tcl
 read_tree_sdc $::env(SDC)
 set_wire_parasitics
-check_constrained
+check_tree_constrained
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use [get_lib_cells $::env(DONT_USE)]

@@ -9,7 +9,7 @@ if {[info exists ::env(SPEF_SS)]} {
 } else {
     estimate_parasitics -placement
 }
-check_constrained
+check_tree_constrained
 
 set reports $::env(STAGE_DIR)/$::env(MODE)
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > ${reports}_setup_ss.rpt

@@ -13,3 +13,14 @@ proc read_tree_sdc {path} {
         }
     }
 }
+
+proc check_tree_constrained {} {
+    utl::teeStringBegin
+    check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    set messages [utl::teeStringEnd]
+    foreach line [split $messages "\n"] {
+        if {[string trim $line] ne "" && ![string match "*STA-1062*" $line]} {
+            error "check_setup found unconstrained or unclocked logic: $line"
+        }
+    }
+}
