@@ -3,9 +3,8 @@ Runs
 
 Each run is a ``make`` of the flow on the commit named; placement runs are
 judged with ideal clocks at ss_100C_1v60, 5% derates and 0.37 ns setup
-uncertainty, hold at ss and ff_n40C_1v95.
-Overflow and DRC counts need global and detailed routing, which no run has
-reached yet.
+uncertainty, hold at ss and ff_n40C_1v95, and later runs with propagated
+clocks.
 
 .. table:: Runs
 
@@ -16,4 +15,5 @@ reached yet.
    placement 1         placement   -3.35      -385.97     0.04 (ff)   n/a       n/a  2.68 mm2 46%  placement-1.rst
    placement 2         placement   -2.56      -196.80     0.02 (ff)   n/a       n/a  2.75 mm2 46%  placement-2.rst
    placement 3         placement   -0.01      -0.01       0.03 (ff)   n/a       n/a  2.75 mm2 46%  placement-3.rst
+   clock tree 1        repair      -0.01      -0.01       0.04 (ff)   n/a       n/a  2.77 mm2 47%  clock-tree-1.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
