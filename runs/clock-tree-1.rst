@@ -69,5 +69,16 @@ and the mapper's table, under level-6 nets of up to 0.61 pF.
 The ram branch reaches all 14 SRAM clock pins through one tree whose leaves
 spread by 0.38 ns at ss, so the worst pin misses the plan at tt and ff by
 up to 0.05 ns; the mean meets it at every corner.
-Open after this run: the insertion delay and skew limits, the ram branch's
-spread, and timing with extracted parasitics.
+The ram branch has no leaf buffers, so its long wires give the SRAM clock
+pins up to 1.58 ns of slew at ss, and the level-6 nets leave 0.94 ns at some
+leaf buffer inputs; 77 pins exceed the SDC's 0.75 ns::
+
+    adaptation.u_cap_tx0.u_macro/clk0       0.75    1.58   -0.83 (VIOLATED)
+    clkbuf_leaf_186_clk_core_regs/A         0.75    0.94   -0.19 (VIOLATED)
+
+``repair_clock_nets -max_wire_length 300`` after the tree fixed every clock
+slew on a trial copy but inserted 193 buffers in 76 nets unevenly, which
+raised the clk_core latency to 5.8 to 9.7 ns at ss, so it was not taken.
+Open after this run: the insertion delay and skew limits, clock slews on the
+ram branch and the upper levels, the ram branch's spread, and timing with
+extracted parasitics.
