@@ -105,6 +105,7 @@ $(FLOW)/4_place/tributary.odb: $(FLOW)/4_place/inputs.sha
 	STAGE_DIR=$(@D) $(call timed,layout_image.py) $(OPENROAD_PYTHON) flow/layout_image.py
 
 include flow/cts.mk
+include flow/route.mk
 
 check-floorplan: $(FLOW)/4_place/tributary.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $< --floorplan $(FLOW)/2_floorplan/tributary.odb

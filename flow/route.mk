@@ -1,0 +1,62 @@
+ANTENNA_LEF := $(FLOW)/lib/$(SRAM).lef
+RCX_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+.PHONY: route final
+
+route: $(FLOW)/6_route/tributary.odb
+final: $(FLOW)/6_final/tributary.odb $(FLOW)/6_final/tributary.gds
+
+# run-time SRAM abstract
+# the kit's LEF has no antenna values, so nets into the SRAMs would pass check_antennas
+# whatever their length
+$(ANTENNA_LEF): $(SRAM_LEF) flow/antenna_lef.py
+	@mkdir -p $(@D)
+	python3 flow/antenna_lef.py $< $@
+
+# routing
+ROUTE_INPUTS := $(FLOW)/5_repair/tributary.odb $(SDC) $(SRAM_LIB) $(ANTENNA_LEF) flow/common.tcl flow/tree_sdc.tcl flow/route.tcl
+
+$(FLOW)/6_route/inputs.sha: FORCE $(ROUTE_INPUTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
+$(FLOW)/6_route/tributary.odb: $(FLOW)/6_route/inputs.sha
+	rm -f $(@D)/time.txt
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/5_repair/tributary.odb ANTENNA_LEF=$(ANTENNA_LEF) $(call timed,route.tcl) $(OPENROAD) -log $(@D)/route.log flow/route.tcl
+	cp $(SDC) $(@D)/tributary.sdc
+	cat $(@D)/drc.rpt
+
+# final views
+FINAL_INPUTS := $(FLOW)/6_route/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
+
+$(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(FINAL_INPUTS)
+
+$(FLOW)/6_final/tributary.odb: $(FLOW)/6_final/inputs.sha
+	rm -f $(@D)/time.txt
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	cp $(SDC) $(@D)/tributary.sdc
+	STAGE_DIR=$(@D) $(call timed,route_image.py) $(OPENROAD_PYTHON) flow/route_image.py
+
+$(FLOW)/6_final/tributary.def: $(FLOW)/6_final/tributary.odb
+	@test -f $@
+
+# stream out
+# the LEF paths in the layer technology count from the DEF's folder, and KLayout only
+# warns about a via whose LEF it cannot find, so the GDS is checked for every via
+CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
+GDS_INPUTS := $(FLOW)/6_final/tributary.def $(TECH_LEF) $(CELL_LEF) $(ANTENNA_LEF) $(CELL_GDS) $(PLATFORM)/sky130hd.lyt flow/gds.py
+
+$(FLOW)/6_final/gds.sha: FORCE $(GDS_INPUTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(GDS_INPUTS)
+
+$(FLOW)/6_final/tributary.gds: $(FLOW)/6_final/gds.sha
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sky130hd.lyt --output $(@D)/klayout.lyt \
+		--lef-files $(TECH_LEF) $(CELL_LEF) $(ANTENNA_LEF) --reference-dir $(@D)
+	$(call timed,def2stream.py) klayout -zz -rd design_name=tributary -rd in_def=$(@D)/tributary.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
+	$(call timed,gds.py) python3 flow/gds.py $@ $(@D)/tributary.def $(TECH_LEF)

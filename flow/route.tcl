@@ -1,0 +1,76 @@
+read_db $::env(PREVIOUS)
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/tree_sdc.tcl
+read_tree_sdc $::env(SDC)
+set_wire_parasitics
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# sram antenna values
+# the kit's LEF has none, so the gate areas of the run-time LEF go onto the master
+# here, where check_antennas and repair_antennas read them
+set lef [open $::env(ANTENNA_LEF)]
+set areas [regexp -all -inline {PIN (\S+)\s+DIRECTION INPUT ;\s+ANTENNAGATEAREA ([0-9.]+) ;} [read $lef]]
+close $lef
+set sram [[ord::get_db] findMaster [file rootname [file tail $::env(ANTENNA_LEF)]]]
+if {$sram eq "NULL" || [llength $areas] == 0} {
+    error "no antenna gate areas for [file tail $::env(ANTENNA_LEF)]"
+}
+foreach {match pin area} $areas {
+    set mterm [$sram findMTerm $pin]
+    if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} {
+        error "$pin is no input of [$sram getName]"
+    }
+    if {[$mterm hasDefaultAntennaModel]} {
+        continue
+    }
+    $mterm createDefaultAntennaModel
+    [$mterm getDefaultAntennaModel] addGateAreaEntry $area
+}
+utl::report "antenna gate area on [expr {[llength $areas] / 3}] pins of [$sram getName]"
+
+# global route
+# adjustments keep met1 and met2 free for pin access and leave the congestion to met3 and met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+pin_access
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+utl::teeFileBegin $::env(STAGE_DIR)/global_route.rpt
+utl::report "setup at ss"
+report_checks -path_delay max -scenes ss -format slack_only
+utl::report "hold at ss"
+report_checks -path_delay min -scenes ss -format slack_only
+utl::report "hold at ff"
+report_checks -path_delay min -scenes ff -format slack_only
+report_wire_length -global_route -summary
+utl::teeFileEnd
+write_db $::env(STAGE_DIR)/global_route.odb
+
+# decap and fill
+filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+check_placement -verbose
+global_connect
+
+# detailed route
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+set router_violations [drt::detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+
+write_db $::env(STAGE_DIR)/tributary.odb
+
+utl::teeFileBegin $::env(STAGE_DIR)/drc.rpt
+utl::report "router violations $router_violations"
+utl::report "antenna violations $antenna_violations"
+utl::teeFileEnd
