@@ -15,7 +15,7 @@ $(ANTENNA_LEF): $(SRAM_LEF) flow/antenna_lef.py
 	python3 flow/antenna_lef.py $< $@
 
 # routing
-ROUTE_INPUTS := $(FLOW)/5_repair/tributary.odb $(SDC) $(SRAM_LIB) $(ANTENNA_LEF) flow/common.tcl flow/tree_sdc.tcl flow/route.tcl
+ROUTE_INPUTS := $(FLOW)/5_repair/tributary.odb $(SDC) $(SRAM_LIB) $(ANTENNA_LEF) flow/common.tcl flow/tree_sdc.tcl flow/route.tcl flow/detail_route.tcl
 
 $(FLOW)/6_route/inputs.sha: FORCE $(ROUTE_INPUTS)
 	@mkdir -p $(@D)
@@ -24,6 +24,7 @@ $(FLOW)/6_route/inputs.sha: FORCE $(ROUTE_INPUTS)
 $(FLOW)/6_route/tributary.odb: $(FLOW)/6_route/inputs.sha
 	rm -f $(@D)/time.txt
 	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/5_repair/tributary.odb ANTENNA_LEF=$(ANTENNA_LEF) $(call timed,route.tcl) $(OPENROAD) -log $(@D)/route.log flow/route.tcl
+	STAGE_DIR=$(@D) $(call timed,detail_route.tcl) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 	cp $(SDC) $(@D)/tributary.sdc
 	cat $(@D)/drc.rpt
 

@@ -53,24 +53,3 @@ report_checks -path_delay min -scenes ff -format slack_only
 report_wire_length -global_route -summary
 utl::teeFileEnd
 write_db $::env(STAGE_DIR)/global_route.odb
-
-# decap and fill
-filler_placement {
-    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-check_placement -verbose
-global_connect
-
-# detailed route
-detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
-set router_violations [drt::detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
-
-write_db $::env(STAGE_DIR)/tributary.odb
-
-utl::teeFileBegin $::env(STAGE_DIR)/drc.rpt
-utl::report "router violations $router_violations"
-utl::report "antenna violations $antenna_violations"
-utl::teeFileEnd
