@@ -295,8 +295,12 @@ A nested (Horner) form needs three multipliers in series and does not fit
 the latency budget once each multiplier takes two stages, which it needs at
 the slow corner.
 
-The square q2 is registered beside mu from the accumulator, so ``q2@t``
-belongs to ``mu@t``, and the cube q3 is registered beside F1.
+The square q2 is registered beside mu, so ``q2@t`` belongs to ``mu@t``, and
+the cube q3 is registered beside F1.
+The square takes two stages: the three 8 x 8 products of the upper half of
+the accumulator's next value (its high byte squared, high times low, and the
+low byte squared) are registered with the accumulator, and q2 is their sum
+taken with the weights 2^16, 2^9 and 1 and shifted right by 16.
 Stages, ungated: F1 (c0 to c3, and q3), F2 and F3 (the three products, each
 in two halves), F4 (sum and shift), F5 (h times 10923 with the rounding term
 in the same adder tree, and saturation into the x register).

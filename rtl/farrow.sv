@@ -20,9 +20,19 @@ module farrow (
   logic [15:0] mu;
   logic [15:0] mu_square;
   logic [32:0] next_acc;
+  logic [31:0] next_phase;
+  logic [15:0] high_square;
+  logic [15:0] cross_term;
+  logic [15:0] low_square;
+  logic [31:0] square_sum;
   logic        window_loaded;
 
   assign next_acc = {1'b0, acc} + {1'b0, step};
+  assign next_phase = epoch_load ? start_phase : next_acc[31:0];
+
+  // the square of mu takes two stages, so its 8 x 8 products are taken from
+  // the accumulator's next value and the square still lands beside mu
+  assign square_sum = (32'(high_square) << 16) + (32'(cross_term) << 9) + 32'(low_square);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -31,17 +41,22 @@ module farrow (
       adv <= 1'b0;
       mu <= '0;
       mu_square <= '0;
+      high_square <= '0;
+      cross_term <= '0;
+      low_square <= '0;
       window_loaded <= 1'b0;
     end else begin
       mu <= acc[31:16];
-      mu_square <= 16'((32'(acc[31:16]) * 32'(acc[31:16])) >> 16);
+      mu_square <= square_sum[31:16];
+      high_square <= 16'(next_phase[31:24]) * 16'(next_phase[31:24]);
+      cross_term <= 16'(next_phase[31:24]) * 16'(next_phase[23:16]);
+      low_square <= 16'(next_phase[23:16]) * 16'(next_phase[23:16]);
       window_loaded <= adv;
+      acc <= next_phase;
       if (epoch_load) begin
         step <= ratio;
-        acc <= start_phase;
         adv <= 1'b1;
       end else begin
-        acc <= next_acc[31:0];
         adv <= next_acc[32];
       end
     end
