@@ -41,7 +41,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - An SRAM clocked 1 ns early drives its read data to X before the late capture flip-flop samples it; static timing has no arc for it.
      - The ram offset is 0.5 ns at ss, and the clock report checks the capture window at every corner (see C5).
-     - clock report of the routed design (not built yet)
+     - clock report: output-hold margin 0.42, 0.33 and 0.21 ns at ss, tt and ff after the tree (clock tree 1)
    * - R6
      - high
      - Observation words become visible after 2 or 3 cycles, so a read-when-not-empty reader slips a sample silently.
@@ -106,4 +106,4 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - The SRAM output-hold check used a typical 1 ns window at every corner, which leaves 0.1 ns at ff.
      - The window is scaled by corner and reduced by derates, hold uncertainty and flip-flop hold, about 0.45 ns at ff.
-     - clock report at every corner (not built yet)
+     - clock report at ss, tt and ff (clock tree 1: margin 0.21 ns at ff)

@@ -16,4 +16,5 @@ clocks.
    placement 2         placement   -2.56      -196.80     0.02 (ff)   n/a       n/a  2.75 mm2 46%  placement-2.rst
    placement 3         placement   -0.01      -0.01       0.03 (ff)   n/a       n/a  2.75 mm2 46%  placement-3.rst
    clock tree 1        repair      -0.01      -0.01       0.04 (ff)   n/a       n/a  2.77 mm2 47%  clock-tree-1.rst
+   first pass          global rt.  -2.91      -490.85     -0.15 (ff)  0         n/a  2.77 mm2 47%  first-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

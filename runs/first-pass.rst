@@ -1,0 +1,64 @@
+First pass: the trial netlist from a clean clone to routing and sign-off
+=========================================================================
+
+This run built the design in a fresh clone of the repository with ``make``
+and eight threads, taking each stage as it landed: synthesis to placement
+at commit 8f723f6, from the floorplan on again at 4b82cd1 (gain row moved),
+the clock-tree and repair stages at 9db94bc, global routing at 6a44584 and
+detailed routing at dcaee24, which ran the saved global route again after
+the fill step had stopped the first attempt.
+The flow inputs of the earlier stages did not change between those commits,
+so no stage was taken from another folder.
+The RTL is that of e272ba6; the square of mu was split over two stages
+afterwards (commit 792f1f2) because of this run's routed timing.
+
+.. table:: Stage times
+
+   ==================  ========
+   stage               minutes
+   ==================  ========
+   synthesis           3.7
+   floorplan and grid  0.8
+   global placement    38.2
+   placement           4.7
+   clock trees         7.6
+   repair              5.9
+   global route        16.9
+   ==================  ========
+
+Placement with the moved gain row gave the same slack as placement 3
+(WNS -0.01 ns, TNS -0.01 ns at ss, hold 0.03 ns at ff with ideal clocks).
+The offsets after the tree, at ss::
+
+    ram: 14 sinks, 2 delay cells, 3.840 ns against 3.979 ns
+    advance: 65 sinks, 2 delay cells, 3.593 ns against 3.679 ns
+    cfg_balance: 115 sinks, 5 delay cells, 4.528 ns against 4.479 ns
+    after legalization: clk_core 4.379 ns, clk_cfg 4.596 ns, ram 3.916 ns, advance 3.628 ns
+
+After repair with parasitics estimated from placement the block met hold
+(0.05 ns at ff) and missed setup by 0.01 ns; 95 pins exceeded the SDC's
+slew limit, most of them on the clock tree.
+Global routing had no overflow on any layer (met1 37.6%, met2 28.3%, met3
+18.9%, met4 8.1% of the tracks), and five rounds of antenna repair took the
+violations from 1,430 to 29.
+
+Timing with the global route's parasitics was far worse than the estimate::
+
+    clk_core                               -2.91
+    asynchronous                           -1.11
+    clk_cfg                                -0.61
+    tns max -490.85
+    hold at ff: clk_core -0.15
+
+The worst path runs inside the advance group, from ``farrow.acc[23]`` to
+``farrow.mu_square[13]``: a 16 x 16 square in one stage (about 13 ns at
+ss, with 1.8 ns of wire buffers on acc[23]), which the estimate had passed
+at -0.01 ns.
+It is the RTL change of commit 792f1f2.
+The worst recovery path is the synchronized core reset, which repair laid as
+a chain of 25 buffers in series, each driving about 35 flip-flops (12 ns)::
+
+    core_reset_sync.second_reg/Q ... load_slew29129/X ... wire29077/X (25 buffers)
+    mapper.table_flops.entry[671]_reg/RESET_B   recovery   -1.11
+
+No timing repair runs between global and detailed routing yet.
