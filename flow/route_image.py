@@ -56,19 +56,22 @@ image = (image * (1 - shade) + cells * shade).astype(numpy.uint8)
 # signal wires, shaded by the share of a pixel's tracks that each layer uses
 tech_layers = {name: tech.getDB().getTech().findLayer(name) for name in WIRES}
 usage = {name: numpy.zeros((height, width)) for name in WIRES}
-shape = odb.dbShape()
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
 for net in block.getNets():
     wire = net.getWire()
     if net.getSigType() in ("POWER", "GROUND") or wire is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    while shapes.next(shape):
-        if shape.isVia():
-            continue
-        name = shape.getTechLayer().getName()
-        if name in usage:
-            usage[name][pixels(shape.getBox())] += 1
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                continue
+            name = path_shape.layer.getName()
+            if name in usage:
+                usage[name][pixels(shape.getBox())] += 1
 for name, color in WIRES.items():
     layer = tech_layers[name]
     tracks = SCALE * block.getDbUnitsPerMicron() / layer.getPitch()
