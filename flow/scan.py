@@ -90,6 +90,16 @@ def first_stages(flops, domains):
             stages.add(flop.getName())
         elif source.getInst().getMaster().isSequential() and domains.get(source.getInst().getName()) != domains[flop.getName()]:
             stages.add(flop.getName())
+
+    # the later stages of a synchronizer take its earlier stage directly, and
+    # no stage but the last may feed a scan output
+    for _ in range(2):
+        later = set()
+        for flop in flops:
+            source = through_buffers(flop.findITerm("D").getNet())
+            if isinstance(source, odb.dbITerm) and source.getInst().getName() in stages:
+                later.add(flop.getName())
+        stages |= later
     return stages
 
 
@@ -148,13 +158,13 @@ def stitch(block):
     for index, chain in enumerate(chains):
         if not chain:
             sys.exit(f"chain {index} on {CHAIN_CLOCKS[index]} is empty")
-        # swap a synchronizer's first stage away from the chain end
+        # swap a synchronizer stage away from the chain end
         for position in range(len(chain) - 1, -1, -1):
             if chain[position].getName() not in stages:
                 chain.append(chain.pop(position))
                 break
         else:
-            sys.exit(f"chain {index} holds synchronizer first stages only")
+            sys.exit(f"chain {index} holds synchronizer stages only")
 
         scan_in = block.findBTerm(f"scan_in[{index}]")
         net = scan_in.getNet()

@@ -24,6 +24,8 @@ afterwards (commit 792f1f2) because of this run's routed timing.
    clock trees         7.6
    repair              5.9
    global route        16.9
+   detailed route      53.4
+   final views, GDS    4.6
    ==================  ========
 
 Placement with the moved gain row gave the same slack as placement 3
@@ -62,3 +64,43 @@ a chain of 25 buffers in series, each driving about 35 flip-flops (12 ns)::
     mapper.table_flops.entry[671]_reg/RESET_B   recovery   -1.11
 
 No timing repair runs between global and detailed routing yet.
+
+Detailed routing converged in eight iterations (44,844, 18,279, 16,464,
+1,646, 82, 5, 5 and 0 violations) and left the router's checker clean::
+
+    router violations 0
+    antenna violations 69
+
+The antenna violations are long met1 runs into single flip-flop inputs
+that the detailed route made after the repair on the global route, for
+example::
+
+    Net: _000075_
+      Pin:   predistorter.square_q\[24\]_reg/D (sky130_fd_sc_hd__sdfrtp_1)
+        Layer: met1
+          Partial area ratio:  410.55
+          Required ratio:  400.00 (Side area) (VIOLATED)
+
+A repair after detailed routing (diodes and an incremental route) is not in
+the flow yet.
+
+The final stage (at commit d29f28a, after the layout picture was mended;
+the clone's ``rtl/farrow.sv`` was held at its version before 792f1f2 so that
+the RTL change did not restart the flow) wrote the views, extracted
+parasitics at ss and ff and streamed the GDS, in which every signal via of
+the DEF is present::
+
+    mcon     317421 vias on signal nets,    317421 cut shapes in the stream  ok
+    via3       6464 vias on signal nets,    199848 cut shapes in the stream  ok
+
+With the extracted parasitics::
+
+    setup at ss   clk_core -2.65   asynchronous -0.06   clk_cfg 0.10
+    wns max -2.65
+    tns max -174.73
+    hold at ff    clk_core -0.06   clk_cfg 0.04   asynchronous 0.14
+
+The layout picture is ``first-pass.png`` (cells green, met1 to met4 wires
+shaded by layer, macros blue, the PLL keep-out pink).
+The routed wire is 4.03 m: met1 1.66 m, met2 1.24 m, met3 0.87 m, met4
+0.25 m and nothing on met5.

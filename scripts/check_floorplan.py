@@ -90,11 +90,13 @@ for net in block.getNets():
         wires += sum(1 for box in swire.getWires() if enters(box))
     wire = net.getWire()
     if wire is not None:
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            wires += enters(shape.getBox())
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                wires += enters(path_shape.shape.getBox())
 check(wires == 0, f"no wire in the keep-out ({wires} shapes found)")
 pins_inside = [term.getName() for term in block.getBTerms() for pin in term.getBPins() for box in pin.getBoxes() if enters(box)]
 check(not pins_inside, f"no pin in the keep-out ({len(pins_inside)} found)")
@@ -192,6 +194,16 @@ for net in block.getNets():
         continue
     for swire in net.getSWires():
         signal_layers |= {box.getTechLayer().getName() for box in swire.getWires() if box.getTechLayer()}
+    wire = net.getWire()
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                if not path_shape.shape.isVia():
+                    signal_layers.add(path_shape.layer.getName())
 print(f"     routing layers of the block: {block.getMinRoutingLayer()} to {block.getMaxRoutingLayer()}")
 maximum = tech.getDB().getTech().findRoutingLayer(block.getMaxRoutingLayer()) if block.getMaxRoutingLayer() > 0 else None
 check(maximum is not None and maximum.getName() == "met4", f"signal routing ends on {maximum.getName() if maximum else 'no layer'} (met4)")
