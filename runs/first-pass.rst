@@ -104,3 +104,71 @@ The layout picture is ``first-pass.png`` (cells green, met1 to met4 wires
 shaded by layer, macros blue, the PLL keep-out pink).
 The routed wire is 4.03 m: met1 1.66 m, met2 1.24 m, met3 0.87 m, met4
 0.25 m and nothing on met5.
+
+Sign-off
+--------
+
+The sign-off checks ran on this layout as groups side by side, each with an
+output folder of its own (``signoff run signoff/tributary.toml --only GROUP
+--out build/signoff/GROUP``), rather than as the single run that
+``make signoff`` makes, to have them within the session.
+
+.. table:: Sign-off checks on the first pass
+
+   ===========  ========  ===============================================================================
+   check        result    figure or failing item
+   ===========  ========  ===============================================================================
+   design       pass      14 of 14
+   bench        pass      18 of 18, epoch latency 30 cycles, 1.0 sample per cycle
+   coverage     pass      lines 98.7%, branches 98.2%
+   mutants      pass      28 of 30 and 20 of 20
+   gatesim      pass      24 of 24 items, on the synthesized and the final netlist
+   goals        pass      3 of 3
+   size         pass      2 of 2, within 1.5 times the planned cells
+   structure    pass      7 of 7, with the two constant response bits and the ignored address bits listed
+   equiv        pass      final netlist equal to the synthesized one
+   crossings    fail      chain 3 ended on stage 2 of the observation pointer synchronizer (fixed in 73c1f96)
+   placement    pass      utilization 47.0%, 102,961 cells
+   macros       pass      7 of 7
+   grid         pass      7 of 7
+   routing      pass      0 router violations, 4.03 m of wire, 659,495 vias
+   antenna      fail      69 nets, worst ratio 802 against 400 on met1
+   power        pass      150.4 mW on the workload (macros 67.0 mW, clock 27.1 mW)
+   ir           pass      0.55% (9.9 mV) fed at the met5 strap ends
+   corners      pass      12 of 12
+   parasitics   pass      3 of 3
+   slack        fail      setup -2.65 ns at ss (acc to mu_square), recovery -0.05 ns (reset chain), hold -0.06 ns at ff (capture_din0 to cap_obs0 din0)
+   clocks       fail      12 of 7,139 clock pins over 150 ps at tt (worst 363 ps, mapper.r1_phase[2]_reg)
+   electrical   fail      10,333 pins over the 0.75 ns slew limit at ss (worst 2.56 ns), 115 over capacitance, SRAM dout pins over 27.6 fF
+   sdc          pass      25 of 25
+   constrained  pass      19 of 19
+   exceptions   pass      3 of 3
+   ===========  ========  ===============================================================================
+
+The project's own checks on the final netlist: the scan shift simulation
+passed (nine chains of 7,139 flip-flops, no wrong bit) and the four-state
+reset simulation passed (every control output known for 400 cycles after
+reset).
+The floorplan check failed on the same chain end that the crossings check
+found, and passed every other item, signal wires on met1 to met4 included.
+The clock report with the extracted parasitics::
+
+    insertion delay clk_core (ns)   ss      4.786                  <= 3.5           MISS
+    skew clk_core and clk_cfg (ns)  ss      0.981                  <= 0.6           MISS
+    ram offset (ns)                 ss      -0.103 to 0.327, plan 0.50              MISS
+    advance offset (ns)             ss      0.594 to 0.697, plan 0.80               MISS
+    SRAM output-hold margin (ns)    ff      0.389                  >= 0             ok
+    hold-buffer area (%)            -       0.27 (200 hold* cells) < 8.0            ok
+
+It also counted the antenna diodes on the SRAM outputs as capture pins and
+failed on them; the report now skips diode cells.
+
+Not run to the end in this session: drc, lvs, rtl and frozen, which were
+still running when the session's work was landed; rebuilt, levels, faults
+and record have nothing configured.
+
+Open after this pass, in the order the next pass takes them: the RTL change
+of 792f1f2 through the whole flow, timing repair after global routing and
+antenna repair after detailed routing, a buffer tree for the synchronized
+reset, slew repair on the SRAM outputs and the clock branches, and the clock
+tree's insertion delay, skew and ram branch.

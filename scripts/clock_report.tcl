@@ -204,6 +204,10 @@ foreach name $rams {
         foreach end [get_fanout -from $outputs -endpoints_only -flat] {
             set end_name [get_full_name $end]
             set register [get_full_name [$end instance]]
+            # antenna diodes end the fanout search but hold no data
+            if {[string match "sky130_fd_sc_hd__diode*" [get_property [$end instance] ref_name]]} {
+                continue
+            }
             if {![dict exists $data_pins $end_name] || ![dict exists $register_clock $register]} {
                 record problem $end_name behind $name/dout$port is no clocked register input
                 continue

@@ -11,11 +11,12 @@ transmit and observation samples, sits ahead of the DAC port.
 The block has seven 512x32 SRAMs (three gain tables, four capture memories),
 four clocks, an AXI4-Lite control port, and the modes func and scan shift.
 
-<img src="runs/placement-3.png" width="600" alt="placed design">
+<img src="runs/first-pass.png" width="600" alt="routed design">
 
-The placed design: capture SRAMs in the north row, gain SRAMs in the middle
-row, cap_obs1 in the south-east corner, the PLL keep-out in the north-east
-corner, logic in the bands between the rows.
+The routed first pass: capture SRAMs in the north row, gain SRAMs in the
+middle row, cap_obs1 in the south-east corner, the PLL keep-out in the
+north-east corner, logic and its met1 to met4 wiring in the bands between
+the rows.
 
 The reference manual is in [doc/](doc/): the specification with clocking
 ([doc/specification.rst](doc/specification.rst)), the ports and registers
@@ -30,47 +31,52 @@ Status
 The design is not signed off.
 The RTL, the reference model, the testbench, the constraints for both modes
 and the flow from synthesis to GDS are in place.
-The first pass from a clean clone reached detailed routing
-([runs/first-pass.rst](runs/first-pass.rst)); the final views, the GDS and
-the full `signoff run` of `make signoff` have not yet run on a routed
-database, so layout, decks and timing with extracted parasitics are open.
+The first pass from a clean clone ran every stage to a routed layout and a
+GDS and then the sign-off checks ([runs/first-pass.rst](runs/first-pass.rst)):
+routing, power, IR drop, grid, macros, placement, constraints, equivalence,
+gate-level simulation and the bench pass; slack, clocks, electrical,
+antenna and crossings fail, and drc, lvs, rtl and frozen did not run to the
+end within the session.
 Its routed timing called for one RTL change (the square of mu over two
 stages), which has landed, so the RTL is not frozen yet.
-The clock report's misses stand in signoff/pending.
-Open: the clk_core insertion delay and skew, clock slews on the SRAM branch
-and the upper tree levels, the reset tree (a chain of 25 buffers after
-repair), timing repair after global routing, and the sign-off run.
+Every miss stands in signoff/pending.
+`make signoff` has not yet run as one command from a clean checkout.
 
 The figures below come from the runs named: placement 3 (commit f77a347),
-clock tree 1 (fcd79a1) and the first pass (clean clone, 8f723f6 to
-dcaee24), all on the RTL of e272ba6; the function figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on commit 792f1f2.
+clock tree 1 (fcd79a1) and the first pass (a clean clone taken through
+commits 8f723f6 to d29f28a), all on the RTL of e272ba6; the function
+figures also hold on commit 792f1f2 (`signoff run --only
+lock,design,bench,coverage,mutants`).
 
 Targets against results
 -----------------------
 
 | target | specification | result | state | run |
 |---|---|---|---|---|
-| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | signoff function run, bench workload |
-| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | signoff function run, 12 bench runs |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs pass; 28 of 30 and 20 of 20 caught | met | signoff function run |
-| coverage | 90% of lines and branches | 98.7% of lines, 98.2% of branches | met | signoff function run |
-| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.01 ns, TNS -0.01 ns | met | placement 3 |
-| setup after the tree (estimated parasitics) | WNS 0 | -0.01 ns at ss | open | clock tree 1, first pass |
-| setup after global routing | WNS 0 | -2.91 ns at ss (square of mu, since split), recovery -1.11 ns (reset chain) | open | first pass |
-| global routing | no overflow | 0 on met1 to met4 | met | first pass |
-| hold after the tree | positive at ss and ff | 0.04 ns at ff (func and shift) | met before routing | clock tree 1 |
-| starting utilization | 45% | 44.97% | met | placement 3 |
-| outline | 3:2 | 3029.88 x 2019.92 um | met | placement 3 |
-| cell count | about 38,000 | 86,485 after synthesis of 792f1f2 (88,995 before); the sign-off size check passed on the placed first-pass netlist | open | first synthesis record |
-| clk_core insertion delay | at most 3.5 ns at ss | 4.86 ns (clk_cfg 4.41 ns) | open | clock tree 1 |
-| skew without offsets | at most 0.6 ns | 0.81 ns at ss, 0.49 ns at tt, 0.34 ns at ff | open | clock tree 1 |
-| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance met at every corner; ram met at ss, worst pin 0.25 ns off at tt and ff | open | clock tree 1 |
-| SRAM output-hold window | margin at every corner | 0.42 / 0.33 / 0.21 ns at ss / tt / ff | met before extraction | clock tree 1 |
-| hold buffers | under 8% of standard-cell area | 0.28% | met | clock tree 1 |
-| layers | signals met1 to met4, grid met4 and met5 | set in the flow, routed globally on met1 to met4 | met so far | first pass |
-| slew | SDC limit 0.75 ns | 77 pins over after the tree, mostly clock pins | open | clock tree 1 |
-| sign-off | SIGNOFF PASS | function checks pass; the full run has not run on a routed database | open | first pass |
+| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | first pass, bench workload |
+| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | first pass, 12 bench runs |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs pass; 28 of 30 and 20 of 20 caught | met | first pass |
+| coverage | 90% of lines and branches | 98.7% of lines, 98.2% of branches | met | first pass |
+| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | first pass |
+| equivalence | final netlist equal to the synthesized one | proved | met | first pass |
+| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.01 ns | met | placement 3, first pass |
+| setup, extracted | WNS 0 at every corner | -2.65 ns at ss in the square of mu (split since), 2.25 ns at tt | open | first pass |
+| hold, extracted | WNS 0 at every corner | -0.06 ns at ff, 35 endpoints | open | first pass |
+| starting utilization | 45% | 44.97% | met | first pass |
+| outline | 3:2 | 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um | met | first pass |
+| cell count | about 38,000 | 86,485 after synthesis of 792f1f2 (88,995 before); the sign-off size check passes | open | first synthesis record |
+| clk_core insertion delay | at most 3.5 ns at ss | 4.79 ns (clk_cfg 4.56 ns) | open | first pass |
+| skew without offsets | at most 0.6 ns | 0.98 ns at ss, 0.61 ns at tt, 0.36 ns at ff | open | first pass |
+| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.59 to 0.70 ns at ss (plan 0.80); ram -0.10 to 0.33 ns (plan 0.50) | open | first pass |
+| SRAM output-hold window | margin at every corner | 0.62 / 0.27 / 0.39 ns at ss / tt / ff | met | first pass |
+| hold buffers | under 8% of standard-cell area | 0.27% | met | first pass |
+| layers | signals met1 to met4, grid met4 and met5 | signal wires on met1 to met4 only, 0 router violations | met | first pass |
+| global routing | no overflow | 0 | met | first pass |
+| antennas | none | 69 nets after detailed routing | open | first pass |
+| slew and capacitance | Liberty and SDC limits | 10,333 slew pins over at ss, SRAM outputs over capacitance | open | first pass |
+| power, IR drop | 3% static drop per rail | 150.4 mW, 0.55% drop | met | first pass |
+| DRC, LVS | clean | not run to the end | open | |
+| sign-off | SIGNOFF PASS | not signed off | open | first pass |
 
 Two mutants survive the bench, both lost resets of registers that other
 logic clears before any port can see them (halfband delay line, flushed by
