@@ -160,8 +160,10 @@ The clock report with the extracted parasitics::
     SRAM output-hold margin (ns)    ff      0.389                  >= 0             ok
     hold-buffer area (%)            -       0.27 (200 hold* cells) < 8.0            ok
 
-It also counted the antenna diodes on the SRAM outputs as capture pins and
-failed on them; the report now skips diode cells.
+Its first run also counted the antenna diodes on the SRAM outputs as
+capture pins and failed on them; the report now skips diode cells, and its
+run again on the same layout gave eight misses, those above and the skew at
+tt (0.607 ns) and the ram offset at tt and ff.
 
 Not run to the end in this session: drc, lvs, rtl and frozen, which were
 still running when the session's work was landed; rebuilt, levels, faults
