@@ -96,10 +96,11 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` on a clean clone of commit d5f36b1 took 52 minutes on
+A run of `.ci/run` on a clean clone of commit c70b36c took 60 minutes on
 this machine, 38 of them in global placement; that is well inside the
 180-minute limit but over the 20 minutes that CI aims at.
-Its placed timing equalled placement 3 (WNS -0.01 ns, TNS -0.01 ns).
+Its placed timing with ideal clocks was WNS 0.00 ns at ss on the RTL with
+the split square.
 
 The full sign-off is a separate target, because it routes the whole block:
 
