@@ -143,6 +143,7 @@ output folder of its own (``signoff run signoff/tributary.toml --only GROUP
    sdc          pass      25 of 25
    constrained  pass      19 of 19
    exceptions   pass      3 of 3
+   lvs          pass      10 of 10, Magic's extraction of the GDS against the database
    ===========  ========  ===============================================================================
 
 The project's own checks on the final netlist: the scan shift simulation
@@ -165,8 +166,8 @@ capture pins and failed on them; the report now skips diode cells, and its
 run again on the same layout gave eight misses, those above and the skew at
 tt (0.607 ns) and the ram offset at tt and ff.
 
-Not run to the end in this session: drc, lvs, rtl and frozen, which were
-still running when the session's work was landed; rebuilt, levels, faults
+Not run to the end in this session: drc, rtl and frozen, which were still
+running when the session's work was landed; rebuilt, levels, faults
 and record have nothing configured.
 
 Open after this pass, in the order the next pass takes them: the RTL change

@@ -33,10 +33,10 @@ The RTL, the reference model, the testbench, the constraints for both modes
 and the flow from synthesis to GDS are in place.
 The first pass from a clean clone ran every stage to a routed layout and a
 GDS and then the sign-off checks ([runs/first-pass.rst](runs/first-pass.rst)):
-routing, power, IR drop, grid, macros, placement, constraints, equivalence,
-gate-level simulation and the bench pass; slack, clocks, electrical,
-antenna and crossings fail, and drc, lvs, rtl and frozen did not run to the
-end within the session.
+routing, LVS, power, IR drop, grid, macros, placement, constraints,
+equivalence, gate-level simulation and the bench pass; slack, clocks,
+electrical, antenna and crossings fail, and drc, rtl and frozen did not run
+to the end within the session.
 Its routed timing called for one RTL change (the square of mu over two
 stages), which has landed, so the RTL is not frozen yet.
 Every miss stands in signoff/pending.
@@ -75,7 +75,8 @@ Targets against results
 | antennas | none | 69 nets after detailed routing | open | first pass |
 | slew and capacitance | Liberty and SDC limits | 10,333 slew pins over at ss, SRAM outputs over capacitance | open | first pass |
 | power, IR drop | 3% static drop per rail | 150.4 mW, 0.55% drop | met | first pass |
-| DRC, LVS | clean | not run to the end | open | |
+| LVS | clean | 10 of 10 items | met | first pass |
+| DRC | clean | not run to the end | open | |
 | sign-off | SIGNOFF PASS | not signed off | open | first pass |
 
 Two mutants survive the bench, both lost resets of registers that other
