@@ -128,6 +128,7 @@ output folder of its own (``signoff run signoff/tributary.toml --only GROUP
    structure    pass      7 of 7, with the two constant response bits and the ignored address bits listed
    equiv        pass      final netlist equal to the synthesized one
    crossings    fail      chain 3 ended on stage 2 of the observation pointer synchronizer (fixed in 73c1f96)
+   rtl          fail      36 of 8,029 registers' next states differ from the RTL: the LMS step register (adaptation.u_lms_engine.step_i)
    placement    pass      utilization 47.0%, 102,961 cells
    macros       pass      7 of 7
    grid         pass      7 of 7
@@ -166,8 +167,17 @@ capture pins and failed on them; the report now skips diode cells, and its
 run again on the same layout gave eight misses, those above and the skew at
 tt (0.607 ns) and the ram offset at tt and ff.
 
-Not run to the end in this session: drc, rtl and frozen, which were still
-running when the session's work was landed; rebuilt, levels, faults
+The rtl failure is not understood yet.
+The final netlist equals the synthesized one (equiv), and the bench passes
+on both netlists (gatesim), so the difference lies between the RTL as the
+sign-off reads it and as synthesis read it, in ``doubled_step`` of the LMS
+engine, whose shift selects are one-hot in operation; the multiplier's
+square registers beside it are undecided.
+It stands as a listed weakness until the cause is found.
+Frozen had nothing to compare (no start database is configured).
+
+Not run to the end in this session: drc, which was still running when the
+session's work was landed; rebuilt, levels, faults
 and record have nothing configured.
 
 Open after this pass, in the order the next pass takes them: the RTL change

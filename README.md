@@ -35,8 +35,9 @@ The first pass from a clean clone ran every stage to a routed layout and a
 GDS and then the sign-off checks ([runs/first-pass.rst](runs/first-pass.rst)):
 routing, LVS, power, IR drop, grid, macros, placement, constraints,
 equivalence, gate-level simulation and the bench pass; slack, clocks,
-electrical, antenna and crossings fail, and drc, rtl and frozen did not run
-to the end within the session.
+electrical, antenna, crossings and rtl fail (the last on the LMS step
+register, cause not yet found), and drc did not run to the end within the
+session.
 Its routed timing called for one RTL change (the square of mu over two
 stages), which has landed, so the RTL is not frozen yet.
 Every miss stands in signoff/pending.
@@ -59,6 +60,7 @@ Targets against results
 | coverage | 90% of lines and branches | 98.7% of lines, 98.2% of branches | met | first pass |
 | gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | first pass |
 | equivalence | final netlist equal to the synthesized one | proved | met | first pass |
+| final netlist against the RTL | every register's next state | 36 of 8,029 differ, all in the LMS step register | open | first pass |
 | placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.01 ns | met | placement 3, first pass |
 | setup, extracted | WNS 0 at every corner | -2.65 ns at ss in the square of mu (split since), 2.25 ns at tt | open | first pass |
 | hold, extracted | WNS 0 at every corner | -0.06 ns at ff, 35 endpoints | open | first pass |
