@@ -105,6 +105,9 @@ module lms_engine #(
   logic [7:0]                shift_coarse;
   logic [3:0]                shift_fine;
   logic [15:0]               overflow_mask;
+  logic [15:0]               new_overflow_mask;
+  logic [2:0]                overflow_low;
+  logic [15:4]               overflow_high;
   logic                      rounding;
 
   logic [31:0]               tx_data;
@@ -144,6 +147,14 @@ module lms_engine #(
   assign update_step = busy && phase != ERROR_PHASE && tap < 3'(DPD_TAPS)
                        && slot >= FIRST_UPDATE_SLOT && slot <= LAST_UPDATE_SLOT;
 
+  // bit k of the overflow mask is set for shifts of at most k; bit 3 is the
+  // same flag as shift_coarse[0] (a shift of at most 3), so it is not stored
+  // twice: synthesis would merge two such flip-flops into one, and the
+  // register-by-register comparison of the netlist with the RTL would then
+  // find one of them missing
+  assign new_overflow_mask = 16'hffff << lms_shift;
+  assign overflow_mask = {overflow_high, shift_coarse[0], overflow_low};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -154,7 +165,8 @@ module lms_engine #(
       g_q <= '0;
       shift_coarse <= '0;
       shift_fine <= '0;
-      overflow_mask <= '0;
+      overflow_low <= '0;
+      overflow_high <= '0;
       rounding <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -168,7 +180,8 @@ module lms_engine #(
         // to the whole shifter
         shift_coarse <= 8'd1 << lms_shift[4:2];
         shift_fine <= 4'd1 << lms_shift[1:0];
-        overflow_mask <= 16'hffff << lms_shift;
+        overflow_low <= new_overflow_mask[2:0];
+        overflow_high <= new_overflow_mask[15:4];
         rounding <= lms_shift != 5'd0;
       end else if (boundary) begin
         phase <= '0;
