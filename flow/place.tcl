@@ -12,8 +12,16 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 set tie [file rootname [file tail $::env(SLOW_LIB)]]/sky130_fd_sc_hd__conb_1
 repair_tie_fanout -separation 5 $tie/LO
 repair_tie_fanout -separation 5 $tie/HI
+
+# port buffers
+# each port that switches meets a buffer of its own, placed at its pin, so that
+# no register or gate inside drives or reads the port's wire directly
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# the margins leave room for the wire that routing adds to the placement's
+# estimate (the first pass's extracted slews exceeded the limit on 10,333 pins)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 
 # legalization
 # conb_1 beside some cells breaks the poly spacing rule npc.2

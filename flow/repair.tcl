@@ -11,7 +11,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # electrical
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 
 # setup, then hold at both corners
 estimate_parasitics -placement

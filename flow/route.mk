@@ -2,9 +2,10 @@ ANTENNA_LEF := $(FLOW)/lib/$(SRAM).lef
 RCX_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RCX_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
-.PHONY: route final
+.PHONY: route eco final
 
 route: $(FLOW)/6_route/tributary.odb
+eco: $(FLOW)/6_eco/tributary.odb
 final: $(FLOW)/6_final/tributary.odb $(FLOW)/6_final/tributary.gds
 
 # run-time SRAM abstract
@@ -28,8 +29,22 @@ $(FLOW)/6_route/tributary.odb: $(FLOW)/6_route/inputs.sha
 	cp $(SDC) $(@D)/tributary.sdc
 	cat $(@D)/drc.rpt
 
+# repair on the routed database
+ECO_INPUTS := $(FLOW)/6_route/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/eco.tcl
+
+$(FLOW)/6_eco/inputs.sha: FORCE $(ECO_INPUTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(FLOW)/6_eco/tributary.odb: $(FLOW)/6_eco/inputs.sha
+	rm -f $(@D)/time.txt
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,eco_extract.tcl) $(OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb $(call timed,eco.tcl) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	cp $(SDC) $(@D)/tributary.sdc
+	cat $(@D)/drc.rpt
+
 # final views
-FINAL_INPUTS := $(FLOW)/6_route/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
+FINAL_INPUTS := $(FLOW)/6_eco/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
 
 $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 	@mkdir -p $(@D)
@@ -37,7 +52,7 @@ $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 
 $(FLOW)/6_final/tributary.odb: $(FLOW)/6_final/inputs.sha
 	rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	cp $(SDC) $(@D)/tributary.sdc
 	STAGE_DIR=$(@D) $(call timed,route_image.py) $(OPENROAD_PYTHON) flow/route_image.py
 

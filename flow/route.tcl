@@ -37,6 +37,31 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 pin_access
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+utl::teeFileBegin $::env(STAGE_DIR)/global_route_before_repair.rpt
+estimate_parasitics -global_routing
+utl::report "setup at ss before repair"
+report_checks -path_delay max -scenes ss -format slack_only
+utl::report "hold at ff before repair"
+report_checks -path_delay min -scenes ff -format slack_only
+utl::teeFileEnd
+
+# repair with the global route's parasitics
+# the placement's estimate missed routed timing by up to 2.9 ns in the first pass, so
+# slew, capacitance, setup and hold are repaired again on the routes themselves; the
+# cells that move are legalized and their nets routed again
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair_timing.rpt
+check_placement -verbose
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

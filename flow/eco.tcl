@@ -1,0 +1,183 @@
+# repair on the routed database
+# the routed wires' extracted parasitics show the slews, capacitances and hold
+# misses that the estimates before routing did not; cells are added and resized,
+# only those move, and only their nets are routed again
+read_db $::env(PREVIOUS)
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/tree_sdc.tcl
+read_tree_sdc $::env(SDC)
+set_wire_parasitics
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+set stage $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+read_spef -corner ss $stage/routed_ss.spef
+read_spef -corner ff $stage/routed_ff.spef
+
+proc report_state {title} {
+    utl::report "== $title"
+    utl::report "setup at ss"
+    report_checks -path_delay max -scenes ss -format slack_only
+    utl::report "hold at ss"
+    report_checks -path_delay min -scenes ss -format slack_only
+    utl::report "hold at ff"
+    report_checks -path_delay min -scenes ff -format slack_only
+    report_tns -max
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# clock pins slower than the limit
+# sign-off holds each clock pin to 150 ps at tt; 0.26 ns at ss is that limit with
+# the corners' ratio of slews. The tree builder sized the tree against Liberty's
+# limit, so the drivers of the nets that hold such pins get a larger clock buffer.
+proc slow_clock_drivers {limit} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            set net [get_nets -of_objects $pin]
+            foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+
+set next_size {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_4
+    sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+
+utl::teeFileBegin $stage/eco.rpt
+report_state "routed, before repair"
+
+# the state of every cell before repair, to tell the cells that repair adds or
+# changes from those that stay
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+set clock_limit 0.26
+set resized 0
+foreach name [slow_clock_drivers $clock_limit] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $next_size $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+        incr resized
+    } else {
+        utl::report "clock pin slew over $clock_limit ns behind $name ($master), which has no larger size here"
+    }
+}
+utl::report "clock drivers resized for slew: $resized"
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.02
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+
+# legalize only what repair added or resized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location status
+        if {$master eq [[$inst getMaster] getName] && $status ni {LOCKED FIRM COVER}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# routes of the nets whose cells were added, resized or moved are taken away, and
+# those nets are routed again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set same 0
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location status
+        set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+    }
+    if {!$same} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+if {$removed > 0} {
+    error "repair removed $removed cells, whose nets this stage does not route again"
+}
+foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::report "cells added or changed: [expr {[llength [$block getInsts]] - [llength $locked]}], nets routed again: [dict size $changed]"
+global_route -end_incremental -congestion_report_file $stage/congestion.rpt
+utl::teeFileEnd
+
+global_connect
+detailed_route -output_drc $stage/route_drc.rpt -verbose 1
+set router_violations [drt::detailed_route_num_drvs]
+
+# antennas on the detailed routes
+# diodes where the routes break the ratio, and the router once more
+set antenna_before [check_antennas]
+if {$antenna_before > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    check_placement
+    detailed_route -output_drc $stage/route_drc.rpt -verbose 1
+    set router_violations [drt::detailed_route_num_drvs]
+}
+set antenna_violations [check_antennas -report_file $stage/antenna.rpt]
+
+# decap and fill
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+check_placement -verbose
+global_connect
+
+write_db $stage/tributary.odb
+
+utl::teeFileBegin $stage/drc.rpt
+utl::report "antenna violations before the repair on the detailed routes $antenna_before"
+utl::report "router violations $router_violations"
+utl::report "antenna violations $antenna_violations"
+utl::teeFileEnd
