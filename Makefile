@@ -28,4 +28,4 @@ clock-report: $(FLOW)/5_repair/tributary.odb
 
 # the whole sign-off on the final layout, with the project's own checks
 signoff: final
-	scripts/run_signoff.sh $(FLOW) build/signoff/steps
+	RECORD=$(RECORD) scripts/run_signoff.sh $(FLOW) build/signoff/steps

@@ -29,21 +29,20 @@ proc report_state {title} {
 }
 
 # clock pins slower than the limit
-# sign-off holds each clock pin to 150 ps at tt; 0.26 ns at ss is that limit with
-# the corners' ratio of slews. The tree builder sized the tree against Liberty's
-# limit, so the drivers of the nets that hold such pins get a larger clock buffer.
-proc slow_clock_drivers {limit} {
-    set drivers {}
+# sign-off holds each register's clock pin to 150 ps at tt; 0.22 ns at ss is that
+# limit with the ratio of the two corners' slews on the first pass's slowest pins
+# (0.568 ns at ss for 0.363 ns at tt). The tree builder sized the tree against the
+# SDC's limit, so the slow pins are grouped by net: a driver that has a larger
+# size takes it, and otherwise the slow pins get a clock buffer of their own at
+# their centre.
+proc slow_clock_pins {limit} {
+    set groups {}
     foreach pin [get_pins -hierarchical */CLK] {
-        set slew [get_property $pin slew_max]
-        if {$slew > $limit} {
-            set net [get_nets -of_objects $pin]
-            foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-            }
+        if {[get_property $pin slew_max] > $limit} {
+            dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
-    return [dict keys $drivers]
+    return $groups
 }
 
 set next_size {
@@ -74,19 +73,34 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-set clock_limit 0.26
+set clock_limit 0.22
 set resized 0
-foreach name [slow_clock_drivers $clock_limit] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
+set inserted 0
+foreach {net pins} [slow_clock_pins $clock_limit] {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$driver_inst getMaster] getName]
     if {[dict exists $next_size $master]} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+        $driver_inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
         incr resized
-    } else {
-        utl::report "clock pin slew over $clock_limit ns behind $name ($master), which has no larger size here"
+        continue
     }
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set um [$block getDbUnitsPerMicron]
+    set n [llength $pins]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+        -location [list [expr {$x / $n / double($um)}] [expr {$y / $n / double($um)}]] \
+        -buffer_name clock_slew_$inserted -net_name clock_slew_$inserted
+    utl::report "clock buffer clock_slew_$inserted for $n pins of $net behind [$driver_inst getName] ($master)"
+    incr inserted
 }
-utl::report "clock drivers resized for slew: $resized"
+utl::report "clock drivers resized for slew: $resized, clock buffers added: $inserted"
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.02

@@ -20,7 +20,14 @@ step() {
     tail -n 4 "$out/$name.log"
 }
 
-step signoff signoff run signoff/tributary.toml
+# RECORD=1 writes the run's main figures to runs/signoff.csv, which the sign-off's
+# record check compares later runs with
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+
+step signoff signoff run signoff/tributary.toml "${record[@]}"
 step scan_shift python3 scripts/scan_shift_sim.py "$flow/6_final/tributary.v" --work "$out/scan_shift"
 step four_state python3 scripts/four_state_sim.py "$flow/6_final/tributary.v" --work "$out/four_state"
 step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" \
