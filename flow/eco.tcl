@@ -65,7 +65,16 @@ report_state "routed, before repair"
 
 # the state of every cell before repair, to tell the cells that repair adds or
 # changes from those that stay
-remove_fillers
+# decap cells are core cells, not spacers, so remove_fillers would leave them and
+# the rows full; every decap and fill cell goes, and the fill is placed again at the end
+set fill_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__(decap|fill)_[0-9]+$} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill_cells
+    }
+}
+utl::report "decap and fill cells taken out: $fill_cells"
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -128,6 +137,8 @@ foreach inst $locked {
 # routes of the nets whose cells were added, resized or moved are taken away, and
 # those nets are routed again
 set changed {}
+set changed_cells 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set same 0
@@ -136,13 +147,50 @@ foreach inst [$block getInsts] {
         set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
     }
     if {!$same} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set changed [$net getName] $net
-            }
+        incr changed_cells
+        lappend changed_insts $inst
+    }
+}
+
+# the router picks pin access for whole runs of abutting cells in a row, so a cell
+# that abuts a changed one may lose the access point that its old route ends on
+# (DRT-1231): the nets of the cells abutting a changed cell are routed again too
+proc row_key {inst} {
+    return [[$inst getBBox] yMin]
+}
+set rows {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+        dict lappend rows [row_key $inst] $inst
+    }
+}
+set neighbours {}
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    if {![dict exists $rows [row_key $inst]]} {
+        continue
+    }
+    foreach other [dict get $rows [row_key $inst]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] <= [$box xMax] && [$other_box xMax] >= [$box xMin] && $other ne $inst} {
+            dict set neighbours [$other getName] $other
         }
     }
+}
+proc mark_nets {inst} {
+    global changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach inst $changed_insts {
+    mark_nets $inst
+}
+foreach inst [dict values $neighbours] {
+    mark_nets $inst
 }
 set removed 0
 foreach name [dict keys $before] {
@@ -159,12 +207,50 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy $wire
     }
 }
-utl::report "cells added or changed: [expr {[llength [$block getInsts]] - [llength $locked]}], nets routed again: [dict size $changed]"
+utl::report "cells added, resized or moved: $changed_cells, cells abutting them: [dict size $neighbours], nets routed again: [dict size $changed]"
 global_route -end_incremental -congestion_report_file $stage/congestion.rpt
 utl::teeFileEnd
 
 global_connect
-detailed_route -output_drc $stage/route_drc.rpt -verbose 1
+
+# detailed routing
+# a pin whose old route lost its access point stops the router (DRT-1231); the
+# nets of that pin's cell are then routed again as well, up to five times
+proc route_again {stage} {
+    global block
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $stage/route_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        puts $log
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log $message"]
+        if {[llength $pins] == 0} {
+            error "detailed routing failed: $message"
+        }
+        foreach {match pin} $pins {
+            set inst_name [join [lrange [split $pin /] 0 end-1] /]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "detailed routing failed on $pin, whose cell is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            utl::report "attempt $attempt: routing the nets of [$inst getName] again (no access point on $pin)"
+        }
+    }
+    error "detailed routing failed five times on pins without access points"
+}
+route_again $stage
 set router_violations [drt::detailed_route_num_drvs]
 
 # antennas on the detailed routes
@@ -173,7 +259,7 @@ set antenna_before [check_antennas]
 if {$antenna_before > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     check_placement
-    detailed_route -output_drc $stage/route_drc.rpt -verbose 1
+    route_again $stage
     set router_violations [drt::detailed_route_num_drvs]
 }
 set antenna_violations [check_antennas -report_file $stage/antenna.rpt]
