@@ -75,9 +75,17 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "decap and fill cells taken out: $fill_cells"
+proc pin_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [pin_nets $inst]]
 }
 
 global_route -start_incremental
@@ -134,8 +142,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# routes of the nets whose cells were added, resized or moved are taken away, and
-# those nets are routed again
+# routes of the nets whose cells were added, resized, moved or rewired (a pin moved
+# to a net that repair added) are taken away, and those nets are routed again
 set changed {}
 set changed_cells 0
 set changed_insts {}
@@ -143,8 +151,9 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set same 0
     if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location status
-        set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+        lassign [dict get $before $name] master location status nets
+        set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+                        && $nets eq [pin_nets $inst]}]
     }
     if {!$same} {
         incr changed_cells
@@ -207,7 +216,7 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy $wire
     }
 }
-utl::report "cells added, resized or moved: $changed_cells, cells abutting them: [dict size $neighbours], nets routed again: [dict size $changed]"
+utl::report "cells added, resized, moved or rewired: $changed_cells, cells abutting them: [dict size $neighbours], nets routed again: [dict size $changed]"
 global_route -end_incremental -congestion_report_file $stage/congestion.rpt
 utl::teeFileEnd
 
