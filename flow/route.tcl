@@ -45,22 +45,18 @@ utl::report "hold at ff before repair"
 report_checks -path_delay min -scenes ff -format slack_only
 utl::teeFileEnd
 
-# repair with the global route's parasitics
-# the placement's estimate missed routed timing by up to 2.9 ns in the first pass, so
-# slew, capacitance, setup and hold are repaired again on the routes themselves; the
-# cells that move are legalized and their nets routed again
+# slew and capacitance with the global route's parasitics
+# the placement's estimate left 10,333 extracted slews over the limit in the first
+# pass, so slew and capacitance are repaired again on the routes themselves; the
+# cells that move are legalized and their nets routed again. Setup and hold wait
+# for the extracted parasitics of the repair stage after detailed routing: here
+# each move of repair_timing estimates the global routes again, and a trial had not
+# finished its first 1,024 moves after 20 minutes.
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair_timing.rpt
 check_placement -verbose
 
 # antennas
