@@ -30,7 +30,7 @@ $(FLOW)/6_route/tributary.odb: $(FLOW)/6_route/inputs.sha
 	cat $(@D)/drc.rpt
 
 # repair on the routed database
-ECO_INPUTS := $(FLOW)/6_route/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/eco.tcl
+ECO_INPUTS := $(FLOW)/6_route/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
 
 $(FLOW)/6_eco/inputs.sha: FORCE $(ECO_INPUTS)
 	@mkdir -p $(@D)
@@ -39,7 +39,17 @@ $(FLOW)/6_eco/inputs.sha: FORCE $(ECO_INPUTS)
 $(FLOW)/6_eco/tributary.odb: $(FLOW)/6_eco/inputs.sha
 	rm -f $(@D)/time.txt
 	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,eco_extract.tcl) $(OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb $(call timed,eco.tcl) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	# status 3: the router stopped on a pin without an access point, and eco_route.tcl
+	# goes on from the saved database in a new session, at most four times
+	rm -f $(@D)/resume.odb
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb $(call timed,eco.tcl) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl; \
+	status=$$?; attempt=1; \
+	while [ $$status -eq 3 ] && [ $$attempt -le 4 ]; do \
+		echo "routing again from the saved database, attempt $$attempt"; \
+		STAGE_DIR=$(@D) ECO_RESUME=1 $(call timed,eco_route.tcl) $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl; \
+		status=$$?; attempt=$$((attempt + 1)); \
+	done; \
+	test $$status -eq 0
 	cp $(SDC) $(@D)/tributary.sdc
 	cat $(@D)/drc.rpt
 

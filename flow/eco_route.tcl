@@ -1,0 +1,88 @@
+# detailed routing of the repair stage, the antenna repair on the detailed routes
+# and the fill
+# Sourced at the end of eco.tcl, or run alone with ECO_RESUME=1 on the database that
+# an earlier attempt saved. A pin whose old route lost its access point stops the
+# router (DRT-1231), and a router that has stopped is not run again in the same
+# session: the nets of that pin's cell lose their routes, the database is saved as
+# resume.odb and the session ends with status 3, and make runs this script again.
+if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"} {
+    set stage $::env(STAGE_DIR)
+    read_db $stage/resume.odb
+    source $::env(FLOW_DIR)/common.tcl
+    source $::env(FLOW_DIR)/tree_sdc.tcl
+    read_tree_sdc $::env(SDC)
+    set_wire_parasitics
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    set block [ord::get_db_block]
+    global_connect
+}
+
+proc route_or_resume {stage} {
+    global block
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $stage/route_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    utl::report "detailed routing stopped: $message"
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} "$log $message"] {
+        lappend pins $pin
+    }
+    set pins [lsort -unique $pins]
+    if {[llength $pins] == 0} {
+        error "detailed routing failed: $message"
+    }
+    foreach pin $pins {
+        set inst_name [join [lrange [split $pin /] 0 end-1] /]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "detailed routing stopped on $pin, whose cell is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::report "the nets of [$inst getName] lose their routes (no access point on $pin)"
+    }
+    write_db $stage/resume.odb
+    exit 3
+}
+
+route_or_resume $stage
+set router_violations [drt::detailed_route_num_drvs]
+
+# antennas on the detailed routes
+# diodes where the routes break the ratio, and the router once more
+set antenna_before [check_antennas]
+if {$antenna_before > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    check_placement
+    route_or_resume $stage
+    set router_violations [drt::detailed_route_num_drvs]
+}
+set antenna_violations [check_antennas -report_file $stage/antenna.rpt]
+
+# decap and fill
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+check_placement -verbose
+global_connect
+
+write_db $stage/tributary.odb
+
+utl::teeFileBegin $stage/drc.rpt
+utl::report "antenna violations before the repair on the detailed routes $antenna_before"
+utl::report "router violations $router_violations"
+utl::report "antenna violations $antenna_violations"
+utl::teeFileEnd
