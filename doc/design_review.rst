@@ -41,7 +41,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - An SRAM clocked 1 ns early drives its read data to X before the late capture flip-flop samples it; static timing has no arc for it.
      - The ram offset is 0.5 ns at ss, and the clock report checks the capture window at every corner (see C5).
-     - clock report: output-hold margin 0.42, 0.33 and 0.21 ns at ss, tt and ff after the tree (clock tree 1)
+     - clock report: output-hold margin 0.42, 0.33 and 0.21 ns at ss, tt and ff after the tree (clock tree 1), and 0.82, 0.48 and 0.40 ns on the final layout (second pass, extracted at ss and ff)
    * - R6
      - high
      - Observation words become visible after 2 or 3 cycles, so a read-when-not-empty reader slips a sample silently.
@@ -51,7 +51,7 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - An asynchronous reset inside the macro's setup window writes a mixed address, and the tables start random.
      - SRAM input flip-flops have no asynchronous reset, the synchronized reset deselects the macros at the next edge, and the predistorter resets to bypass.
-     - bench ``reset_core`` (reset during an LMS pass, every gain entry checked) and the four-state simulation (not built yet)
+     - bench ``reset_core`` (reset during an LMS pass, every gain entry checked) and the four-state reset simulation (``scripts/four_state_sim.py``, on the synthesized netlist in CI and the final netlist in ``make signoff``), which checks that no port output is unknown after reset but does not watch the SRAM selects
    * - R8
      - medium
      - A registered pop or epoch strobe from a gated unit fires twice through an idle cycle.
@@ -71,7 +71,7 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - One planned figure per offset cannot hold at every corner within 0.2 ns, because buffer delays scale.
      - Each offset is planned at ss, tt and ff and checked at each.
-     - clock report (not built yet)
+     - clock report at ss, tt and ff (second pass, extracted at ss and ff): the advance offset meets its plan at tt only and the ram offset at no corner, both listed in signoff/pending
    * - R12
      - medium
      - A core sized on the synthesized netlist starts near 46 to 47%, because taps and scan flip-flops are left out.
@@ -106,4 +106,4 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - The SRAM output-hold check used a typical 1 ns window at every corner, which leaves 0.1 ns at ff.
      - The window is scaled by corner and reduced by derates, hold uncertainty and flip-flop hold, about 0.45 ns at ff.
-     - clock report at ss, tt and ff (clock tree 1: margin 0.21 ns at ff)
+     - clock report at ss, tt and ff (clock tree 1: margin 0.21 ns at ff; second pass: 0.40 ns at ff)

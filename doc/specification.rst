@@ -689,3 +689,36 @@ split over two stages.
    placed setup slack at ss (ideal clocks)     -0.01 ns before the advance offset
    ==========================================  ======================================================
 
+
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section; the RTL it
+freezes is that of commit 60893a0.
+The outline frozen with it was measured on the second pass at the end of the
+floorplan stage (``scripts/check_floorplan.py``):
+
+.. table:: Frozen outline (second pass)
+
+   ==================================  ===========================================================
+   item                                value
+   ==================================  ===========================================================
+   die                                 3029.88 x 2019.92 um (3:2, 6.12 mm2)
+   core                                2992.76 x 1982.88 um
+   starting utilization                44.85% (standard cells with scan flip-flops, tap cells
+                                       and macros over the core; 45% planned, 1 point allowed)
+   cells after synthesis               86,429
+   ==================================  ===========================================================
+
+Two RTL changes came from the routed runs before the freeze, each with the
+report that asked for it: the square of mu over two stages (first pass,
+global-route setup ``farrow.acc[23] ... farrow.mu_square[13]  -2.91 slack
+(VIOLATED)``), and the LMS engine's overflow mask, whose bit for a shift of
+at most 3 duplicated ``shift_coarse[0]`` (first pass, the sign-off's
+register comparison: ``36 of 8029 registers' next states differ from the
+RTL: adaptation.u_lms_engine.step_i[0] ...``, because synthesis had merged
+the two equal flip-flops).
+After the freeze an RTL change needs a reason from a timing, layout or
+sign-off report, a review finding or a failing test, and the run record that
+follows it names that reason.

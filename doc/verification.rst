@@ -82,7 +82,7 @@ Other checks
      - in CI on the placed database
    * - ``scripts/scan_shift_sim.py``
      - a pattern flushed through every chain of the stitched netlist
-     - in ``make signoff`` on the final netlist; passed on the repaired netlist of the first pass (nine chains, 7,139 flip-flops)
+     - in ``make signoff`` on the final netlist; passed on the final netlist of the second pass (nine chains, 7,178 flip-flops)
    * - clock report (``scripts/clock_report.py``)
      - insertion delay, skew, scheduled offsets, SRAM output hold, hold-buffer area and utilization (see Clock report)
      - on the clock-tree database and in ``make signoff``

@@ -11,9 +11,9 @@ transmit and observation samples, sits ahead of the DAC port.
 The block has seven 512x32 SRAMs (three gain tables, four capture memories),
 four clocks, an AXI4-Lite control port, and the modes func and scan shift.
 
-<img src="runs/first-pass.png" width="600" alt="routed design">
+<img src="runs/second-pass.png" width="600" alt="routed design">
 
-The routed first pass: capture SRAMs in the north row, gain SRAMs in the
+The routed second pass: capture SRAMs in the north row, gain SRAMs in the
 middle row, cap_obs1 in the south-east corner, the PLL keep-out in the
 north-east corner, logic and its met1 to met4 wiring in the bands between
 the rows.
@@ -30,56 +30,71 @@ Status
 
 The design is not signed off.
 The RTL, the reference model, the testbench, the constraints for both modes
-and the flow from synthesis to GDS are in place.
-The first pass from a clean clone ran every stage to a routed layout and a
-GDS and then the sign-off checks ([runs/first-pass.rst](runs/first-pass.rst)):
-routing, LVS, power, IR drop, grid, macros, placement, constraints,
-equivalence, gate-level simulation and the bench pass; slack, clocks,
-electrical, antenna, crossings and rtl fail (the last on the LMS step
-register, cause not yet found), and drc did not run to the end within the
-session.
-Its routed timing called for one RTL change (the square of mu over two
-stages), which has landed, so the RTL is not frozen yet.
-Every miss stands in signoff/pending.
-`make signoff` has not yet run as one command from a clean checkout.
+and the flow from synthesis to GDS, with a repair stage on the routed
+database, are in place.
+`make signoff` ran as one command from a clean clone of commit 48565ce
+([runs/second-pass.rst](runs/second-pass.rst)) in 185 minutes and ended
+with SIGNOFF FAIL.
+Twenty-one checks pass, drc and lvs among them.
+Slack, clocks, electrical and antenna are open, and routing fails on two
+met1 spacings at the PLL keep-out.
+The rtl and crossings checks failed only because their rows from the first
+pass no longer had anything failing under them, and those rows are removed.
+Of the project's own checks, the scan shift simulation, the four-state reset
+simulation and the floorplan check pass, and the clock report misses its
+insertion, skew and offset targets.
+Every miss stands in signoff/pending with its figure.
+The next pass takes them in this order: a margin around the keep-out, a
+parasitic estimate for the nets that the repair stage adds, buffer trees in
+place of serial slew buffers on high-fanout nets, leaf buffers on the ram
+branch, and the clock tree's insertion delay, skew and offsets.
 
-The figures below come from the runs named: placement 3 (commit f77a347),
-clock tree 1 (fcd79a1) and the first pass (a clean clone taken through
-commits 8f723f6 to d29f28a), all on the RTL of e272ba6; the function
-figures also hold on commit 792f1f2 (`signoff run --only
-lock,design,bench,coverage,mutants`).
+The RTL is frozen at commit 60893a0 with the outline of the second pass
+(die 3029.88 x 2019.92 um, 3:2, starting utilization 44.85%); the
+specification's section "RTL freeze" gives the figures and the two RTL
+changes that routed runs asked for before it.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
+The figures below come from the second pass (commit 48565ce, RTL of
+60893a0) unless the run column names another.
 
 Targets against results
 -----------------------
 
 | target | specification | result | state | run |
 |---|---|---|---|---|
-| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | first pass, bench workload |
-| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | first pass, 12 bench runs |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs pass; 28 of 30 and 20 of 20 caught | met | first pass |
-| coverage | 90% of lines and branches | 98.7% of lines, 98.2% of branches | met | first pass |
-| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | first pass |
-| equivalence | final netlist equal to the synthesized one | proved | met | first pass |
-| final netlist against the RTL | every register's next state | 36 of 8,029 differ, all in the LMS step register | open | first pass |
-| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.01 ns | met | placement 3, first pass |
-| setup, extracted | WNS 0 at every corner | -2.65 ns at ss in the square of mu (split since), 2.25 ns at tt | open | first pass |
-| hold, extracted | WNS 0 at every corner | -0.06 ns at ff, 35 endpoints | open | first pass |
-| starting utilization | 45% | 44.97% | met | first pass |
-| outline | 3:2 | 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um | met | first pass |
-| cell count | about 38,000 | 86,485 after synthesis of 792f1f2 (88,995 before); the sign-off size check passes | open | first synthesis record |
-| clk_core insertion delay | at most 3.5 ns at ss | 4.79 ns (clk_cfg 4.56 ns) | open | first pass |
-| skew without offsets | at most 0.6 ns | 0.98 ns at ss, 0.61 ns at tt, 0.36 ns at ff | open | first pass |
-| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.59 to 0.70 ns at ss (plan 0.80); ram -0.10 to 0.33 ns (plan 0.50) | open | first pass |
-| SRAM output-hold window | margin at every corner | 0.62 / 0.27 / 0.39 ns at ss / tt / ff | met | first pass |
-| hold buffers | under 8% of standard-cell area | 0.27% | met | first pass |
-| layers | signals met1 to met4, grid met4 and met5 | signal wires on met1 to met4 only, 0 router violations | met | first pass |
-| global routing | no overflow | 0 | met | first pass |
-| antennas | none | 69 nets after detailed routing | open | first pass |
-| slew and capacitance | Liberty and SDC limits | 10,333 slew pins over at ss, SRAM outputs over capacitance | open | first pass |
-| power, IR drop | 3% static drop per rail | 150.4 mW, 0.55% drop | met | first pass |
-| LVS | clean | 10 of 10 items | met | first pass |
-| DRC | clean | not run to the end | open | |
-| sign-off | SIGNOFF PASS | not signed off | open | first pass |
+| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | second pass, bench workload |
+| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | second pass, bench |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs pass (18 of 18 bench items); 28 of 30 and 20 of 20 caught | met | second pass |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | met | second pass |
+| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | second pass |
+| equivalence | final netlist equal to the synthesized one | proved | met | second pass |
+| final netlist against the RTL | every register's next state | every register matches; 448 of 24,005 compare points rest on 20,000 random cycles, not a full proof | met | second pass |
+| clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | second pass |
+| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS 0.00 ns | met | second pass |
+| setup, extracted | WNS 0 at every corner | -1.59 ns at ss (mapper table select), 1.76 ns at tt, 3.00 ns at ff | open | second pass |
+| hold, extracted | WNS 0 at every corner | -0.43 / -0.34 / -0.17 ns at ss / tt / ff (farrow.window_mark) | open | second pass |
+| recovery | WNS 0 | -0.06 ns at ss, reset chain | open | second pass |
+| starting utilization | 45% | 44.85% | met | second pass |
+| outline | 3:2 | 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um | met | second pass |
+| cell count | about 38,000 | 86,429 after synthesis; the sign-off size check passes (85,005 without buffers and ties, at most 114,000) | open | second pass |
+| clk_core insertion delay | at most 3.5 ns at ss | 5.65 ns at the latest register, mean 3.97 ns (clk_cfg 4.48 ns) | open | second pass |
+| skew without offsets | at most 0.6 ns | 2.02 ns at ss, 0.84 ns at tt, 0.68 ns at ff | open | second pass |
+| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.53 to 0.58 ns at ss (plan 0.80), met at tt; ram -0.75 to 0.23 ns at ss (plan 0.50) | open | second pass |
+| SRAM output-hold window | margin at every corner | 0.82 / 0.48 / 0.40 ns at ss / tt / ff | met | second pass |
+| hold buffers | under 8% of standard-cell area | 0.43% | met | second pass |
+| layers | signals met1 to met4, grid met4 and met5 | nothing above met4 | met | second pass |
+| global routing | no overflow | 0 | met | second pass |
+| detailed routing | no violations | 2 met1 spacings at the PLL keep-out | open | second pass |
+| antennas | none | 2 nets | open | second pass |
+| slew and capacitance | Liberty and SDC limits | 397 slew pins over at ss (SRAM clock and address nets), one clock buffer over capacitance | open | second pass |
+| clock pin slew | 150 ps at tt | 24 of 7,178 pins over, worst 544 ps | open | second pass |
+| power, IR drop | 3% static drop per rail | 152.3 mW, 0.56% drop | met | second pass |
+| DRC | clean | 0 violations of 236 rules; density not checked, no metal fill drawn | met | second pass |
+| LVS | clean | 10 of 10 items | met | second pass |
+| scan | every chain shifts | 9 chains, 7,178 flip-flops, no wrong bit | met | second pass |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, not signed off | open | second pass |
 
 Two mutants survive the bench, both lost resets of registers that other
 logic clears before any port can see them (halfband delay line, flushed by
@@ -109,14 +124,18 @@ The full sign-off is a separate target, because it routes the whole block:
 
     make signoff
 
-It builds the flow to GDS (clock trees, repair, routing, final views and
+It builds the flow to GDS (clock trees, repair, routing, a repair stage on
+the routed database with its extracted parasitics, final views and
 stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
 then the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the clock report and the
 floorplan check (`scripts/run_signoff.sh`).
+`make signoff RECORD=1` also writes the run's main figures to
+runs/signoff.csv, which the sign-off's record check compares later runs
+with.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make repair`, `make route`, `make final`, `make clock-report`,
+`make cts`, `make repair`, `make route`, `make eco`, `make final`, `make clock-report`,
 `make early`, `make check-floorplan`, `make four-state`, `make vectors`
 (regenerates tests/cases from the model), `make model-check`.
 Each flow stage saves a database under build/flow/ and is redone only when
