@@ -123,14 +123,18 @@ for name in ROUTING_LAYERS:
     layer = tech.getDB().getTech().findLayer(name)
     odb.dbObstruction_create(block, layer, keepout.xMin(), keepout.yMin(), keepout.xMax(), keepout.yMax())
 
-# rows end at the keep-out so that neither cells nor rails enter it
+# rows end short of the keep-out so that neither cells nor rails enter it
+# a cell placed against the keep-out's routing obstruction leaves its pins' met1
+# within spacing of it, which the router cannot mend, so the rows stop 2 um short
+# and the rows just below it are shortened too
+keepout_margin = dbu(2)
 for row in list(block.getRows()):
     box = row.getBBox()
-    if box.yMax() <= keepout.yMin() or box.xMax() <= keepout.xMin():
+    if box.yMax() <= keepout.yMin() - keepout_margin or box.xMax() <= keepout.xMin() - keepout_margin:
         continue
     origin_x, origin_y = row.getOrigin()
     name, site, orient = row.getName(), row.getSite(), row.getOrient()
-    sites = (keepout.xMin() - origin_x) // site_width
+    sites = (keepout.xMin() - keepout_margin - origin_x) // site_width
     odb.dbRow_destroy(row)
     odb.dbRow_create(block, name, site, origin_x, origin_y, orient, "HORIZONTAL", sites, site_width)
 
