@@ -1,6 +1,16 @@
 set group_root sky130_fd_sc_hd__buf_16
-set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1}
 set offset_tolerance 0.05e-9
+
+# balance cells and their delay at ss into a tree buffer's input, rounded up
+# so that a padded subtree does not pass the latest register
+set balance_cells {
+    sky130_fd_sc_hd__clkbuf_2 0.30e-9
+    sky130_fd_sc_hd__dlymetal6s2s_1 0.40e-9
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.52e-9
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.68e-9
+    sky130_fd_sc_hd__clkdlybuf4s50_1 1.00e-9
+}
 set parasitics_stale 1
 
 # new nets have no parasitics until they are estimated again
@@ -88,27 +98,117 @@ proc remove_before {driver} {
     set ::parasitics_stale 1
 }
 
-# an offset group hangs on a root buffer of its own at the clock pin, and the
-# tree builder gives it a branch of its own below that buffer
-proc start_group {name sinks port} {
+# an offset group hangs on a root buffer of its own, and the tree builder
+# gives it a branch of its own below that buffer
+proc start_group {name sinks upstream} {
     global group_root
     set block [ord::get_db_block]
-    set port_net [[$block findBTerm $port] getNet]
     set root [odb::dbInst_create $block [[ord::get_db] findMaster $group_root] ${name}_root]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
-    [$root findITerm A] connect $port_net
+    [$root findITerm A] connect $upstream
     [$root findITerm X] connect $net
+    set x 0
+    set y 0
     foreach iterm $sinks {
         $iterm connect $net
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
     }
-    set box [[$block findBTerm $port] getBBox]
-    set die [$block getDieArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, 20000), [$die xMax] - 20000)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, 20000), [$die yMax] - 20000)}]
-    place_at $root $x $y
+    place_at $root [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
     set ::parasitics_stale 1
     return $net
+}
+
+# register arrivals below a clock net, and the buffers on the way, as
+# {arrivals children} with a child {instance arrivals children}
+proc subtree {net arrivals} {
+    set times {}
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output NULL
+        if {[regexp {__(clk)?buf_|__clkdlybuf|__dlymetal|__dlygate} $master]} {
+            set output [$inst findITerm X]
+        } elseif {[string match *sdlclkp* $master]} {
+            set output [$inst findITerm GCLK]
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lassign [subtree [$output getNet] $arrivals] below grandchildren
+            lappend children [list $inst $below $grandchildren]
+            lappend times {*}$below
+        } elseif {[dict exists $arrivals [$inst getName]/[[$iterm getMTerm] getName]]} {
+            lappend times [dict get $arrivals [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return [list $times $children]
+}
+
+# register clock pin arrivals at one corner, leaving out the given instances
+proc register_arrivals {corner skip} {
+    refresh_parasitics
+    set arrivals {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set name [[sta::sta_to_db_inst [$pin instance]] getName]
+            if {$name ni $skip} {
+                dict set arrivals $name/[[[sta::sta_to_db_pin $pin] getMTerm] getName] [dict get $corners $corner]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# delay cells in front of the highest subtrees whose sinks all fit the window
+# below the latest sink, leaving the rest of the tree alone. A subtree that
+# needs more than the largest cell takes that one and waits for the next pass.
+proc balance_tree {net window arrivals prefix} {
+    global balance_cells
+    lassign [subtree $net $arrivals] times children
+    set latest [tcl::mathfunc::max {*}$times]
+    set floor [expr {$latest - $window}]
+    set count 0
+    while {[llength $children]} {
+        set children [lassign $children node]
+        lassign $node inst below grandchildren
+        if {![llength $below] || [tcl::mathfunc::min {*}$below] >= $floor} continue
+        set need [expr {$floor - [tcl::mathfunc::min {*}$below]}]
+        set room [expr {$latest - [tcl::mathfunc::max {*}$below]}]
+        set chosen ""
+        foreach {cell delay} $balance_cells {
+            if {$delay >= $need && $delay <= $room} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq "" && $need > $delay && $room >= $delay} {
+            set chosen $cell
+        }
+        if {$chosen ne "" && [$inst findITerm A] ne "NULL"} {
+            insert_before $inst $chosen ${prefix}_delay$count
+            incr count
+        } else {
+            lappend children {*}$grandchildren
+        }
+    }
+    return $count
+}
+
+# the cell that a group root drives, or the root when it drives more than one
+proc behind {root} {
+    set loads {}
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [[lindex $loads 0] findITerm A] ne "NULL"} {
+        return [lindex $loads 0]
+    }
+    return $root
 }
 
 # delay cells go in front of each cluster's driver, largest first, until its
@@ -134,8 +234,13 @@ proc tune_offsets {clusters corner} {
             set driver [dict get $cluster driver]
             set target [dict get $cluster target]
             set reached [dict get $cluster reached]
+            # with the smallest cell, an overshoot nearer the target than the
+            # shortfall before it is kept
+            set last [expr {[dict get $cluster level] == [llength $delay_cells] - 1}]
             if {$reached > $target + $offset_tolerance} {
-                if {[dict get $cluster added]} {
+                if {[dict get $cluster added] && $last && $reached - $target < $target - [dict get $cluster before]} {
+                    dict set cluster done 1
+                } elseif {[dict get $cluster added]} {
                     remove_before $driver
                     dict incr cluster count -1
                     dict set cluster added 0
@@ -147,6 +252,7 @@ proc tune_offsets {clusters corner} {
             } elseif {$target - $reached > $offset_tolerance && [dict get $cluster level] < [llength $delay_cells]} {
                 set cell [lindex $delay_cells [dict get $cluster level]]
                 insert_before $driver $cell [dict get $cluster name]_delay[dict get $cluster count]
+                dict set cluster before $reached
                 dict incr cluster count
                 dict set cluster added 1
                 incr open

@@ -30,20 +30,75 @@ foreach iterm [concat $ram_sinks $advance_sinks] {
 }
 
 # offset branches
-# the tree builder skips a net that a clock buffer drives, so each group root
-# is a plain buffer
-set ram_net [start_group ram $ram_sinks clk_core]
-set advance_net [start_group advance $advance_sinks clk_core]
-clock_tree_synthesis -clk_nets [list [$ram_net getName] [$advance_net getName]] \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+# each group root hangs on the clk_core port buffer beside the band roots, so
+# the offsets share the pin's buffer with the tree
+set port_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+set trunk_net [[$port_buffer findITerm X] getNet]
+set advance_net [start_group advance $advance_sinks $trunk_net]
+clock_tree_synthesis -clk_nets [list [$advance_net getName]] \
+    -root_buf sky130_fd_sc_hd__buf_16 \
+    -buf_list {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} \
     -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
-# the tree builder moves each root to the middle of its sinks; back at the
-# clock pin, the root drives the branch's own trunk and the pin's wire stays short
-set box [[$block findBTerm clk_core] getBBox]
-foreach root {ram_root advance_root} {
-    place_at [$block findInst $root] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 20000}]
+# ram rows
+# one ram tree reached the 14 pins through wires of up to 1.5 mm and spread
+# them by 0.38 ns at ss, and a buffer stage more made it too late for its
+# offset. Each SRAM row gets a root of its own, and each pin a buffer beside
+# it that can be delayed alone.
+set ram_rows {}
+foreach iterm $ram_sinks {
+    dict lappend ram_rows [[[$iterm getInst] getBBox] yMin] $iterm
+}
+set ram_roots {}
+dict for {row sinks} $ram_rows {
+    set net [start_group ram[llength $ram_roots] $sinks $trunk_net]
+    lappend ram_roots [[$net getFirstOutput] getInst]
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [expr {$x / 1000.0}]
+        lappend ys [expr {$y / 1000.0}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [sta_pin $iterm] \
+            -location [list [lindex $xs end] [lindex $ys end]] -buffer_name ram_leaf -net_name ram_leaf
+    }
+
+    # a repeater in the middle of the row, since a root by the pin driving the
+    # whole row left 1.6 ns of slew at the far leaves
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_16 \
+        -location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] \
+        -buffer_name ram_repeater -net_name ram_row
+}
+
+# group roots by the pin
+# the tree builder moves a root to the middle of its sinks; back by the pin
+# beside the band roots, each drives a trunk of its own
+set pin [[$block findBTerm clk_core] getBBox]
+set y [expr {[$pin yMin] - 30000}]
+foreach root [concat $ram_roots [$block findInst advance_root]] {
+    place_at $root [expr {([$pin xMin] + [$pin xMax]) / 2 - 35000}] $y
+    set y [expr {$y - 10000}]
+}
+detailed_placement
+set parasitics_stale 1
+
+# skew
+# the band trees spread by 0.55 to 0.62 ns at ss and the pins of a ram row by
+# up to 0.3 ns, so early subtrees get a delay cell in front until every sink
+# lies within the window
+for {set pass 0} {$pass < 3} {incr pass} {
+    set added [balance_tree $trunk_net 0.5e-9 [register_arrivals ss $advance_names] balance$pass]
+    set ram_arrivals {}
+    foreach iterm $ram_sinks {
+        dict set ram_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [arrival_at [sta_pin $iterm] clk_core ss]
+    }
+    foreach root $ram_roots {
+        incr added [balance_tree [[$root findITerm X] getNet] 0.15e-9 $ram_arrivals [$root getName]_balance$pass]
+    }
+    utl::report "balance pass $pass: $added delay cells"
+    detailed_placement
+    set parasitics_stale 1
 }
 
 # scheduled offsets at ss, and clk_cfg balanced to clk_core
@@ -57,14 +112,35 @@ foreach pin [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::m
 }
 set cfg_buffer [[lindex [[[$block findBTerm clk_cfg] getNet] getITerms] 0] getInst]
 set clusters {}
-foreach {name sinks driver target clock} [list \
-    ram $ram_sinks [$block findInst ram_root] [expr {$core_mean - 0.50e-9}] clk_core \
-    advance $advance_sinks [$block findInst advance_root] [expr {$core_mean - 0.80e-9}] clk_core \
-    cfg_balance $cfg_sinks $cfg_buffer $core_mean clk_cfg] {
-    lappend clusters [dict create name $name driver $driver sinks $sinks target $target clock $clock \
-        level 0 count 0 added 0 done 0]
+# the delay cells go behind each group root, because a cell in front of it
+# takes 11 fF off the port buffer and moved the clk_core mean by 0.08 ns
+set groups [list advance $advance_sinks [behind [$block findInst advance_root]] 0.80e-9 clk_core \
+    cfg_balance $cfg_sinks $cfg_buffer 0 clk_cfg]
+foreach root $ram_roots sinks [dict values $ram_rows] {
+    lappend groups [regsub {_root$} [$root getName] {}] $sinks [behind $root] 0.50e-9 clk_core
+}
+foreach {name sinks driver offset clock} $groups {
+    lappend clusters [dict create name $name driver $driver sinks $sinks offset $offset \
+        target [expr {$core_mean - $offset}] clock $clock level 0 count 0 added 0 done 0]
 }
 tune_offsets $clusters ss
+
+# legalization moves the new cells, so the groups are measured and trimmed
+# once more
+detailed_placement
+set parasitics_stale 1
+set core_mean [dict get [register_means ss $advance_names] clk_core]
+set trims {}
+foreach cluster $clusters {
+    dict set cluster name [dict get $cluster name]_trim
+    dict set cluster target [expr {$core_mean - [dict get $cluster offset]}]
+    dict set cluster level 0
+    dict set cluster count 0
+    dict set cluster added 0
+    dict set cluster done 0
+    lappend trims $cluster
+}
+tune_offsets $trims ss
 
 detailed_placement
 check_placement
