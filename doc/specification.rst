@@ -512,9 +512,15 @@ Every crossing out of them goes through a Johnson FIFO or a two-flop
 synchronizer behind a wrapper, bounded by ``set_max_delay
 -ignore_clock_latency`` of one clk_core period with ``set_false_path -hold``.
 
-The clk_core tree has a trunk from the north edge to a root near the die
-centre and a balanced tree to the flip-flops, with separate branches to the
-SRAM clock pins and to the advance loop for their scheduled offsets.
+clk_core enters on the north edge beside the keep-out, where a buffer by the
+pin feeds the roots of every branch.
+The gain row divides the flip-flops into a north and a south band, and each
+band and each clock gate has a balanced tree of its own, reached from its
+root by the pin over a trunk of double width and spacing on met3 and met4.
+Early subtrees carry delay cells so that the bands arrive together.
+The SRAM clock pins and the advance loop have branches of their own for
+their scheduled offsets, one for each SRAM row with a buffer beside each
+SRAM clock pin.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 

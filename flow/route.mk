@@ -5,7 +5,7 @@ RCX_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.cal
 .PHONY: route eco final
 
 route: $(FLOW)/6_route/tributary.odb
-eco: $(FLOW)/6_eco/tributary.odb
+eco: $(FLOW)/6_eco2/tributary.odb
 final: $(FLOW)/6_final/tributary.odb $(FLOW)/6_final/tributary.gds
 
 # run-time SRAM abstract
@@ -29,20 +29,30 @@ $(FLOW)/6_route/tributary.odb: $(FLOW)/6_route/inputs.sha
 	cp $(SDC) $(@D)/tributary.sdc
 	cat $(@D)/drc.rpt
 
-# repair on the routed database
-ECO_INPUTS := $(FLOW)/6_route/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
+# repair on the routed database, in two rounds
+# a round judges the nets that it adds by a wire-load model, so the clock buffers
+# of the first round hid hold misses that its extraction showed (second pass:
+# -0.43 ns at ss); the second round starts from that extraction
+ECO_SCRIPTS := $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
 
-$(FLOW)/6_eco/inputs.sha: FORCE $(ECO_INPUTS)
+$(FLOW)/6_eco/inputs.sha: FORCE $(FLOW)/6_route/tributary.odb $(ECO_SCRIPTS)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO_INPUTS)
+	@$(STAMP) $@ $(FLOW)/6_route/tributary.odb $(ECO_SCRIPTS)
 
-$(FLOW)/6_eco/tributary.odb: $(FLOW)/6_eco/inputs.sha
+$(FLOW)/6_eco2/inputs.sha: FORCE $(FLOW)/6_eco/tributary.odb $(ECO_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(FLOW)/6_eco/tributary.odb $(ECO_SCRIPTS)
+
+$(FLOW)/6_eco/tributary.odb: ECO_FROM := $(FLOW)/6_route/tributary.odb
+$(FLOW)/6_eco2/tributary.odb: ECO_FROM := $(FLOW)/6_eco/tributary.odb
+
+$(FLOW)/6_eco/tributary.odb $(FLOW)/6_eco2/tributary.odb: %/tributary.odb: %/inputs.sha
 	rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,eco_extract.tcl) $(OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
+	STAGE_DIR=$(@D) PREVIOUS=$(ECO_FROM) RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,eco_extract.tcl) $(OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
 	# status 3: the router stopped on a pin without an access point, and eco_route.tcl
 	# goes on from the saved database in a new session, at most four times
 	rm -f $(@D)/resume.odb
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_route/tributary.odb $(call timed,eco.tcl) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl; \
+	STAGE_DIR=$(@D) PREVIOUS=$(ECO_FROM) $(call timed,eco.tcl) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl; \
 	status=$$?; attempt=1; \
 	while [ $$status -eq 3 ] && [ $$attempt -le 4 ]; do \
 		echo "routing again from the saved database, attempt $$attempt"; \
@@ -54,7 +64,7 @@ $(FLOW)/6_eco/tributary.odb: $(FLOW)/6_eco/inputs.sha
 	cat $(@D)/drc.rpt
 
 # final views
-FINAL_INPUTS := $(FLOW)/6_eco/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
+FINAL_INPUTS := $(FLOW)/6_eco2/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
 
 $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 	@mkdir -p $(@D)
@@ -62,7 +72,7 @@ $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 
 $(FLOW)/6_final/tributary.odb: $(FLOW)/6_final/inputs.sha
 	rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco2/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	cp $(SDC) $(@D)/tributary.sdc
 	STAGE_DIR=$(@D) $(call timed,route_image.py) $(OPENROAD_PYTHON) flow/route_image.py
 

@@ -49,6 +49,18 @@ parasitic estimate for the nets that the repair stage adds, buffer trees in
 place of serial slew buffers on high-fanout nets, leaf buffers on the ram
 branch, and the clock tree's insertion delay, skew and offsets.
 
+Three flow changes have landed since the second pass, and no full pass has
+run with them yet.
+Rows stop 2 um short of the keep-out (commit 3aa2bb4).
+The clock tree of [runs/clock-tree-2.rst](runs/clock-tree-2.rst) (commit
+688b391) gives 3.73 ns of clk_core insertion at ss, 0.49 ns of skew and
+both offsets within plan at every corner on placement parasitics, and its
+global route has no overflow.
+The repair stage runs a second round from the first one's extraction
+([runs/repair-round-2.rst](runs/repair-round-2.rst)), which on the second
+pass's final database took hold at ss from -0.43 to 0.07 ns and setup from
+-1.58 to -1.19 ns.
+
 The RTL is frozen at commit 60893a0 with the outline of the second pass
 (die 3029.88 x 2019.92 um, 3:2, starting utilization 44.85%); the
 specification's section "RTL freeze" gives the figures and the two RTL
@@ -72,7 +84,7 @@ Targets against results
 | equivalence | final netlist equal to the synthesized one | proved | met | second pass |
 | final netlist against the RTL | every register's next state | every register matches; 448 of 24,005 compare points rest on 20,000 random cycles, not a full proof | met | second pass |
 | clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | second pass |
-| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS 0.00 ns | met | second pass |
+| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS 0.00 ns, and -0.01 ns with the rows of 3aa2bb4 | met | second pass, CI run of 3aa2bb4 |
 | setup, extracted | WNS 0 at every corner | -1.59 ns at ss (mapper table select), 1.76 ns at tt, 3.00 ns at ff | open | second pass |
 | hold, extracted | WNS 0 at every corner | -0.43 / -0.34 / -0.17 ns at ss / tt / ff (farrow.window_mark) | open | second pass |
 | recovery | WNS 0 | -0.06 ns at ss, reset chain | open | second pass |
@@ -114,22 +126,24 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` on a clean clone of commit c70b36c took 60 minutes on
-this machine, 38 of them in global placement; that is well inside the
-180-minute limit but over the 20 minutes that CI aims at.
-Its placed timing with ideal clocks was WNS 0.00 ns at ss on the RTL with
-the split square.
+A run of `.ci/run` with an empty HOME on a clean clone of commit 3aa2bb4
+took 39 minutes on this machine, 27 of them in global placement; that is
+well inside the 180-minute limit but over the 20 minutes that CI aims at.
+Its placed timing with ideal clocks was WNS -0.01 ns at ss, against 0.00 ns
+on the second pass's floorplan.
 
 The full sign-off is a separate target, because it routes the whole block:
 
     make signoff
 
-It builds the flow to GDS (clock trees, repair, routing, a repair stage on
+It builds the flow to GDS (clock trees, repair, routing, two repair rounds on
 the routed database with its extracted parasitics, final views and
 stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
 then the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the clock report and the
 floorplan check (`scripts/run_signoff.sh`).
+The second pass took 185 minutes with eight threads and one repair round,
+53 of them in the sign-off's drc check.
 `make signoff RECORD=1` also writes the run's main figures to
 runs/signoff.csv, which the sign-off's record check compares later runs
 with.
