@@ -257,3 +257,8 @@ parasitics for the nets that the repair stage adds (so its hold repair
 sees the new clock buffers); a buffer tree in place of the serial slew
 buffers on the mapper's table select and the core reset; leaf buffers on
 the ram branch; and the clock tree's insertion delay, skew and offsets.
+A first try at the buffer tree, ``set_max_fanout 12`` ahead of placement's
+``repair_design`` on this run's global placement, had not finished its first
+8,500 nets after 16 minutes (the whole stage takes 5) and was stopped, and
+``repair_design -buffer_gain`` is deprecated in this OpenROAD and stopped
+with ``EST-0104``.

@@ -30,8 +30,8 @@ Status
 
 The design is not signed off.
 The RTL, the reference model, the testbench, the constraints for both modes
-and the flow from synthesis to GDS, with a repair stage on the routed
-database, are in place.
+and the flow from synthesis to GDS, with repair on the routed database,
+are in place.
 `make signoff` ran as one command from a clean clone of commit 48565ce
 ([runs/second-pass.rst](runs/second-pass.rst)) in 185 minutes and ended
 with SIGNOFF FAIL.
@@ -44,10 +44,6 @@ Of the project's own checks, the scan shift simulation, the four-state reset
 simulation and the floorplan check pass, and the clock report misses its
 insertion, skew and offset targets.
 Every miss stands in signoff/pending with its figure.
-The next pass takes them in this order: a margin around the keep-out, a
-parasitic estimate for the nets that the repair stage adds, buffer trees in
-place of serial slew buffers on high-fanout nets, leaf buffers on the ram
-branch, and the clock tree's insertion delay, skew and offsets.
 
 Three flow changes have landed since the second pass, and no full pass has
 run with them yet.
@@ -60,6 +56,11 @@ The repair stage runs a second round from the first one's extraction
 ([runs/repair-round-2.rst](runs/repair-round-2.rst)), which on the second
 pass's final database took hold at ss from -0.43 to 0.07 ns and setup from
 -1.58 to -1.19 ns.
+Still open after these are buffer trees in place of the serial slew buffers
+that placement repair strings on high-fanout nets (the mapper's table select
+and the core reset), the SRAM read path from cap_obs1 across the die, the
+0.23 ns by which clk_core insertion still misses 3.5 ns, and a full pass
+with all of it.
 
 The RTL is frozen at commit 60893a0 with the outline of the second pass
 (die 3029.88 x 2019.92 um, 3:2, starting utilization 44.85%); the
