@@ -111,7 +111,7 @@ Sign-off
 The sign-off checks ran on this layout as groups side by side, each with an
 output folder of its own (``signoff run signoff/tributary.toml --only GROUP
 --out build/signoff/GROUP``), rather than as the single run that
-``make signoff`` makes, to have them within the session.
+``make signoff`` makes, to have their results sooner.
 
 .. table:: Sign-off checks on the first pass
 
@@ -176,8 +176,8 @@ square registers beside it are undecided.
 It stands as a listed weakness until the cause is found.
 Frozen had nothing to compare (no start database is configured).
 
-Not run to the end in this session: drc, which was still running when the
-session's work was landed; rebuilt, levels, faults
+Not run to the end: drc, which was still running when this record was
+written (the second pass ran it to the end); rebuilt, levels, faults
 and record have nothing configured.
 
 Open after this pass, in the order the next pass takes them: the RTL change
