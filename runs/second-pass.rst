@@ -33,8 +33,7 @@ and repaired slew with a margin of 30% for the wire that routing adds,
 inserting 9,282 buffers; with ideal clocks it met setup at ss (WNS 0.00 ns)
 and hold at ff (0.07 ns).
 ``signoff run --early`` on this database, copied into a checkout of the
-same commit, passed (lock, exceptions,
-constrained, sdc, placement).
+same commit, passed (lock, exceptions, constrained, sdc, placement).
 
 The tree stage set the offsets at ss against the mean clk_core arrival::
 
@@ -47,7 +46,7 @@ Repair with propagated clocks and placement parasitics met setup at ss
 (WNS 0.00 ns) and hold at ff (0.05 ns) in func, with 58 hold buffers, and 4
 more for shift.
 The clk_core latencies at ss spread from 3.29 ns (the advance group) to
-4.96 ns (the mapper's table, in the north-east).
+4.96 ns (the mapper's table).
 
 Global routing had no overflow (met1 37.6%, met2 28.6%, met3 17.1%, met4
 7.5% of the tracks).
@@ -61,8 +60,8 @@ With those parasitics the timing read far worse than placement's estimate::
     hold at ff    clk_core -0.23   clk_obs -0.08
 
 Detailed routing went from 41,877 violations to 3 in six iterations and
-stayed at 3 or 4 through the remaining 43 iterations, leaving 54 antenna nets for the repair
-stage.
+stayed at 3 or 4 through the remaining 43 iterations, leaving 54 antenna
+nets for the repair stage.
 The three are met1 spacing to the PLL keep-out's routing obstruction at the
 output pins of two flip-flops (``farrow.rail[1].p1_high[0]`` and ``[1]``)
 whose right edge lies 0.165 um from it::
@@ -74,8 +73,7 @@ whose right edge lies 0.165 um from it::
 The rows end at the last whole site before the keep-out (2423.905 um), so
 a cell can be placed against it with its pins closer than the met1 spacing
 of 0.14 um.
-The keep-out's placement blockage needs a margin of a few sites beyond its
-routing obstruction; that is a floorplan change for the next pass.
+Commit 3aa2bb4 ends the rows 2 um short of the keep-out.
 
 The repair stage extracted the routed block at ss and ff and read::
 
@@ -108,8 +106,7 @@ Placement's slew repair buffered it as a chain of 14 buffers in series, each
 driving about eight loads (5.3 ns), and the path then crosses the block
 through six wire buffers to ``mapper.r2_first[1]``.
 The launch clock arrives 1.18 ns after the capture clock (4.92 against 3.74
-ns at ss), because the table sits under the tree's latest leaves in the
-north-east::
+ns at ss), because the table sits under the tree's latest leaves::
 
      6    0.06    0.75    1.46    6.38 ^ mapper.r1_phase[1]_reg/Q (sky130_fd_sc_hd__sdfrtp_1)
      6    0.04    0.11    0.46    6.83 ^ load_slew30704/X (sky130_fd_sc_hd__buf_12)
