@@ -22,9 +22,11 @@ This run took the final database of the second pass (commit 48565ce)
 through ``flow/eco.tcl`` once more with six threads, with the second pass's
 final ss and ff parasitics as its input, and wrote and extracted the result
 with ``flow/final.tcl``.
-It stands for the new 6_eco2 stage of ``flow/route.mk``, which does the
-same from the 6_eco database; a run of that stage on the second pass's
-6_eco database was started with four threads and is not recorded here.
+The new 6_eco2 stage of ``flow/route.mk`` does the same from the 6_eco
+database.
+Run by ``make`` with four threads on the second pass's 6_eco database, it
+took 44 minutes and gave the same figures as below to the last digit, and
+the final stage after it took 3 minutes.
 
 The round resized four clock drivers for slew and added no clock buffer,
 fixed 41 slew and 6 capacitance violations, upsized 463 cells for setup
@@ -62,4 +64,16 @@ planned 0.5 ns before it::
                                  -1.19   slack (VIOLATED)
 
 The mapper's table select (``mapper.r2_first[1]``) follows at -1.1 ns.
+
+The clock report on the stage's final database, extracted at ss and ff,
+still shows the second pass's tree, since the round resized four clock
+drivers and added no clock buffer::
+
+    insertion delay clk_core (ns)   ss      5.440                          <= 3.5           MISS
+    skew clk_core and clk_cfg (ns)  ss      1.808                          <= 0.6           MISS
+    ram offset (ns)                 ss      -0.748 to 0.223, plan 0.50     +/- 0.2, <= 1.5  MISS
+    advance offset (ns)             ss      0.526 to 0.572, plan 0.80      +/- 0.2, <= 1.5  MISS
+    skew clk_core and clk_cfg (ns)  ff      0.601                          <= 0.6           MISS
+    hold-buffer area (%)            -       0.48 (376 hold* cells)         < 8.0            ok
+
 The sign-off checks were not run on this database.
