@@ -168,8 +168,7 @@ core_area = core.dx() * core.dy()
 taps = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == TAP)
 print(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, {taps} taps")
 utilization = 100.0 * cell_area / core_area
-print(f"utilization {utilization:.2f} %")
-if abs(utilization - 45.0) > 1.0:
-    sys.exit(f"utilization {utilization:.2f} % misses the 45 % start")
+# the outline is frozen; the starting utilization is a report, no longer a target
+print(f"starting utilization {utilization:.2f} %")
 
 design.writeDb(f"{stage}/tributary.odb")

@@ -27,38 +27,23 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set utilization 0.45
-set tap_share [expr {0.46 / 28.0}]
-set core_area [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
-
-# die at 3:2
-# the core height is chosen within a few rows so that the north macro row, flush with
-# the core edge, has its top about 0.8 um above a multiple of 6.9 um, where the router
-# met the SRAM pins cleanly
+# die and core as frozen at RTL freeze (specification, section "RTL freeze"):
+# 3029.88 x 2019.92 um at 3:2, sized then for 45 % starting utilization; the
+# outline no longer follows the netlist, and the starting utilization is reported
+# at the end of the floorplan stage
+# the core's top, 18 um under the die edge, leaves the north macro row with its top
+# about 0.8 um above a multiple of 6.9 um, where the router met the SRAM pins cleanly
+set width 3029.88
+set height 2019.92
 set site_width 0.46
 set row_height 2.72
 set side_margin [expr {40 * $site_width}]
 set bottom_margin [expr {7 * $row_height}]
-set top_margin 18.0
-set margins [expr {$bottom_margin + $top_margin}]
-set linear [expr {1.5 * $margins + 2 * $side_margin}]
-set height [expr {($linear + sqrt($linear * $linear - 6 * (2 * $side_margin * $margins - $core_area))) / 3.0}]
-set rows [expr {round(($height - $margins) / $row_height)}]
-set best_rows $rows
-set best_offset 10.0
-for {set candidate [expr {$rows - 4}]} {$candidate <= $rows + 4} {incr candidate} {
-    set offset [expr {fmod($bottom_margin + $candidate * $row_height - 0.8 + 3.45, 6.9) - 3.45}]
-    if {abs($offset) < abs($best_offset)} {
-        set best_rows $candidate
-        set best_offset $offset
-    }
-}
-set core_top [expr {$bottom_margin + $best_rows * $row_height}]
-set height [expr {round(($core_top + $top_margin) * 100) / 100.0}]
-set width [expr {round($height * 150) / 100.0}]
-set sites [expr {int(($width - 2 * $side_margin) / $site_width)}]
+set rows 729
+set sites 6506
 set core_right [expr {$side_margin + $sites * $site_width}]
+set core_top [expr {$bottom_margin + $rows * $row_height}]
+puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" $width $height $side_margin $bottom_margin $core_right $core_top]
 
 initialize_floorplan -site unithd \

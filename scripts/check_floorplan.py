@@ -10,8 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import scan
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-UTILIZATION = 45.0
-UTILIZATION_TOLERANCE = 1.0
+# outline frozen at RTL freeze (specification, section "RTL freeze")
+DIE_WIDTH = 3029.88
+DIE_HEIGHT = 2019.92
 NORTH_CHANNEL = 90.0
 MIDDLE_CHANNEL = 100.0
 CHANNEL_TOLERANCE = 0.5
@@ -62,14 +63,15 @@ area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst i
 utilization = 100.0 * area / (core.dx() * core.dy())
 scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(scan.PREFIX + "sdf"))
 plain_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(scan.PREFIX + "df"))
-check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-      f"floorplan utilization {utilization:.2f} % (target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}), {scan_flops} scan and {plain_flops} plain flip-flops")
+# a report since the outline was frozen: a later netlist change moves it, not the die
+print(f"info starting utilization {utilization:.2f} % (45 % at RTL freeze), {scan_flops} scan and {plain_flops} plain flip-flops")
 check(scan_flops > 0 and plain_flops == 0, "every flip-flop is a scan flip-flop at the end of the floorplan")
 
 tech, block = load(arguments.placed)
 die = block.getDieArea()
 core = block.getCoreArea()
-check(abs(die.dx() * 2 - die.dy() * 3) <= 10, f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, aspect {die.dx() / die.dy():.4f} (3:2)")
+check(round(um(die.dx()), 2) == DIE_WIDTH and round(um(die.dy()), 2) == DIE_HEIGHT,
+      f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, aspect {die.dx() / die.dy():.4f} (frozen {DIE_WIDTH} x {DIE_HEIGHT} um, 3:2)")
 
 # keep-out
 grid = tech.getDB().getTech().getManufacturingGrid()

@@ -1,7 +1,7 @@
 # tributary: limits from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 76000                      # ceiling: twice the planned 38,000 cells
+cells = 76000                      # ceiling: twice the requirements' 38,000 cells; synthesis gives about 85,000 at three taps
 
 [timing]
 max_delay_ns = 12.218              # crossing bound: one clk_core period
@@ -91,3 +91,15 @@ max = 32
 figure = "epoch_latency_spread_cycles"
 value = "bench_max_epoch_latency_cycles - bench_min_epoch_latency_cycles"
 max = 0
+
+# outline, fixed at RTL freeze: 3:2 at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6120000                      # 3029.88 x 2019.92 um
+max = 6120230
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.4999
+max = 1.5001
