@@ -31,10 +31,9 @@ proc report_state {title} {
 # clock pins slower than the limit
 # sign-off holds each register's clock pin to 150 ps at tt; 0.22 ns at ss is that
 # limit with the ratio of the two corners' slews on the first pass's slowest pins
-# (0.568 ns at ss for 0.363 ns at tt). The tree builder sized the tree against the
-# SDC's limit, so the slow pins are grouped by net: a driver that has a larger
-# size takes it, and otherwise the slow pins get a clock buffer of their own at
-# their centre.
+# (0.568 ns at ss for 0.363 ns at tt). Only the drivers of slow pins are sized up:
+# a clock buffer added here gave farrow.window_mark a leaf of its own in the second
+# pass, 1.2 ns late, whose hold this stage could only judge by a wire-load model.
 proc slow_clock_pins {limit} {
     set groups {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -92,7 +91,7 @@ global_route -start_incremental
 
 set clock_limit 0.22
 set resized 0
-set inserted 0
+set left 0
 foreach {net pins} [slow_clock_pins $clock_limit] {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
     set driver_inst [[sta::sta_to_db_pin $driver] getInst]
@@ -100,24 +99,12 @@ foreach {net pins} [slow_clock_pins $clock_limit] {
     if {[dict exists $next_size $master]} {
         $driver_inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
         incr resized
-        continue
+    } else {
+        utl::warn FLW 12 "[llength $pins] clock pins of $net over $clock_limit ns behind [$driver_inst getName] ($master), which has no larger size"
+        incr left
     }
-    set x 0
-    set y 0
-    foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-    }
-    set um [$block getDbUnitsPerMicron]
-    set n [llength $pins]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
-        -location [list [expr {$x / $n / double($um)}] [expr {$y / $n / double($um)}]] \
-        -buffer_name clock_slew_$inserted -net_name clock_slew_$inserted
-    utl::report "clock buffer clock_slew_$inserted for $n pins of $net behind [$driver_inst getName] ($master)"
-    incr inserted
 }
-utl::report "clock drivers resized for slew: $resized, clock buffers added: $inserted"
+utl::report "clock drivers resized for slew: $resized, slow clock nets left: $left"
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.02
