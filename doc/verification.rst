@@ -78,8 +78,8 @@ Other checks
      - no control output unknown after reset, in a four-state simulation of a netlist
      - in CI on the synthesized netlist
    * - ``scripts/check_floorplan.py``
-     - starting utilization, keep-out, pin sides, macro orientations and rows, chains, routing layers
-     - in CI on the placed database
+     - the frozen outline (3029.88 x 2019.92 um), keep-out, pin sides, macro orientations and rows, chains, routing layers, and a report of the starting utilization
+     - in CI on the placed database; seen to fail on a copy of the placed database with its die 4.6 um wider
    * - ``scripts/scan_shift_sim.py``
      - a pattern flushed through every chain of the stitched netlist
      - in ``make signoff`` on the final netlist; passed on the final netlist of the second pass (nine chains, 7,178 flip-flops)
