@@ -24,6 +24,7 @@ module capture (
   logic        waiting;
   logic        recording;
   logic [15:0] delay_count;
+  logic        delay_zero;
   logic [7:0]  obs_delay;
   logic [10:0] position;
   logic [10:0] obs_position;
@@ -31,7 +32,9 @@ module capture (
   logic        active;
   logic        last;
 
-  assign starting = waiting && delay_count == 16'd0 && adv;
+  // delay_zero is delay_count == 0, registered from the next count, because the
+  // compare otherwise shares the decrement's borrow chain and starts the capture late
+  assign starting = waiting && delay_zero && adv;
   assign active = starting || recording;
 
   // sample streams
@@ -40,8 +43,9 @@ module capture (
   assign tx_word = {{2{x_q[13]}}, x_q, {2{x_i[13]}}, x_i};
 
   // before the loop delay has passed the offset is negative and has bit 10
-  // set, so that one bit bounds the observation window on both sides
-  assign obs_position = position - {3'd0, obs_delay};
+  // set, so that one bit bounds the observation window on both sides. It is
+  // counted beside position, not subtracted from it, to keep the subtractor
+  // out of the SRAM write path
   assign obs_write = active && !obs_position[10];
   assign obs_address = obs_position[9:0];
   assign obs_word = {{2{zr_q[11]}}, zr_q, 2'b00, {2{zr_i[11]}}, zr_i, 2'b00};
@@ -57,8 +61,10 @@ module capture (
       waiting <= 1'b0;
       recording <= 1'b0;
       delay_count <= '0;
+      delay_zero <= 1'b1;
       obs_delay <= '0;
       position <= '0;
+      obs_position <= '0;
     end else begin
       done <= 1'b0;
 
@@ -66,7 +72,9 @@ module capture (
         busy <= 1'b1;
         armed <= 1'b1;
         delay_count <= capture_delay;
+        delay_zero <= capture_delay == 16'd0;
         obs_delay <= loop_delay;
+        obs_position <= -{3'd0, loop_delay};
       end
 
       if (armed && epoch_load) begin
@@ -74,8 +82,9 @@ module capture (
         waiting <= 1'b1;
       end
 
-      if (waiting && delay_count != 16'd0) begin
+      if (waiting && !delay_zero) begin
         delay_count <= delay_count - 16'd1;
+        delay_zero <= delay_count == 16'd1;
       end
 
       if (starting) begin
@@ -85,6 +94,7 @@ module capture (
 
       if (active) begin
         position <= position + 11'd1;
+        obs_position <= obs_position + 11'd1;
       end
 
       if (last) begin
@@ -92,6 +102,7 @@ module capture (
         done <= 1'b1;
         recording <= 1'b0;
         position <= '0;
+        obs_position <= -{3'd0, obs_delay};
       end
     end
   end
