@@ -29,7 +29,19 @@ foreach line [split [utl::teeStringEnd] "\n"] {
 
 # parasitics
 # common.tcl also defines the ss and ff corners, so only its wire RC proc is taken from it
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+# extraction writes its SPEF beside the results and reads it back, so that every arrival
+# comes from the same file that is kept
+if {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne ""} {
+    if {![file exists $::env(RCX_RULES)]} {
+        error "RCX_RULES: no file $::env(RCX_RULES)"
+    }
+    define_process_corner -ext_model_index 0 $::env(CORNER)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(RESULTS)].spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted $::env(RCX_RULES)"
+} elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {![file exists $::env(SPEF)]} {
         error "SPEF: no file $::env(SPEF)"
     }

@@ -32,10 +32,9 @@ step scan_shift python3 scripts/scan_shift_sim.py "$flow/6_final/tributary.v" --
 step four_state python3 scripts/four_state_sim.py "$flow/6_final/tributary.v" --work "$out/four_state"
 step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" \
     --floorplan "$flow/2_floorplan/tributary.odb" --report "$out/clock_report.txt" \
-    --spef "ss=$flow/6_final/tributary_ss.spef" --spef "ff=$flow/6_final/tributary_ff.spef"
+    --extract --offsets "$out/offsets.rst"
 step floorplan_check openroad -no_splash -python scripts/check_floorplan.py "$flow/6_final/tributary.odb" \
     --floorplan "$flow/2_floorplan/tributary.odb"
-
 if [ ${#failed[@]} -gt 0 ]; then
     echo "sign-off steps that failed: ${failed[*]}"
     exit 1
