@@ -5,6 +5,7 @@ SHELL := /bin/bash
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 
 # checks
 .PHONY: ci model-check vectors function-signoff four-state signoff clock-report

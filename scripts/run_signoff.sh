@@ -35,6 +35,8 @@ step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" 
     --extract --offsets "$out/offsets.rst"
 step floorplan_check openroad -no_splash -python scripts/check_floorplan.py "$flow/6_final/tributary.odb" \
     --floorplan "$flow/2_floorplan/tributary.odb"
+step views make --no-print-directory views
+
 if [ ${#failed[@]} -gt 0 ]; then
     echo "sign-off steps that failed: ${failed[*]}"
     exit 1
