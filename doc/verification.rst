@@ -85,7 +85,10 @@ Other checks
      - in ``make signoff`` on the final netlist; passed on the final netlist of the second pass (nine chains, 7,178 flip-flops)
    * - clock report (``scripts/clock_report.py``)
      - insertion delay, skew, scheduled offsets, SRAM output hold, hold-buffer area and utilization (see Clock report)
-     - on the clock-tree database and in ``make signoff``
+     - on the clock-tree database with placement parasitics, and in ``make signoff`` on the final database extracted at each corner
+   * - hand-off views (``make views``)
+     - abstract, timing models and SPEF at ss, tt and ff, netlists, the SDC of each mode and the pin table, written from the final database (see Hand-off views)
+     - in ``make signoff``
    * - coverage
      - 90% of lines and branches over all runs
      - in CI through the sign-off command's coverage check: 98.7% of lines and 98.2% of branches
@@ -99,8 +102,14 @@ table for each corner and a summary.
 Each corner is timed in an OpenROAD session of its own with only that
 corner's Liberty view and the SRAM's typical view loaded, because the latency
 of a generated clock mixes the corners when several are loaded.
-The clocks are propagated, and the parasitics are read from the corner's SPEF
-when one is given and are otherwise estimated from placement.
+The clocks are propagated.
+In ``make signoff`` the report extracts the final database in each corner's
+session with the kit's OpenRCX rules (max at ss, nom at tt, min at ff),
+writes the SPEF beside its results and reads it back, so every check,
+those at tt included, uses extracted parasitics.
+A given SPEF (``--spef``) is read instead, and without either the
+parasitics are estimated from placement, as ``make clock-report`` does on
+the clock-tree database.
 A clock arrival is the latency at a clock pin midway between early and late.
 
 .. list-table:: Clock report checks
@@ -149,3 +158,51 @@ without a hold check or a result line that does not parse fails the report,
 which then exits with 1.
 The report was seen to fail on a group that matches no register, on a
 database without a clock tree and on a missing parasitics file.
+
+It was also seen to fail on moved offsets, with extraction at every corner.
+The input was a copy of the final database of a build from commit 48565ce
+in which two clock buffers were swapped for
+``sky130_fd_sc_hd__clkdlybuf4s50_1``, the one on the clk0 pin of
+``predistorter.tap[2].gain.u_macro`` and the one on
+``farrow.mu[5]_reg``.
+That database misses both offset plans already, so the advance plan was set
+to 0.55, 0.30 and 0.21 ns (``--plan advance=0.55/0.30/0.21``), under which
+the unchanged database passes the advance check.
+The copy failed it at every corner.
+
+.. table:: Offsets at tt before and after the swap (example from the build of commit 48565ce)
+
+   ===========================================  ===============  ===========
+   item                                         unchanged        swapped
+   ===========================================  ===============  ===========
+   ``predistorter.tap[2].gain.u_macro/clk0``    0.099 ns         -0.731 ns
+   ``farrow.mu[5]_reg``                         0.284 ns         -0.133 ns
+   advance check at ss, tt and ff               ok               MISS
+   clock report                                 FAIL, 8 misses   FAIL, 11 misses
+   ===========================================  ===============  ===========
+
+With ``--offsets`` the report also writes the offset table as a document of
+its own (Scheduled clock offsets).
+It gives the clk_core reference at each corner, each group's least and most
+offset, the offset of every member and its difference from the plan at
+each corner, and the SRAM output-hold margins marked as estimates.
+A member or a corner without a result is written as not measured.
+The first line names the generator, and the source table gives the run from
+``--run`` or ``RUN_NAME`` and the commit from ``--commit``, ``RUN_COMMIT``
+or ``git describe`` of the checkout.
+``make signoff`` writes it to ``build/signoff/steps/offsets.rst``, and the
+copy among the documents is taken from the release run.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views into ``build/views/`` from the
+final database, and ``make signoff`` runs it as its last step.
+The content of each view is given in the integration notes (section
+"Hand-off views").
+A missing input fails its target, as does an OpenROAD session that stops
+or a timing model written without its SPEF, and the step then fails in
+``make signoff``.
+The views are not checked against anything else, since the sign-off judges
+the database that they are written from.
