@@ -183,8 +183,8 @@ The copy failed it at every corner.
 
 With ``--offsets`` the report also writes the offset table as a document of
 its own (Scheduled clock offsets).
-It gives the clk_core reference at each corner, each group's least and most
-offset, the offset of every member and its difference from the plan at
+It gives the clk_core reference at each corner, the clk_core and clk_cfg
+insertion delays, each group's least and most offset, the offset of every member and its difference from the plan at
 each corner, and the SRAM output-hold margins marked as estimates.
 A member or a corner without a result is written as not measured.
 The first line names the generator, and the source table gives the run from

@@ -338,6 +338,19 @@ def offsets_document(arguments, sessions, plan):
     lines += rst_table("Corners and the clk_core reference",
                        ["corner", "Liberty", "parasitics", "registers without offset", "mean arrival (ns)"], rows)
 
+    figures = {"clk_core, mean": {}, "clk_core, latest register": {}, "clk_cfg, latest register": {}}
+    for corner in CORNERS:
+        records = sessions.get(corner) or {kind: [] for kind in LINES}
+        mean = corner_offsets(records)[0]
+        if mean:
+            figures["clk_core, mean"][corner] = ns(mean["time"])
+        for record in records["insertion"]:
+            if record["count"] and record["clock"] in ("clk_core", "clk_cfg"):
+                figures[f"{record['clock']}, latest register"][corner] = ns(record["latest"])
+    lines += rst_table("Insertion delay (ns)", ["figure"] + CORNERS,
+                       [[name] + [values.get(corner, "not measured") for corner in CORNERS]
+                        for name, values in figures.items()])
+
     rows = []
     for group in PLAN:
         for corner in CORNERS:
