@@ -27,7 +27,13 @@ if [ "${RECORD:-0}" = 1 ]; then
     record=(--record)
 fi
 
-step signoff signoff run signoff/tributary.toml "${record[@]}"
+rm -f "$out/signoff.failed"
+
+# the sign-off command runs beside the project's own checks, since its drc check
+# alone takes most of an hour; its status comes back through a file
+(step signoff signoff run signoff/tributary.toml "${record[@]}"
+ echo "${failed[*]}" > "$out/signoff.failed") &
+signoff_job=$!
 step scan_shift python3 scripts/scan_shift_sim.py "$flow/6_final/tributary.v" --work "$out/scan_shift"
 step four_state python3 scripts/four_state_sim.py "$flow/6_final/tributary.v" --work "$out/four_state"
 step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" \
@@ -36,6 +42,14 @@ step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" 
 step floorplan_check openroad -no_splash -python scripts/check_floorplan.py "$flow/6_final/tributary.odb" \
     --floorplan "$flow/2_floorplan/tributary.odb"
 step views make --no-print-directory views
+
+wait $signoff_job
+if [ ! -f "$out/signoff.failed" ]; then
+    failed+=(signoff)
+else
+    read -r -a signoff_failed < "$out/signoff.failed"
+    failed+=("${signoff_failed[@]}")
+fi
 
 if [ ${#failed[@]} -gt 0 ]; then
     echo "sign-off steps that failed: ${failed[*]}"
