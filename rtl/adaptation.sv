@@ -90,7 +90,11 @@ module adaptation #(
   logic [1:0]                pending_refused;
   logic [1:0]                pending_read;
   logic [1:0][2:0]           pending_target;
-  logic [31:0]               read_word;
+  logic                      read_valid;
+  logic [3:0]                capture_select;
+  logic [DPD_TAPS-1:0]       gain_select;
+  logic [3:0][31:0]          capture_rdata;
+  logic [DPD_TAPS-1:0][31:0] gain_rdata;
 
   // capture and lms
   capture u_capture (
@@ -261,15 +265,44 @@ module adaptation #(
   );
 
   // responses
+  // each memory's read data has a register of its own, which placement can
+  // put beside its macro, so that the read after the SRAM's falling edge
+  // does not cross the die. A register holds its word only when its memory
+  // is the target of the read and zero otherwise, and mem_rdata is the OR of
+  // the registers, so it has the cycle of the single register it replaces and
+  // a full cycle to its consumer in core_registers.
+  assign read_valid = pending[1] && pending_read[1] && !pending_refused[1];
+
   always_comb begin
-    read_word = capture_dout0[pending_target[1][1:0]];
-    if (!pending_target[1][2]) begin
-      read_word = '0;
-      for (int k = 0; k < DPD_TAPS; k++) begin
-        if (pending_target[1][1:0] == 2'(k)) begin
-          read_word = gain_dout0[32*k +: 32];
-        end
+    for (int h = 0; h < 4; h++) begin
+      capture_select[h] = read_valid && pending_target[1][2] && pending_target[1][1:0] == 2'(h);
+    end
+    for (int k = 0; k < DPD_TAPS; k++) begin
+      gain_select[k] = read_valid && !pending_target[1][2] && pending_target[1][1:0] == 2'(k);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_rdata <= '0;
+      gain_rdata <= '0;
+    end else begin
+      for (int h = 0; h < 4; h++) begin
+        capture_rdata[h] <= capture_select[h] ? capture_dout0[h] : '0;
       end
+      for (int k = 0; k < DPD_TAPS; k++) begin
+        gain_rdata[k] <= gain_select[k] ? gain_dout0[32*k +: 32] : '0;
+      end
+    end
+  end
+
+  always_comb begin
+    mem_rdata = '0;
+    for (int h = 0; h < 4; h++) begin
+      mem_rdata = mem_rdata | capture_rdata[h];
+    end
+    for (int k = 0; k < DPD_TAPS; k++) begin
+      mem_rdata = mem_rdata | gain_rdata[k];
     end
   end
 
@@ -281,7 +314,6 @@ module adaptation #(
       pending_target <= '0;
       mem_ack <= 1'b0;
       mem_err <= 1'b0;
-      mem_rdata <= '0;
     end else begin
       pending <= {pending[0], mem_req};
       pending_refused <= {pending_refused[0], refused};
@@ -289,7 +321,6 @@ module adaptation #(
       pending_target <= {pending_target[0], target};
       mem_ack <= pending[1];
       mem_err <= pending[1] && pending_refused[1];
-      mem_rdata <= (pending[1] && pending_read[1] && !pending_refused[1]) ? read_word : '0;
     end
   end
 
