@@ -67,23 +67,37 @@ module mapper (
   assign pop_req = adv & (k == 3'd0);
 
   // R1 chip and phase of the step
-  logic [3:0] chip;
-  logic [3:0] r1_chip;
-  logic [2:1] r1_phase;
-  logic       r1_valid;
-  logic       r1_mark;
+  logic [3:0]      chip;
+  logic [3:0]      r1_chip;
+  logic [7:0][1:0] r1_chip_low;
+  logic [7:0][2:1] r1_phase;
+  logic            r1_valid;
+  logic            r1_mark;
 
   assign chip = head_valid ? head_word : r1_chip;
 
+  // the table select: r1_chip[3:2] and the bank pick one of eight slices of
+  // the table, and each slice reads its pair with its own copy of chip[1:0]
+  // and the phase, so that every copy drives the muxes of one slice. keep
+  // stops synthesis from merging the copies, and r1_chip with them
+  (* keep *)
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       r1_chip <= '0;
+      r1_chip_low <= '0;
       r1_phase <= '0;
+    end else begin
+      r1_chip <= chip;
+      r1_chip_low <= {8{chip[1:0]}};
+      r1_phase <= {8{s[2:1]}};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       r1_valid <= 1'b0;
       r1_mark <= 1'b0;
     end else begin
-      r1_chip <= chip;
-      r1_phase <= s[2:1];
       r1_valid <= synced;
       r1_mark <= epoch_step;
     end
@@ -104,7 +118,9 @@ module mapper (
     .address(table_addr),
     .write_data(table_wdata),
     .read_data(table_rdata),
-    .pair_address({bank, r1_chip, r1_phase}),
+    .slice({bank, r1_chip[3:2]}),
+    .chip_in_slice(r1_chip_low),
+    .phase_in_slice(r1_phase),
     .first_phase(first_phase),
     .second_phase(second_phase)
   );
