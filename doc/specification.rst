@@ -226,6 +226,11 @@ The bank is the active bank of R2's own cycle, which changes only at the
 epoch load.
 The step taken in the cycle before the epoch pop can therefore already read
 the new bank.
+The table is read in eight slices of 16 pairs, chosen by ``{bank, C[3:2]}``.
+R1 holds a copy of ``C[1:0]`` and of the phase for each slice, so that each
+copy selects within its own slice only, and a final 8-to-1 choice takes the
+pair of the chosen slice; these copies are kept as separate flip-flops
+through synthesis.
 
 .. table:: Phase to I/Q (A = 1024, B = 724)
 
@@ -586,6 +591,14 @@ Port 0 is read-write and port 1 is read-only, both on clk_core.
    ==================  =========================================  ================================================  ======================
 
 The SRAMs are not cleared by any reset.
+For an AXI read, each SRAM's port 0 read data (the four capture memories
+and the three gain tables) is registered at the edge after the SRAM's
+falling edge in a register of its own, which holds the word when its memory
+is the read's target and zero otherwise.
+The read data handed to the settings unit is the OR of these registers, in
+the same cycle as the single read data register before them, so the
+register beside each macro takes the half-cycle read and the path across
+the die to the settings unit has a full cycle.
 ``DPD_TAPS`` (2 to 4, 3 in this design) sets the number of gain tables.
 Each tap brings one gain SRAM and its share of the predistorter logic (see Sizes and margins).
 
@@ -728,3 +741,28 @@ the two equal flip-flops).
 After the freeze an RTL change needs a reason from a timing, layout or
 sign-off report, a review finding or a failing test, and the run record that
 follows it names that reason.
+
+One change followed the freeze, for timing, with the report lines that asked
+for it:
+
+- Each SRAM's port 0 read data has a register of its own, and the memory
+  read data is the OR of these registers (see Memories), for repair round 2
+  (runs/repair-round-2.rst), whose worst setup path ran from cap_obs1 to
+  the single read data register through 17 wire buffers:
+  ``adaptation.u_cap_obs1.u_macro/clk0 ... adaptation.mem_rdata[26]_reg/D
+  ... -1.19 slack (VIOLATED)``.
+- The phase table is read in eight slices, each with its own copy of the
+  low select bits (see Mapper), for the second pass (runs/second-pass.rst),
+  whose worst setup path started at a select register that placement's slew
+  repair had buffered as a chain of 14 buffers:
+  ``mapper.r1_phase[1]_reg/Q ... mapper.r2_first[1]_reg/D ... -1.58 slack
+  (VIOLATED)``.
+
+The cycle counts at every port are unchanged.
+Synthesis of the changed RTL gives 86,277 cells (84,885 without buffers and
+ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
+registers in place of the 32 of ``mem_rdata``, and 32 select copies in place
+of the two bits of ``r1_phase``.
+The core reset was left as it was: its recovery miss (-0.06 ns on the second
+pass, -0.02 ns after repair round 2) comes from the serial slew buffers on
+its net and is left to a buffer tree in the flow.

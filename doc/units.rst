@@ -199,7 +199,8 @@ buses.
    mem_wstrb       in   4
    mem_ack         out  1      pulse, access done
    mem_err         out  1      with mem_ack, SLVERR
-   mem_rdata       out  32     with mem_ack
+   mem_rdata       out  32     with mem_ack, combinational: the OR of one read data register
+                               for each memory, zero except for the memory that was read
    gain_*0         out         port 0 of the gain SRAMs, see predistorter
    gain_dout0      in   32T
    capture_busy    out  1
