@@ -282,17 +282,16 @@ module adaptation #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_rdata <= '0;
-      gain_rdata <= '0;
-    end else begin
-      for (int h = 0; h < 4; h++) begin
-        capture_rdata[h] <= capture_select[h] ? capture_dout0[h] : '0;
-      end
-      for (int k = 0; k < DPD_TAPS; k++) begin
-        gain_rdata[k] <= gain_select[k] ? gain_dout0[32*k +: 32] : '0;
-      end
+  // no reset, so that these 224 flip-flops stay off the core reset net: the
+  // selects come from reset registers, so the registers load zero at every
+  // edge of a reset and at the first edges after it, and mem_rdata is read
+  // only with mem_ack, which a request after the reset must precede
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      capture_rdata[h] <= capture_select[h] ? capture_dout0[h] : '0;
+    end
+    for (int k = 0; k < DPD_TAPS; k++) begin
+      gain_rdata[k] <= gain_select[k] ? gain_dout0[32*k +: 32] : '0;
     end
   end
 
