@@ -559,7 +559,9 @@ which clk_core samples, can change only at a clk_cfg edge; an access
 handed to clk_core is then either complete or absent.
 Each FIFO side clears its pointer when its own reset or the other side's
 synchronized reset is asserted, and resumes only when both are out of reset.
-The flip-flops that drive SRAM inputs have no asynchronous reset.
+The flip-flops that drive SRAM inputs have no asynchronous reset, and nor
+have the registers that take each SRAM's read data for AXI reads, whose
+selects come from reset registers.
 The synchronized core reset forces both chip selects inactive at the next
 edge, so a reset never cuts a write short.
 
@@ -759,10 +761,13 @@ for it:
   (VIOLATED)``.
 
 The cycle counts at every port are unchanged.
-Synthesis of the changed RTL gives 86,277 cells (84,885 without buffers and
+Synthesis of the changed RTL gives 87,382 cells (85,977 without buffers and
 ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
-registers in place of the 32 of ``mem_rdata``, and 32 select copies in place
-of the two bits of ``r1_phase``.
+registers without reset in place of the 32 of ``mem_rdata``, and 32 select
+copies in place of the two bits of ``r1_phase``.
+The delay-oriented mapping moves the count by several hundred cells between
+runs of nearly the same logic (86,277 and 86,836 for two runs that differed
+in a wire's name only).
 The core reset was left as it was: its recovery miss (-0.06 ns on the second
 pass, -0.02 ns after repair round 2) comes from the serial slew buffers on
 its net and is left to a buffer tree in the flow.
