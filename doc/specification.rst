@@ -744,8 +744,8 @@ After the freeze an RTL change needs a reason from a timing, layout or
 sign-off report, a review finding or a failing test, and the run record that
 follows it names that reason.
 
-One change followed the freeze, for timing, with the report lines that asked
-for it:
+Three changes followed the freeze, for timing, each with the report lines
+that asked for it:
 
 - Each SRAM's port 0 read data has a register of its own, and the memory
   read data is the OR of these registers (see Memories), for repair round 2
@@ -759,12 +759,20 @@ for it:
   repair had buffered as a chain of 14 buffers:
   ``mapper.r1_phase[1]_reg/Q ... mapper.r2_first[1]_reg/D ... -1.58 slack
   (VIOLATED)``.
+- The capture sequencer registers its start condition (the delay count at
+  zero) and counts the observation offset beside the sample position, in
+  place of comparing and subtracting in the cycle of the SRAM writes, for
+  repair round 2, whose capture writes ran 29 gates through the delay
+  counter's borrow chain before crossing to the four capture SRAMs:
+  ``adaptation.u_capture.delay_count[0]_reg ... adaptation.capture_addr0[27]_reg/D
+  ... -0.46 slack (VIOLATED)``.
 
 The cycle counts at every port are unchanged.
 Synthesis of the changed RTL gives 87,382 cells (85,977 without buffers and
 ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select
-copies in place of the two bits of ``r1_phase``.
+copies in place of the two bits of ``r1_phase``, before the capture change,
+which adds 12 flip-flops (the start flag and the observation offset).
 The delay-oriented mapping moves the count by several hundred cells between
 runs of nearly the same logic (86,277 and 86,836 for two runs that differed
 in a wire's name only).

@@ -265,12 +265,9 @@ module adaptation #(
   );
 
   // responses
-  // each memory's read data has a register of its own, which placement can
-  // put beside its macro, so that the read after the SRAM's falling edge
-  // does not cross the die. A register holds its word only when its memory
-  // is the target of the read and zero otherwise, and mem_rdata is the OR of
-  // the registers, so it has the cycle of the single register it replaces and
-  // a full cycle to its consumer in core_registers.
+  // each memory's read data is registered beside its macro, so that the read
+  // does not cross the die after the SRAM's clock-to-output. Only the target's
+  // register loads a word, and mem_rdata is the OR of all seven.
   assign read_valid = pending[1] && pending_read[1] && !pending_refused[1];
 
   always_comb begin
