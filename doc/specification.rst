@@ -749,12 +749,12 @@ that asked for it:
 
 - Each SRAM's port 0 read data has a register of its own, and the memory
   read data is the OR of these registers (see Memories), for repair round 2
-  (runs/repair-round-2.rst), whose worst setup path ran from cap_obs1 to
+  (run record "Repair round 2"), whose worst setup path ran from cap_obs1 to
   the single read data register through 17 wire buffers:
   ``adaptation.u_cap_obs1.u_macro/clk0 ... adaptation.mem_rdata[26]_reg/D
   ... -1.19 slack (VIOLATED)``.
 - The phase table is read in eight slices, each with its own copy of the
-  low select bits (see Mapper), for the second pass (runs/second-pass.rst),
+  low select bits (see Mapper), for the second pass (run record "Second pass"),
   whose worst setup path started at a select register that placement's slew
   repair had buffered as a chain of 14 buffers:
   ``mapper.r1_phase[1]_reg/Q ... mapper.r2_first[1]_reg/D ... -1.58 slack
