@@ -77,7 +77,7 @@ $(FLOW)/3_pdn/tributary.odb: $(FLOW)/3_pdn/inputs.sha
 	cp $(SDC) $(@D)/tributary.sdc
 
 # global placement
-# kept apart from legalization and repair, because it takes most of the flow's time
+# kept apart from legalization and repair, so that a change to either resumes from the saved placement
 GLOBAL_INPUTS := $(FLOW)/3_pdn/tributary.odb $(SDC) flow/common.tcl flow/global_place.tcl
 
 $(FLOW)/4_global/inputs.sha: FORCE $(GLOBAL_INPUTS)

@@ -31,7 +31,7 @@ detailed_placement
 # setup repair against ideal clocks, with the test controls held as in func
 hold_test_controls
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
