@@ -20,4 +20,5 @@ clocks.
    first pass          global rt.  -2.91      -490.85     -0.15 (ff)  0         n/a  2.77 mm2 47%  first-pass.rst
    second pass         sign-off    -1.59      -39.44      -0.43 (ss)  0         0    2.76 mm2 48%  second-pass.rst
    repair round 2      final       -1.19      -15.75      0.04 (ff)   0         n/a  2.76 mm2 48%  repair-round-2.rst
+   global placement    placement   0.00       0.00        0.11 (ff)   n/a       n/a  2.78 mm2 47%  global-placement.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
