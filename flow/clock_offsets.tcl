@@ -100,14 +100,17 @@ proc remove_before {driver} {
 
 # an offset group hangs on a root buffer of its own, and the tree builder
 # gives it a branch of its own below that buffer
-proc start_group {name sinks upstream} {
+proc start_group {name sinks upstream {master ""}} {
     global group_root
+    if {$master eq ""} {
+        set master $group_root
+    }
     set block [ord::get_db_block]
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $group_root] ${name}_root]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_root]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$root findITerm A] connect $upstream
-    [$root findITerm X] connect $net
+    [$root getFirstOutput] connect $net
     set x 0
     set y 0
     foreach iterm $sinks {
@@ -121,7 +124,7 @@ proc start_group {name sinks upstream} {
     return $net
 }
 
-# register arrivals below a clock net, and the buffers on the way, as
+# register arrivals below a clock net, and the buffers and inverters on the way, as
 # {arrivals children} with a child {instance arrivals children}
 proc subtree {net arrivals} {
     set times {}
@@ -133,6 +136,8 @@ proc subtree {net arrivals} {
         set output NULL
         if {[regexp {__(clk)?buf_|__clkdlybuf|__dlymetal|__dlygate} $master]} {
             set output [$inst findITerm X]
+        } elseif {[string match *__clkinv_* $master]} {
+            set output [$inst findITerm Y]
         } elseif {[string match *sdlclkp* $master]} {
             set output [$inst findITerm GCLK]
         }
@@ -200,7 +205,7 @@ proc balance_tree {net window arrivals prefix} {
 # the cell that a group root drives, or the root when it drives more than one
 proc behind {root} {
     set loads {}
-    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+    foreach iterm [[[$root getFirstOutput] getNet] getITerms] {
         if {![$iterm isOutputSignal]} {
             lappend loads [$iterm getInst]
         }

@@ -32,30 +32,40 @@ foreach iterm [concat $ram_sinks $advance_sinks] {
     $iterm disconnect
 }
 
-# bands
-# the gain row splits the registers into a north and a south band, and one
-# H-tree over both put branch points inside the row, whose buffers then drove
-# sinks on the far side through up to 0.36 pF. Each band gets a tree of its
-# own, and each clock gate a root of its own.
+# regions
+# the gain row splits the registers into a north and a south band, and
+# x = 1,200 um splits each band into a far west and a near east region. Each
+# region and each clock gate gets a tree of its own, whose root sits by the pin
+# and drives a trunk of its own.
 set gain [[$block findInst "predistorter.tap\\\[1\\\].gain.u_macro"] getBBox]
 set split [expr {([$gain yMin] + [$gain yMax]) / 2}]
+set column [ord::microns_to_dbu 1200]
 set port_net [[$block findBTerm clk_core] getNet]
-set bands {north {} south {}}
-set gated_nets {}
+set regions {north_west {} north_east {} south_west {} south_east {}}
+set gates {}
 foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-        dict lappend bands [string map {. _} [regsub {\.gate_cell$} [$inst getName] {}]] $iterm
-        lappend gated_nets [[$inst findITerm GCLK] getNet]
+        dict set gates [string map {. _} [regsub {\.gate_cell$} [$inst getName] {}]] $iterm
         continue
     }
     lassign [$iterm getAvgXY] found x y
-    dict lappend bands [expr {$y > $split ? "north" : "south"}] $iterm
+    dict lappend regions [expr {$y > $split ? "north" : "south"}]_[expr {$x < $column ? "west" : "east"}] $iterm
 }
+
+# inverter pairs
+# a far trunk's slew of 0.8 to 1.1 ns cost the buffer at its end 0.35 to
+# 0.45 ns at ss. clkinv_16 drives the trunk faster and takes the slow edge at
+# the far end better, so the far trunks are driven and ended by inverters.
+# An inverter by the pin loads the port buffer with 25 fF more than a buffer,
+# so the near regions keep buffers.
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set roots {}
 set tree_nets {}
-dict for {band sinks} $bands {
+set inverted_nets {}
+dict for {region sinks} $regions {
     set xs {}
     set ys {}
     foreach iterm $sinks {
@@ -63,35 +73,89 @@ dict for {band sinks} $bands {
         lappend xs $x
         lappend ys $y
     }
-    set net [odb::dbNet_create $block clk_core_$band]
+    set net [odb::dbNet_create $block clk_core_$region]
     $net setSigType CLOCK
     foreach iterm $sinks {
         $iterm disconnect
         $iterm connect $net
     }
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] clk_core_${band}_root]
+    set far [string match *_west $region]
+    set root [odb::dbInst_create $block [expr {$far ? $inverter : $buffer}] clk_core_${region}_root]
     [$root findITerm A] connect $port_net
-    [$root findITerm X] connect $net
+    [$root getFirstOutput] connect $net
     $root setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     $root setPlacementStatus PLACED
     lappend roots $root
-    if {$band in {north south}} {
-        lappend tree_nets $net
+    lappend tree_nets $net
+    if {$far} {
+        lappend inverted_nets $net
     }
-    utl::report "$band: [llength $sinks] clock pins"
+    utl::report "$region: [llength $sinks] clock pins"
+}
+
+# gate roots
+# an inverter by each gate takes the trunk's edge and sharpens it for the gate
+set gated_nets {}
+set gate_ends {}
+dict for {gate iterm} $gates {
+    set cell [$iterm getInst]
+    lappend gated_nets [[$cell findITerm GCLK] getNet]
+    set trunk [odb::dbNet_create $block clk_core_$gate]
+    $trunk setSigType CLOCK
+    set clock [odb::dbNet_create $block clk_core_${gate}_end]
+    $clock setSigType CLOCK
+    set root [odb::dbInst_create $block $inverter clk_core_${gate}_root]
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $trunk
+    set end [odb::dbInst_create $block $inverter clk_core_${gate}_end]
+    [$end findITerm A] connect $trunk
+    [$end findITerm Y] connect $clock
+    $iterm disconnect
+    $iterm connect $clock
+    lappend roots $root
+    lappend gate_ends $end $cell
 }
 
 # trees
 # buf_16 and buf_8 are 0.05 to 0.09 ns faster a stage than clkbuf_16 at ss,
-# with rise and fall as close
+# with rise and fall as close. Clusters of up to 30 sinks over 100 um took one
+# or two levels off each tree against the builder's own choice of 10 over 50 um.
 set clock_nets [concat $tree_nets $gated_nets]
 foreach port {clk_cfg clk_chip clk_obs} {
     lappend clock_nets [[$block findBTerm $port] getNet]
 }
 clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] -root_buf sky130_fd_sc_hd__buf_16 \
     -buf_list {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} \
-    -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+    -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# far tree roots
+# the root buffer that the tree builder put at the end of each far trunk
+# becomes the second inverter of the pair
+foreach net $inverted_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set old [$iterm getInst]
+        set name [$old getName]
+        set output [[$old findITerm X] getNet]
+        lassign [$old getLocation] x y
+        odb::dbInst_destroy $old
+        set new [odb::dbInst_create $block $inverter $name]
+        [$new findITerm A] connect $net
+        [$new findITerm Y] connect $output
+        $new setLocation $x $y
+        $new setPlacementStatus PLACED
+    }
+}
+
+# the tree builder moves each gate to the middle of its sinks, so the
+# inverter follows it there
+foreach {end cell} $gate_ends {
+    lassign [$cell getLocation] x y
+    $end setLocation [expr {$x - 8000}] $y
+    $end setPlacementStatus PLACED
+}
 
 # roots by the pin
 # one trunk from the pin to roots in the bands loaded the port buffer with
@@ -102,6 +166,7 @@ set x [expr {([$pin xMin] + [$pin xMax]) / 2 - 15000}]
 set y [expr {[$pin yMin] - 30000}]
 foreach root $roots {
     $root setLocation $x $y
+    $root setPlacementStatus PLACED
     set y [expr {$y - 10000}]
 }
 
@@ -120,12 +185,12 @@ foreach port {clk_core clk_cfg clk_chip clk_obs} {
 }
 
 # trunk wiring
-# the trunks run up to 2.6 mm from the pin, so they get double width and
+# the trunks run up to 3.5 mm from the pin, so they get double width and
 # spacing on met3 and met4
 create_ndr -name clock_trunk -width {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6} \
     -spacing {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6}
 foreach root $roots {
-    assign_ndr -ndr clock_trunk -net [[[$root findITerm X] getNet] getName]
+    assign_ndr -ndr clock_trunk -net [[[$root getFirstOutput] getNet] getName]
 }
 
 write_db $::env(STAGE_DIR)/tree.odb
