@@ -44,14 +44,18 @@ clock_tree_synthesis -clk_nets [list [$advance_net getName]] \
 # one ram tree reached the 14 pins through wires of up to 1.5 mm and spread
 # them by 0.38 ns at ss, and a buffer stage more made it too late for its
 # offset. Each SRAM row gets a root of its own, and each pin a buffer beside
-# it that can be delayed alone.
+# it that can be delayed alone. With the faster tree the gain row's buffered
+# branch came 0.28 ns late for its offset, so the root by the pin and the
+# repeater in the row are a pair of inverters, as on the far trunks.
+set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set ram_rows {}
 foreach iterm $ram_sinks {
     dict lappend ram_rows [[[$iterm getInst] getBBox] yMin] $iterm
 }
 set ram_roots {}
 dict for {row sinks} $ram_rows {
-    set net [start_group ram[llength $ram_roots] $sinks $trunk_net]
+    set name ram[llength $ram_roots]
+    set net [start_group $name $sinks $trunk_net sky130_fd_sc_hd__clkinv_16]
     lappend ram_roots [[$net getFirstOutput] getInst]
     set xs {}
     set ys {}
@@ -65,10 +69,20 @@ dict for {row sinks} $ram_rows {
 
     # a repeater in the middle of the row, since a root by the pin driving the
     # whole row left 1.6 ns of slew at the far leaves
-    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_16 \
-        -location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] \
-        -buffer_name ram_repeater -net_name ram_row
+    set repeater [odb::dbInst_create $block $inverter ${name}_repeater]
+    set row_net [odb::dbNet_create $block ${name}_row]
+    $row_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $row_net
+        }
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $row_net
+    place_at $repeater [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) * 500}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) * 500}]
+    set parasitics_stale 1
 }
 
 # group roots by the pin
@@ -94,7 +108,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         dict set ram_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [arrival_at [sta_pin $iterm] clk_core ss]
     }
     foreach root $ram_roots {
-        incr added [balance_tree [[$root findITerm X] getNet] 0.15e-9 $ram_arrivals [$root getName]_balance$pass]
+        incr added [balance_tree [[$root getFirstOutput] getNet] 0.15e-9 $ram_arrivals [$root getName]_balance$pass]
     }
     utl::report "balance pass $pass: $added delay cells"
     detailed_placement
