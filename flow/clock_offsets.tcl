@@ -170,6 +170,8 @@ proc register_arrivals {corner skip} {
 # delay cells in front of the highest subtrees whose sinks all fit the window
 # below the latest sink, leaving the rest of the tree alone. A subtree that
 # needs more than the largest cell takes that one and waits for the next pass.
+# No cell goes in front of an inverter: its 38 fF input made a delay cell up
+# to 0.26 ns slower than the table, and one region passed the latest sink.
 proc balance_tree {net window arrivals prefix} {
     global balance_cells
     lassign [subtree $net $arrivals] times children
@@ -192,7 +194,7 @@ proc balance_tree {net window arrivals prefix} {
         if {$chosen eq "" && $need > $delay && $room >= $delay} {
             set chosen $cell
         }
-        if {$chosen ne "" && [$inst findITerm A] ne "NULL"} {
+        if {$chosen ne "" && [$inst findITerm A] ne "NULL" && ![string match *__clkinv_* [[$inst getMaster] getName]]} {
             insert_before $inst $chosen ${prefix}_delay$count
             incr count
         } else {

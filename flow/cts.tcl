@@ -119,15 +119,16 @@ dict for {gate iterm} $gates {
 
 # trees
 # buf_16 and buf_8 are 0.05 to 0.09 ns faster a stage than clkbuf_16 at ss,
-# with rise and fall as close. Clusters of up to 30 sinks over 100 um took one
-# or two levels off each tree against the builder's own choice of 10 over 50 um.
+# with rise and fall as close. Clusters of up to 15 sinks over 60 um took a
+# level off the largest trees against the builder's own choice of 10 over
+# 50 um, and 30 over 100 um left 4,700 clock pins over 150 ps at tt.
 set clock_nets [concat $tree_nets $gated_nets]
 foreach port {clk_cfg clk_chip clk_obs} {
     lappend clock_nets [[$block findBTerm $port] getNet]
 }
 clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] -root_buf sky130_fd_sc_hd__buf_16 \
     -buf_list {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+    -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 60 \
     -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # far tree roots
