@@ -185,6 +185,24 @@ foreach port {clk_core clk_cfg clk_chip clk_obs} {
         -buffer_name ${port}_port_buffer -net_name ${port}_trunk
 }
 
+# near port buffer
+# with every root on one port buffer it drove 0.39 pF, and its 0.59 ns edge
+# cost each branch 0.23 ns at ss, so the near regions and the offset groups
+# hang on a second buffer beside it
+set port_net [[$block findBTerm clk_core] getNet]
+set near_net [odb::dbNet_create $block clk_core_near]
+$near_net setSigType CLOCK
+set near [odb::dbInst_create $block $buffer clk_core_near_buffer]
+[$near findITerm A] connect $port_net
+[$near findITerm X] connect $near_net
+foreach region {north_east south_east} {
+    set input [[$block findInst clk_core_${region}_root] findITerm A]
+    $input disconnect
+    $input connect $near_net
+}
+$near setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - 25000}] [expr {[$pin yMin] - 20000}]
+$near setPlacementStatus PLACED
+
 # trunk wiring
 # the trunks run up to 3.5 mm from the pin, so they get double width and
 # spacing on met3 and met4

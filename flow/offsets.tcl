@@ -30,10 +30,9 @@ foreach iterm [concat $ram_sinks $advance_sinks] {
 }
 
 # offset branches
-# each group root hangs on the clk_core port buffer beside the band roots, so
+# each group root hangs on the near port buffer beside the near region roots, so
 # the offsets share the pin's buffer with the tree
-set port_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
-set trunk_net [[$port_buffer findITerm X] getNet]
+set trunk_net [$block findNet clk_core_near]
 set advance_net [start_group advance $advance_sinks $trunk_net]
 clock_tree_synthesis -clk_nets [list [$advance_net getName]] \
     -root_buf sky130_fd_sc_hd__buf_16 \
@@ -102,7 +101,7 @@ set parasitics_stale 1
 # up to 0.3 ns, so early subtrees get a delay cell in front until every sink
 # lies within the window
 for {set pass 0} {$pass < 3} {incr pass} {
-    set added [balance_tree $trunk_net 0.5e-9 [register_arrivals ss $advance_names] balance$pass]
+    set added [balance_tree [[$block findBTerm clk_core] getNet] 0.5e-9 [register_arrivals ss $advance_names] balance$pass]
     set ram_arrivals {}
     foreach iterm $ram_sinks {
         dict set ram_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [arrival_at [sta_pin $iterm] clk_core ss]
