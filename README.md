@@ -127,11 +127,12 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit 3aa2bb4
-took 39 minutes on this machine, 27 of them in global placement; that is
-well inside the 180-minute limit but over the 20 minutes that CI aims at.
-Its placed timing with ideal clocks was WNS -0.01 ns at ss, against 0.00 ns
-on the second pass's floorplan.
+A run of `.ci/run` with an empty HOME on a clean clone of commit a65d554
+took 15 minutes on this machine, 2.5 of them in global placement, which
+places by wirelength only since that commit's parent
+([runs/global-placement.rst](runs/global-placement.rst)); the earlier
+timing-driven placement took 27 of 39 minutes.
+Its placed timing with ideal clocks was WNS 0.00 ns at ss.
 
 The full sign-off is a separate target, because it routes the whole block:
 
@@ -140,17 +141,35 @@ The full sign-off is a separate target, because it routes the whole block:
 It builds the flow to GDS (clock trees, repair, routing, two repair rounds on
 the routed database with its extracted parasitics, final views and
 stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
-then the project's own checks on the final layout: the scan shift
-simulation, the four-state reset simulation, the clock report and the
-floorplan check (`scripts/run_signoff.sh`).
+beside the project's own checks on the final layout: the scan shift
+simulation, the four-state reset simulation, the clock report with its
+offset table, the floorplan check and the hand-off views
+(`scripts/run_signoff.sh`).
 The second pass took 185 minutes with eight threads and one repair round,
 53 of them in the sign-off's drc check.
 `make signoff RECORD=1` also writes the run's main figures to
 runs/signoff.csv, which the sign-off's record check compares later runs
 with.
 
+`make views` writes the hand-off views from the final database into
+build/views/, none of which is committed:
+
+| view | file | made by |
+|---|---|---|
+| layout | tributary.gds | copy of the final stage's stream-out |
+| abstract | tributary.lef | OpenROAD write_abstract_lef |
+| timing models, func mode | tributary_ss.lib, tributary_tt.lib, tributary_ff.lib | OpenROAD write_timing_model, one session a corner |
+| parasitics | tributary_ss.spef, tributary_tt.spef, tributary_ff.spef | OpenRCX with the kit's max, nom and min rules |
+| netlists | tributary.v, tributary_supplies.v | the final stage |
+| constraints | tributary_func.sdc, tributary_shift.sdc | OpenROAD write_sdc on the final database |
+| pin table | pins.rst | scripts/pin_table.py |
+
+The clock report writes the table of planned against extracted clock
+offsets to build/signoff/steps/offsets.rst; the release run's copy goes to
+doc/offsets.rst.
+
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make repair`, `make route`, `make eco`, `make final`, `make clock-report`,
+`make cts`, `make repair`, `make route`, `make eco`, `make final`, `make views`, `make clock-report`,
 `make early`, `make check-floorplan`, `make four-state`, `make vectors`
 (regenerates tests/cases from the model), `make model-check`.
 Each flow stage saves a database under build/flow/ and is redone only when
