@@ -75,8 +75,8 @@ Bench runs are named by their ``+test`` argument.
    * - R12
      - medium
      - A core sized on the synthesized netlist starts near 46 to 47%, because taps and scan flip-flops are left out.
-     - Utilization is measured at the end of the floorplan stage with taps and scan flip-flops in place.
-     - CI floorplan check
+     - Utilization is measured at the end of the floorplan stage with taps and scan flip-flops in place, and the outline measured so was frozen with the RTL (3029.88 x 2019.92 um, 44.85%).
+     - CI floorplan check: holds the frozen outline and reports the starting utilization
    * - R13
      - medium
      - The tap-count rule can change the macro count after the floorplan is drawn.
