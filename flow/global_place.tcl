@@ -9,7 +9,7 @@ global_placement -density 0.5 -pad_left 1 -pad_right 1
 
 # sram neighbours
 # each register or gate that drives an address, write-mask, data or select pin of an
-# SRAM, and each flip-flop that its read data loads, goes just outside the
+# SRAM, and each flip-flop that its read data loads directly, goes just outside the
 # macro edge nearest its pin and is held there while the cells are placed again,
 # which draws the logic on its other side towards the macro too (the placer ignores
 # net weights, so a heavier net does not do this)
@@ -36,28 +36,10 @@ foreach macro [$block getInsts] {
                 }
             }
         } elseif {[regexp {^dout[01]\[} $pin_name]} {
-            # a read data register may sit behind a gate or two that select its word
-            set front [list $net]
-            for {set level 0} {$level < 3} {incr level} {
-                set next_front {}
-                foreach front_net $front {
-                    foreach iterm [$front_net getITerms] {
-                        if {![$iterm isInputSignal]} {
-                            continue
-                        }
-                        set load [$iterm getInst]
-                        if {[[$load getMaster] isSequential]} {
-                            lappend neighbours $load
-                            continue
-                        }
-                        foreach output [$load getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                                lappend next_front [$output getNet]
-                            }
-                        }
-                    }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && [[[$other getInst] getMaster] isSequential]} {
+                    lappend neighbours [$other getInst]
                 }
-                set front $next_front
             }
         }
 
