@@ -32,9 +32,10 @@ utl::report "antenna gate area on [expr {[llength $areas] / 3}] pins of [$sram g
 
 # global route
 # adjustments keep met1 and met2 free for pin access and leave the congestion to met3 and met4
+# met3 keeps its whole capacity: with 10% held back, the strips beside the SRAMs'
+# pin edges, where their drivers are held, ended 50 iterations with 59 overflows
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
 pin_access
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 utl::teeFileBegin $::env(STAGE_DIR)/global_route_before_repair.rpt
