@@ -150,13 +150,71 @@ foreach net $inverted_nets {
     }
 }
 
-# the tree builder moves each gate to the middle of its sinks, so the
-# inverter follows it there
+# gates beside their tree roots
+# the tree builder leaves a gate where placement put it, and one sat 600 um
+# from its tree's root buffer, whose wire cost the sdlclkp_2 1.0 ns at ss. Each
+# gate moves beside its root buffer, and its inverter beside the gate.
 foreach {end cell} $gate_ends {
-    lassign [$cell getLocation] x y
-    $end setLocation [expr {$x - 8000}] $y
+    foreach iterm [[[$cell findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    $cell setLocation [expr {$x - 12000}] $y
+    $cell setPlacementStatus PLACED
+    $end setLocation [expr {$x - 24000}] $y
     $end setPlacementStatus PLACED
 }
+
+# leaf buffers
+# the tree builder hangs a cluster of one sink straight on a branch buffer, and
+# the lowest buffers of the mapper's gate tree drive registers up to 800 um
+# apart. Those pins arrived up to 0.2 ns before the rest of their band at ss,
+# and 46 of them had over 150 ps of slew at tt, so registers on such a buffer
+# get a buf_8 for each group within 60 um of its first pin.
+set leaf_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+    set sinks {}
+    set branches 0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {__(clk)?buf_|__clkinv_|sdlclkp} [[[$iterm getInst] getMaster] getName]]} {
+            incr branches
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    set groups {}
+    while {[llength $sinks]} {
+        lassign [lindex $sinks 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 60000 && [llength $group] < 15} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend groups $group
+        set sinks $rest
+    }
+    if {!$branches && [llength $groups] < 2} continue
+    foreach group $groups {
+        set pins [lmap sink $group {get_pins "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"}]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / 1000.0}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group] / 1000.0}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location [list $x $y] \
+            -buffer_name ${name}_leaf -net_name ${name}_leaf
+        incr leaf_count
+    }
+}
+utl::report "leaf buffers below branch buffers: $leaf_count"
 
 # roots by the pin
 # one trunk from the pin to roots in the bands loaded the port buffer with
