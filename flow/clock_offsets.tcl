@@ -1,5 +1,8 @@
 set group_root sky130_fd_sc_hd__buf_16
-set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1}
+# the last two are for a clkinv_16's 38 fF input, where clkbuf_1 added 0.52 ns
+# at ss and buf_4 0.28 ns
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_4}
 set offset_tolerance 0.05e-9
 
 # balance cells and their delay at ss into a tree buffer's input, rounded up
@@ -241,7 +244,7 @@ proc tune_offsets {clusters corner} {
             set driver [dict get $cluster driver]
             set target [dict get $cluster target]
             set reached [dict get $cluster reached]
-            # with the smallest cell, an overshoot nearer the target than the
+            # with the last cell, an overshoot nearer the target than the
             # shortfall before it is kept
             set last [expr {[dict get $cluster level] == [llength $delay_cells] - 1}]
             if {$reached > $target + $offset_tolerance} {

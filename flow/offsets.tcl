@@ -62,7 +62,9 @@ dict for {row sinks} $ram_rows {
         lassign [$iterm getAvgXY] found x y
         lappend xs [expr {$x / 1000.0}]
         lappend ys [expr {$y / 1000.0}]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [sta_pin $iterm] \
+        # buf_12, since an SRAM whose pins face the die edge has no row beside
+        # them, and its buf_8 leaf legalized 420 um away left 153 ps at tt
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [sta_pin $iterm] \
             -location [list [lindex $xs end] [lindex $ys end]] -buffer_name ram_leaf -net_name ram_leaf
     }
 
