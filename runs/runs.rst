@@ -18,6 +18,7 @@ clocks.
    clock tree 1        repair      -0.01      -0.01       0.04 (ff)   n/a       n/a  2.77 mm2 47%  clock-tree-1.rst
    clock tree 2        repair      0.00       0.00        0.05 (ff)   n/a       n/a  2.79 mm2 47%  clock-tree-2.rst
    clock tree 3        repair      0.00       0.00        0.04 (ff)   n/a       n/a  2.79 mm2 47%  clock-tree-3.rst
+   clock tree 4        repair      -0.02      -0.02       0.06 (ff)   n/a       n/a  2.80 mm2 47%  clock-tree-4.rst
    first pass          global rt.  -2.91      -490.85     -0.15 (ff)  0         n/a  2.77 mm2 47%  first-pass.rst
    second pass         sign-off    -1.59      -39.44      -0.43 (ss)  0         0    2.76 mm2 48%  second-pass.rst
    repair round 2      final       -1.19      -15.75      0.04 (ff)   0         n/a  2.76 mm2 48%  repair-round-2.rst
