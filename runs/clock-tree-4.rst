@@ -9,6 +9,9 @@ stage stamp differs while the code is the same.
 Commit 2acc7a5 also carries the placement changes made after tree 3 (read
 data registers beside their SRAMs, a buffer tree on the core reset), so the
 two trees were not built on the same placement.
+For the middle column of the table below, the scripts of 2acc7a5 took this
+placement through the tree and repair stages outside ``make``, with the same
+libraries and four threads.
 All figures use parasitics estimated from placement.
 
 Cause
@@ -36,7 +39,7 @@ two clk_obs registers and one SRAM gave the 46 clock pins over 150 ps at tt.
 The worst, 266 ps, hung on ``clkbuf_2_0_0_mapper.gate.gated_clk``.
 
 On the new placement the tree builder left the farrow gate 600 um from its
-tree's root buffer, and the gate drove that wire (cts stage, ss, late)::
+tree's root buffer, and the gate drove that wire (cts stage, ss, early)::
 
      1    0.14    1.14    1.02    2.18 ^ farrow.gate.gate_cell/GCLK (sky130_fd_sc_hd__sdlclkp_2)
     16    0.42    0.64    0.85    3.03 ^ clkbuf_0_farrow.gate.gated_clk/X (sky130_fd_sc_hd__buf_16)
@@ -47,7 +50,8 @@ With the code of 2acc7a5 this placement gave a clk_core latency of 2.05 to
 
 The gain row's SRAMs came 0.21 ns early because every tuning cell in front
 of the row's clkinv_16 repeater overshot.
-The input of that inverter is 38 fF, and the cells added at ss:
+The input of that inverter is 38 fF, and on the database of tree 3 each cell
+in front of it added the following at ss.
 
 .. table:: Delay in front of the gain row's repeater, tree 3, ss
 
@@ -89,25 +93,24 @@ SRAM clock pins included).
 
 .. table:: Before and after, clock report after repair
 
-   =======================================  =============================  =============================
-   figure                                   clock tree 3 (b5186c5)         this run (4f1d6cc)
-   =======================================  =============================  =============================
-   clk_core insertion, ss / tt / ff (ns)    3.323 / 1.971 / 1.422          3.623 / 2.104 / 1.479
-   clk_cfg insertion, ss (ns)               3.106                          3.656
-   skew without offsets, ss / tt / ff (ns)  0.603 / 0.368 / 0.317          0.536 / 0.310 / 0.260
-   ram offset, ss (plan 0.50)               0.448 to 0.719                 0.442 to 0.547
-   ram offset, tt (plan 0.35)               0.324 to 0.409                 0.263 to 0.398
-   ram offset, ff (plan 0.25)               0.231 to 0.296                 0.194 to 0.301
-   advance offset, ss (plan 0.80)           0.904 to 0.955                 0.788 to 0.822
-   advance offset, tt (plan 0.55)           0.552 to 0.588                 0.502 to 0.526
-   advance offset, ff (plan 0.40)           0.408 to 0.437                 0.378 to 0.398
-   SRAM output-hold margin, ss / tt / ff    0.483 / 0.357 / 0.220          0.571 / 0.373 / 0.220
-   clock pins over 150 ps at tt (worst)     46 (0.266 ns)                  0 (0.118 ns)
-   hold buffers inserted, func + shift      161 + 4                        33 + 4
-   setup WNS at ss after repair (ns)        0.00                           -0.02
-   hold WNS at ff, func / shift (ns)        0.04 / 0.04                    0.06 / 0.06
-   tree stage, cts.tcl + offsets.tcl (s)    44 + 605                       62 + 497
-   =======================================  =============================  =============================
+   =======================================  =====================  ======================  =====================
+   figure                                   tree 3, its placement  tree 3, this placement  this run (4f1d6cc)
+   =======================================  =====================  ======================  =====================
+   clk_core insertion, ss / tt / ff (ns)    3.323 / 1.971 / 1.422  3.824 / 2.273 / 1.620   3.623 / 2.104 / 1.479
+   clk_cfg insertion, ss (ns)               3.106                  3.672                   3.656
+   skew without offsets, ss / tt / ff (ns)  0.603 / 0.368 / 0.317  0.577 / 0.367 / 0.315   0.536 / 0.310 / 0.260
+   ram offset, ss (plan 0.50)               0.448 to 0.719         0.414 to 0.528          0.442 to 0.547
+   ram offset, tt (plan 0.35)               0.324 to 0.409         0.282 to 0.370          0.263 to 0.398
+   ram offset, ff (plan 0.25)               0.231 to 0.296         0.202 to 0.279          0.194 to 0.301
+   advance offset, ss (plan 0.80)           0.904 to 0.955         0.847 to 0.881          0.788 to 0.822
+   advance offset, tt (plan 0.55)           0.552 to 0.588         0.532 to 0.556          0.502 to 0.526
+   advance offset, ff (plan 0.40)           0.408 to 0.437         0.390 to 0.410          0.378 to 0.398
+   SRAM output-hold margin, ss / tt / ff    0.483 / 0.357 / 0.220  0.623 / 0.407 / 0.247   0.571 / 0.373 / 0.220
+   clock pins over 150 ps at tt (worst)     46 (0.266 ns)          35 (0.308 ns)           0 (0.118 ns)
+   hold buffers inserted, func + shift      161 + 4                11 + 5                  33 + 4
+   setup WNS at ss after repair (ns)        0.00                   -0.02                   -0.02
+   tree stage, cts.tcl + offsets.tcl (s)    44 + 605               n/a                     62 + 497
+   =======================================  =====================  ======================  =====================
 
 Skew is within 0.55 ns at every corner, and both offset groups lie within
 0.09 ns of their plan at ss, tt and ff.
@@ -126,6 +129,9 @@ on the same branch shows (cts stage, ss, early, 3.81 ns late)::
     15    0.43    0.65    0.64    3.00 ^ clkbuf_3_6_0_halfband.gate.gated_clk/X (sky130_fd_sc_hd__buf_16)
     15    0.05    0.16    0.44    3.44 ^ clkbuf_leaf_3_halfband.gate.gated_clk/X (sky130_fd_sc_hd__buf_8)
 
+On this placement the code of tree 3 gave 3.824 ns, with the farrow gate's
+registers the latest, so the later insertion comes with the placement, and
+this change takes 0.20 ns off it.
 A twin for every branch buffer with 12 buffers or more below it (23 of
 them) did not hold.
 The parent buffer then drove 0.36 pF in place of 0.17 pF, and the latest
@@ -133,15 +139,16 @@ clk_core register at the end of ``flow/cts.tcl`` moved from 3.81 to 3.88 ns
 (late), so the twins were taken out again.
 The latest clk_cfg register (``axi_slave.ar_held_reg``, 3.656 ns) comes from
 the clk_cfg balance.
-Its cells reached 3.365 ns against a clk_core mean of 3.320 ns, legalization
-moved them, and the trim measured 3.537 ns, which the tuner cannot take back
+Its cells reached 3.365 ns against a clk_core mean of 3.320 ns, and after
+legalization the trim measured 3.537 ns, which the tuner cannot take back
 since it only adds cells.
+Why legalization cost 0.17 ns there was not looked into.
 That register also sets the skew.
 
 Setup at ss misses by 0.02 ns after repair on
 ``adaptation.u_lms_engine.u_multiplier.in_phase_term[30]_reg``, whose clock
 arrives 0.30 ns before its launch register's.
-How much of the later insertion is the placement and how much the leaf
-level was not separated beyond the cts stage figures above.
+The code of tree 3 missed by as much in the same multiplier on this
+placement.
 Global routing, detailed routing, extraction and the sign-off checks were not
 run on this tree.
