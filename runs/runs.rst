@@ -23,4 +23,7 @@ clocks.
    second pass         sign-off    -1.59      -39.44      -0.43 (ss)  0         0    2.76 mm2 48%  second-pass.rst
    repair round 2      final       -1.19      -15.75      0.04 (ff)   0         n/a  2.76 mm2 48%  repair-round-2.rst
    global placement    placement   0.00       0.00        0.11 (ff)   n/a       n/a  2.78 mm2 47%  global-placement.rst
+   third pass          global rt.  -0.36      -5.67       0.05 (ff)   67        n/a  2.80 mm2 47%  third-pass.rst
+   fourth run          global rt.  -0.36      -5.67       0.05 (ff)   0 (a)     n/a  2.80 mm2 47%  third-pass.rst
+   clock pin move      repair      0.00       n/a         0.05 (ff)   n/a       n/a  n/a           clock-pin-move.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
