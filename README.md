@@ -29,38 +29,38 @@ Status
 ------
 
 The design is not signed off.
-The RTL, the reference model, the testbench, the constraints for both modes
-and the flow from synthesis to GDS, with repair on the routed database,
-are in place.
-`make signoff` ran as one command from a clean clone of commit 48565ce
-([runs/second-pass.rst](runs/second-pass.rst)) in 185 minutes and ended
-with SIGNOFF FAIL.
-Twenty-one checks pass, drc and lvs among them.
-Slack, clocks, electrical and antenna are open, and routing fails on two
-met1 spacings at the PLL keep-out.
-The rtl and crossings checks failed only because their rows from the first
-pass no longer had anything failing under them, and those rows are removed.
-Of the project's own checks, the scan shift simulation, the four-state reset
-simulation and the floorplan check pass, and the clock report misses its
-insertion, skew and offset targets.
-Every miss stands in signoff/pending with its figure.
+The RTL, the reference model, the testbench, the constraints for both modes,
+the flow from synthesis to GDS with repair on the routed database, the
+hand-off views and the clock report with its offset table are in place.
 
-Three flow changes have landed since the second pass, and no full pass has
-run with them yet.
-Rows stop 2 um short of the keep-out (commit 3aa2bb4).
-The clock tree of [runs/clock-tree-2.rst](runs/clock-tree-2.rst) (commit
-688b391) gives 3.73 ns of clk_core insertion at ss, 0.49 ns of skew and
-both offsets within plan at every corner on placement parasitics, and its
-global route has no overflow.
-The repair stage runs a second round from the first one's extraction
-([runs/repair-round-2.rst](runs/repair-round-2.rst)), which on the second
-pass's final database took hold at ss from -0.43 to 0.07 ns and setup from
--1.58 to -1.19 ns.
-Still open after these are buffer trees in place of the serial slew buffers
-that placement repair strings on high-fanout nets (the mapper's table select
-and the core reset), the SRAM read path from cap_obs1 across the die, the
-0.23 ns by which clk_core insertion still misses 3.5 ns, and a full pass
-with all of it.
+The last full layout is the second pass: `make signoff` from a clean clone
+of commit 48565ce ([runs/second-pass.rst](runs/second-pass.rst)) ran in 185
+minutes and ended with SIGNOFF FAIL.
+Twenty-one checks passed, drc and lvs among them, while slack, clocks,
+electrical, antenna and routing stayed open, and the clock report missed its
+insertion, skew and offset targets.
+Every miss stands in signoff/pending with its figure from that run.
+
+The third pass, `make signoff` from a clean clone of commit 2acc7a5, carries
+the changes since: the frozen outline, three post-freeze RTL changes for
+setup (see the specification's section "RTL freeze"), global placement by
+wirelength with the SRAM input drivers held at their pins, buffer trees on
+the reset nets, clock tree 3, and routed repair that sizes clock drivers
+only.
+It stopped in global routing with 67 overflows in the strips beside the
+SRAM pin edges, and a fourth run from its repair database, with met3's
+routing adjustment removed, stopped in the incremental route after slew
+repair ([runs/third-pass.rst](runs/third-pass.rst)).
+Neither reached detailed routing, so no figure below comes from them except
+where the run column says so.
+Before routing, the third pass met setup with ideal clocks at placement and
+missed it by 0.36 ns after repair, and its clock report missed only
+insertion (clk_core 3.82 ns at ss on placement parasitics).
+Clock tree 4 ([runs/clock-tree-4.rst](runs/clock-tree-4.rst)) brings that
+to 3.62 ns with skew and offsets within plan and no clock pin over 150 ps at
+tt; a move of the clk_core pin towards its sinks
+([runs/clock-pin-move.rst](runs/clock-pin-move.rst)) saved about 0.3 ns but
+broke the skew target and was not merged.
 
 The RTL is frozen at commit 60893a0 with the outline of the second pass
 (die 3029.88 x 2019.92 um, 3:2, starting utilization 44.85%); the
@@ -85,14 +85,14 @@ Targets against results
 | equivalence | final netlist equal to the synthesized one | proved | met | second pass |
 | final netlist against the RTL | every register's next state | every register matches; 448 of 24,005 compare points rest on 20,000 random cycles, not a full proof | met | second pass |
 | clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | second pass |
-| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS 0.00 ns, and -0.01 ns with the rows of 3aa2bb4 | met | second pass, CI run of 3aa2bb4 |
+| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS 0.00 ns on the second pass and on the third pass (RTL with the timing changes, placement by wirelength) | met | second pass, third pass |
 | setup, extracted | WNS 0 at every corner | -1.59 ns at ss (mapper table select), 1.76 ns at tt, 3.00 ns at ff | open | second pass |
 | hold, extracted | WNS 0 at every corner | -0.43 / -0.34 / -0.17 ns at ss / tt / ff (farrow.window_mark) | open | second pass |
 | recovery | WNS 0 | -0.06 ns at ss, reset chain | open | second pass |
-| starting utilization | 45% | 44.85% | met | second pass |
-| outline | 3:2 | 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um | met | second pass |
+| starting utilization | reported since the outline was frozen (45% planned) | 44.85% on the second pass, 44.96% on the third | met | second pass, third pass |
+| outline | frozen at 3029.88 x 2019.92 um (3:2) | die 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um, from the floorplan stage as given | met | second pass, third pass |
 | cell count | about 38,000 (requirements' estimate) | planned size corrected to about 86,000 cells and 0.53 mm2 of standard cells at three taps (first synthesis record: 82,902 cells); 86,429 after synthesis, and the sign-off size check passes (85,005 without buffers and ties, at most 114,000) | met | first synthesis, second pass |
-| clk_core insertion delay | at most 3.5 ns at ss | 5.65 ns at the latest register, mean 3.97 ns (clk_cfg 4.48 ns) | open | second pass |
+| clk_core insertion delay | at most 3.5 ns at ss | 5.65 ns at the latest register, mean 3.97 ns (clk_cfg 4.48 ns); before routing, on placement parasitics, 3.82 ns with clock tree 3 and 3.62 ns with clock tree 4 | open | second pass, third pass, clock tree 4 |
 | skew without offsets | at most 0.6 ns | 2.02 ns at ss, 0.84 ns at tt, 0.68 ns at ff | open | second pass |
 | scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.53 to 0.58 ns at ss (plan 0.80), met at tt; ram -0.75 to 0.23 ns at ss (plan 0.50) | open | second pass |
 | SRAM output-hold window | margin at every corner | 0.82 / 0.48 / 0.40 ns at ss / tt / ff | met | second pass |
