@@ -2,6 +2,37 @@ read_db $::env(PREVIOUS)
 source $::env(FLOW_DIR)/common.tcl
 read_checked_sdc $::env(SDC)
 
+# sram pin edges
+# a soft blockage 12 um deep along the span of each SRAM's signal pins keeps the
+# placer's logic out of the strip that the pins' wires enter by
+set block [ord::get_db_block]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        continue
+    }
+    set box [$macro getBBox]
+    set xs {}
+    set ys {}
+    foreach term [$macro getITerms] {
+        if {[$term getNet] eq "NULL" || [[$term getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$term getBBox]
+        lappend xs [$pin xMin] [$pin xMax]
+        lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    set left [expr {[tcl::mathfunc::min {*}$xs] - 10000}]
+    set right [expr {[tcl::mathfunc::max {*}$xs] + 10000}]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set above [llength [lmap y $ys {expr {$y > $middle ? 1 : [continue]}}]]
+    if {$above * 2 > [llength $ys]} {
+        set strip [odb::dbBlockage_create $block $left [$box yMax] $right [expr {[$box yMax] + 12000}]]
+    } else {
+        set strip [odb::dbBlockage_create $block $left [expr {[$box yMin] - 12000}] $right [$box yMin]]
+    }
+    $strip setSoft
+}
+
 # wirelength only
 # timing-driven placement stays off because each of its virtual repair passes took 12 to
 # 13 minutes on paths from the freed test controls, which func holds constant
@@ -12,8 +43,9 @@ global_placement -density 0.5 -pad_left 1 -pad_right 1
 # SRAM, and each flip-flop that its read data loads directly, goes just outside the
 # macro edge nearest its pin and is held there while the cells are placed again,
 # which draws the logic on its other side towards the macro too (the placer ignores
-# net weights, so a heavier net does not do this)
-set block [ord::get_db_block]
+# net weights, so a heavier net does not do this). Successive cells go one row
+# deeper, over eight rows, because a strip one row deep beside the pin edges
+# overflowed global routing.
 set core [$block getCoreArea]
 set gap 2000
 set anchors {}
@@ -29,7 +61,7 @@ foreach macro [$block getInsts] {
             continue
         }
         set neighbours {}
-        if {[regexp {^(addr[01]|wmask0|din0)\[|^(csb0|web0)$} $pin_name]} {
+        if {[regexp {^(addr[01]|wmask0)\[|^(csb0|web0)$} $pin_name]} {
             foreach other [$net getITerms] {
                 if {[$other isOutputSignal] && ![string match *conb* [[[$other getInst] getMaster] getName]]} {
                     lappend neighbours [$other getInst]
@@ -52,12 +84,13 @@ foreach macro [$block getInsts] {
             }
             set width [[$neighbour getMaster] getWidth]
             set height [[$neighbour getMaster] getHeight]
+            set depth [expr {$gap + [llength $anchors] % 8 * 2720}]
             set best ""
             foreach {left bottom} [list \
-                    $x [expr {[$box yMin] - $gap - $height}] \
-                    $x [expr {[$box yMax] + $gap}] \
-                    [expr {[$box xMin] - $gap - $width}] $y \
-                    [expr {[$box xMax] + $gap}] $y] {
+                    $x [expr {[$box yMin] - $depth - $height}] \
+                    $x [expr {[$box yMax] + $depth}] \
+                    [expr {[$box xMin] - $depth - $width}] $y \
+                    [expr {[$box xMax] + $depth}] $y] {
                 if {$left < [$core xMin] || $bottom < [$core yMin] ||
                     $left + $width > [$core xMax] || $bottom + $height > [$core yMax]} {
                     continue
