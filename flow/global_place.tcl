@@ -39,13 +39,13 @@ foreach macro [$block getInsts] {
 global_placement -density 0.5 -pad_left 1 -pad_right 1
 
 # sram neighbours
-# each register or gate that drives an address, write-mask, data or select pin of an
+# each register or gate that drives an address, write-mask or select pin of an
 # SRAM, and each flip-flop that its read data loads directly, goes just outside the
 # macro edge nearest its pin and is held there while the cells are placed again,
 # which draws the logic on its other side towards the macro too (the placer ignores
 # net weights, so a heavier net does not do this). Successive cells go one row
-# deeper, over eight rows, because a strip one row deep beside the pin edges
-# overflowed global routing.
+# deeper, over eight rows, and the data drivers are left to the placer, because
+# all of them in one row beside the pin edges overflowed global routing.
 set core [$block getCoreArea]
 set gap 2000
 set anchors {}
