@@ -101,11 +101,38 @@ after legalization stopped::
 The removed adjustment had only hidden the cause: the strips beside the pin
 edges had no room left for the repair's buffers.
 
-What follows
-------------
+Placement trials judged at global route
+---------------------------------------
 
-The SRAM drivers are now spread over eight rows beside their pins (the
-change after 39c472d), which is judged at global route before the next
-full pass.
-Neither run reached detailed routing, so this record has no extracted
-figure, and the second pass's layout is still the last full one.
+Four placements of the same netlist, floorplan and scripts (commit 39c472d,
+clock tree 4) were carried to global route with six threads, each changing
+only which SRAM neighbours global placement holds and where:
+
+.. table:: Global route of the placement trials
+
+   =====  ================================================  ==========  ==========  ======================
+   trial  held beside the SRAMs                             placed WNS  overflow    extra GR iterations
+   =====  ================================================  ==========  ==========  ======================
+   A      all input drivers (328), over eight rows          -0.73 ns    53          50
+   B      address, mask and select drivers (104), 8 rows    -0.08 ns    31          50
+   C      none                                              -0.15 ns    0           12
+   D      as B, and soft blockages 12 um deep along the     0.00 ns     0           17
+          pin edges
+   =====  ================================================  ==========  ==========  ======================
+
+In trial B the remaining overflow lay along cap_obs1's pin edge, on
+``adaptation.capture_din0`` nets and halfband nets placed against it::
+
+    violation type: Vertical congestion
+        srcs: net:adaptation.capture_din0\[114\]
+        bbox = (2366.7000, 434.7000) - (2373.6000, 441.6000) on Layer -
+
+Trial C also passed the incremental route after slew repair (1,097 slew
+violations, 376 buffers) and its antenna repair, which shows that the held
+data drivers, not the trees or the RTL changes, filled the pin edges.
+Trial D keeps the address and mask drivers, whose nets carry the SRAMs'
+0.04 ns Liberty limit, at their pins, and keeps other logic out of the strip
+that the pins' wires enter by; its global route used 555,729 tracks against
+563,671 in trial B.
+Commit a5c24b7 takes trial D, and the next full run continues from its
+global route.
