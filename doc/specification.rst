@@ -517,15 +517,20 @@ Every crossing out of them goes through a Johnson FIFO or a two-flop
 synchronizer behind a wrapper, bounded by ``set_max_delay
 -ignore_clock_latency`` of one clk_core period with ``set_false_path -hold``.
 
-clk_core enters on the north edge beside the keep-out, where a buffer by the
-pin feeds the roots of every branch.
-The gain row divides the flip-flops into a north and a south band, and each
-band and each clock gate has a balanced tree of its own, reached from its
-root by the pin over a trunk of double width and spacing on met3 and met4.
-Early subtrees carry delay cells so that the bands arrive together.
+clk_core enters on the north edge beside the keep-out.
+Two buffers by the pin feed the roots: one for the far regions and the
+clock gates, one for the near regions and the offset groups.
+The flip-flops are split into four regions, north and south of the gain row
+and west and east of x = 1,200 um, and each region and each clock gate has
+a balanced tree of its own, with leaf buffers for groups of registers
+within 60 um.
+The far (west) trunks and the gate trunks are driven and ended by clkinv_16
+pairs and run with double width and spacing on met3 and met4; each clock
+gate sits beside its tree's root.
+Early subtrees carry delay cells so that the regions arrive together.
 The SRAM clock pins and the advance loop have branches of their own for
-their scheduled offsets, one for each SRAM row with a buffer beside each
-SRAM clock pin.
+their scheduled offsets, one for each SRAM row, driven and repeated by
+inverter pairs, with a buf_12 beside each SRAM clock pin.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 
@@ -608,9 +613,11 @@ Each tap brings one gain SRAM and its share of the predistorter logic (see Sizes
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, and its core is sized so that the standard
-cells, tap cells and macros at the end of the floorplan stage (scan
-flip-flops in place) cover 45% of it.
+The die is a 3:2 rectangle of 3029.88 x 2019.92 um, frozen with the RTL.
+Its core was sized so that the standard cells, tap cells and macros at the
+end of the floorplan stage (scan flip-flops in place) cover 45% of it, and
+the floorplan stage now takes the die and core as given and reports the
+starting utilization.
 The PLL keep-out is a square at the north-east corner, a fifth of the die
 width on a side, and holds no cell and no wire of the block, power included.
 
@@ -636,7 +643,11 @@ met5 straps.
 In R0 the macro has port 0's data, mask and low address pins on its south
 edge and its clock, select and high address pins on its west edge, and port
 1's pins on the north and east edges, so MX turns port 0 north.
-Soft placement blockages cover the mouths of the channels between macros.
+Soft placement blockages cover the mouths of the channels between macros
+and, 12 um deep, the span of each SRAM's signal pins.
+Global placement holds the drivers of the SRAM address, mask and select
+pins just outside the macro edge by their pins, spread over eight rows,
+while it places the other cells a second time.
 Signals route on met1 to met4, so nothing crosses a macro.
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps,
 with met5 over the macros joined to their met4 supply pins, and it is fed at
