@@ -26,8 +26,8 @@ clocks.
    third pass          global rt.  -0.36      -5.67       0.05 (ff)   67        n/a  2.80 mm2 47%  third-pass.rst
    fourth run          global rt.  -0.36      -5.67       0.05 (ff)   0 (a)     n/a  2.80 mm2 47%  third-pass.rst
    clock pin move      repair      0.00       n/a         0.05 (ff)   n/a       n/a  n/a           clock-pin-move.rst
-   placement trial A   global rt.  -0.73      n/a         n/a         53        n/a  n/a           third-pass.rst
-   placement trial B   global rt.  -0.08      n/a         n/a         31        n/a  n/a           third-pass.rst
-   placement trial C   global rt.  -0.15      n/a         n/a         0         n/a  n/a           third-pass.rst
+   placement trial A   global rt.  -0.73      -3.91       n/a         53        n/a  n/a           third-pass.rst
+   placement trial B   global rt.  -0.08      -0.18       n/a         31        n/a  n/a           third-pass.rst
+   placement trial C   global rt.  -0.15      -0.16       n/a         0         n/a  n/a           third-pass.rst
    placement trial D   global rt.  0.00       0.00        n/a         0         n/a  n/a           third-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
