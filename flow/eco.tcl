@@ -204,7 +204,10 @@ foreach net [dict values $changed] {
     }
 }
 utl::report "cells added, resized, moved or rewired: $changed_cells, cells abutting them: [dict size $neighbours], nets routed again: [dict size $changed]"
-global_route -end_incremental -congestion_report_file $stage/congestion.rpt
+# a GCell at an SRAM pin has no capacity on the pin's layer, so a net rerouted there
+# counts as overflow and stops the incremental route (GRT-0232 in the fourth pass);
+# the detailed router reaches the pin, and its violation count decides
+global_route -end_incremental -allow_congestion -congestion_report_file $stage/congestion.rpt
 utl::teeFileEnd
 
 global_connect
