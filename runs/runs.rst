@@ -30,4 +30,5 @@ clocks.
    placement trial B   global rt.  -0.08      -0.18       n/a         31        n/a  n/a           third-pass.rst
    placement trial C   global rt.  -0.15      -0.16       n/a         0         n/a  n/a           third-pass.rst
    placement trial D   global rt.  0.00       0.00        n/a         0         n/a  n/a           third-pass.rst
+   fourth pass         detail rt.  -2.25      -193.89     0.06 (ff)   0         0    2.80 mm2 47%  fourth-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
