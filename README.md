@@ -48,29 +48,51 @@ wirelength with the SRAM input drivers held at their pins, buffer trees on
 the reset nets, clock tree 3, and routed repair that sizes clock drivers
 only.
 It stopped in global routing with 67 overflows in the strips beside the
-SRAM pin edges, and a fourth run from its repair database, with met3's
-routing adjustment removed, stopped in the incremental route after slew
-repair ([runs/third-pass.rst](runs/third-pass.rst)).
-Neither reached detailed routing, so no figure below comes from them except
-where the run column says so.
-Before routing, the third pass met setup with ideal clocks at placement and
-missed it by 0.36 ns after repair, and its clock report missed only
-insertion (clk_core 3.82 ns at ss on placement parasitics).
-Clock tree 4 ([runs/clock-tree-4.rst](runs/clock-tree-4.rst)) brings that
-to 3.62 ns with skew and offsets within plan and no clock pin over 150 ps at
-tt; a move of the clk_core pin towards its sinks
-([runs/clock-pin-move.rst](runs/clock-pin-move.rst)) saved about 0.3 ns but
-broke the skew target and was not merged.
+SRAM pin edges, and a fourth run from its repair database stopped in the
+incremental route after slew repair
+([runs/third-pass.rst](runs/third-pass.rst)).
+Four placement trials judged at global route traced the overflow to the
+SRAM data drivers held in one row at the pin edges; commit a5c24b7 holds
+only the address, mask and select drivers, spread over eight rows, and
+keeps other logic out of a 12 um strip along each pin edge.
+
+The fourth pass carried that placement with clock tree 4 through detailed
+routing ([runs/fourth-pass.rst](runs/fourth-pass.rst)), in a clone of
+commit a5c24b7 with the third pass's synthesis, floorplan and grid.
+Global routing had no overflow and detailed routing no violation.
+On the routed database, extracted at each corner, clk_core insertion is
+3.28 ns at ss and hold is met, but setup at ss is -2.25 ns (reads from the
+SRAMs to the AXI read register across the die), the skew misses by 0.02 ns
+and the advance and one ram offset come out later than planned.
+Repair on the routed database sized 864 cells (about -0.9 ns by its own
+estimate) and routed them cleanly, and then the antenna repair's route
+gave the detailed router congested guides, so the run ended without a final
+database and the sign-off command did not run on it.
+
+Clock tree 4 ([runs/clock-tree-4.rst](runs/clock-tree-4.rst)) is the tree
+of that pass; a move of the clk_core pin towards its sinks
+([runs/clock-pin-move.rst](runs/clock-pin-move.rst)) saved about 0.3 ns on
+placement parasitics but broke the skew target and was not merged.
 
 The RTL is frozen at commit 60893a0 with the outline of the second pass
 (die 3029.88 x 2019.92 um, 3:2, starting utilization 44.85%); the
-specification's section "RTL freeze" gives the figures and the two RTL
-changes that routed runs asked for before it.
+specification's section "RTL freeze" gives the figures, the two RTL
+changes that routed runs asked for before it and the three timing changes
+after it (commits c35f21e, 811a1e8 and a404f5a), each with the report lines
+that asked for it.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
+Open, in the order of the next pass: the setup paths that cross the die
+after routing (the read data registers held beside their SRAMs, and a wire
+model before routing that matches the extraction), the antenna repair on
+the detailed routes, the skew and the advance and gain0 ram offsets after
+routing, then a full `make signoff` from a clean clone with the sign-off
+verdict, the offset table and the views of its final layout.
+
 The figures below come from the second pass (commit 48565ce, RTL of
-60893a0) unless the run column names another.
+60893a0) unless the run column names another; the fourth pass ran at
+commit a5c24b7 and its repair stage at 0d953fd.
 
 Targets against results
 -----------------------
@@ -86,20 +108,20 @@ Targets against results
 | final netlist against the RTL | every register's next state | every register matches; 448 of 24,005 compare points rest on 20,000 random cycles, not a full proof | met | second pass |
 | clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | second pass |
 | placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS 0.00 ns on the second pass and on the third pass (RTL with the timing changes, placement by wirelength) | met | second pass, third pass |
-| setup, extracted | WNS 0 at every corner | -1.59 ns at ss (mapper table select), 1.76 ns at tt, 3.00 ns at ff | open | second pass |
-| hold, extracted | WNS 0 at every corner | -0.43 / -0.34 / -0.17 ns at ss / tt / ff (farrow.window_mark) | open | second pass |
+| setup, extracted | WNS 0 at every corner | -1.59 ns at ss (mapper table select), 1.76 ns at tt, 3.00 ns at ff on the second pass; -2.25 ns at ss on the fourth pass before repair | open | second pass, fourth pass |
+| hold, extracted | WNS 0 at every corner | -0.43 / -0.34 / -0.17 ns at ss / tt / ff on the second pass (farrow.window_mark); 0.39 / 0.06 ns at ss / ff on the fourth pass before repair | open | second pass, fourth pass |
 | recovery | WNS 0 | -0.06 ns at ss, reset chain | open | second pass |
 | starting utilization | reported since the outline was frozen (45% planned) | 44.85% on the second pass, 44.96% on the third | met | second pass, third pass |
 | outline | frozen at 3029.88 x 2019.92 um (3:2) | die 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um, from the floorplan stage as given | met | second pass, third pass |
 | cell count | about 38,000 (requirements' estimate) | planned size corrected to about 86,000 cells and 0.53 mm2 of standard cells at three taps (first synthesis record: 82,902 cells); 86,429 after synthesis, and the sign-off size check passes (85,005 without buffers and ties, at most 114,000) | met | first synthesis, second pass |
-| clk_core insertion delay | at most 3.5 ns at ss | 5.65 ns at the latest register, mean 3.97 ns (clk_cfg 4.48 ns); before routing, on placement parasitics, 3.82 ns with clock tree 3 and 3.62 ns with clock tree 4 | open | second pass, third pass, clock tree 4 |
-| skew without offsets | at most 0.6 ns | 2.02 ns at ss, 0.84 ns at tt, 0.68 ns at ff | open | second pass |
-| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.53 to 0.58 ns at ss (plan 0.80), met at tt; ram -0.75 to 0.23 ns at ss (plan 0.50) | open | second pass |
+| clk_core insertion delay | at most 3.5 ns at ss | 5.65 ns on the second pass (clk_cfg 4.48 ns); 3.28 ns (clk_cfg 3.31 ns) on the fourth pass, routed and extracted before repair | open until a final layout meets it | second pass, fourth pass |
+| skew without offsets | at most 0.6 ns | 2.02 / 0.84 / 0.68 ns at ss / tt / ff on the second pass; 0.62 / 0.38 / 0.26 ns on the fourth pass before repair | open | second pass, fourth pass |
+| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | second pass: advance 0.53 to 0.58 ns at ss (plan 0.80), ram -0.75 to 0.23 ns at ss (plan 0.50); fourth pass before repair: advance 0.58 to 0.65 ns at ss, ram 0.16 to 0.54 ns at ss and 0.10 to 0.34 ns at tt, ff within plan | open | second pass, fourth pass |
 | SRAM output-hold window | margin at every corner | 0.82 / 0.48 / 0.40 ns at ss / tt / ff | met | second pass |
 | hold buffers | under 8% of standard-cell area | 0.43% | met | second pass |
 | layers | signals met1 to met4, grid met4 and met5 | nothing above met4 | met | second pass |
 | global routing | no overflow | 0 | met | second pass |
-| detailed routing | no violations | 2 met1 spacings at the PLL keep-out | open | second pass |
+| detailed routing | no violations | 2 met1 spacings at the PLL keep-out on the second pass; none on the fourth pass before repair, whose rows stop 2 um short of the keep-out | open until a final layout | second pass, fourth pass |
 | antennas | none | 2 nets | open | second pass |
 | slew and capacitance | Liberty and SDC limits | 397 slew pins over at ss (SRAM clock and address nets), one clock buffer over capacitance | open | second pass |
 | clock pin slew | 150 ps at tt | 24 of 7,178 pins over, worst 544 ps | open | second pass |
