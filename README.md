@@ -149,11 +149,10 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit a65d554
-took 15 minutes on this machine, 2.5 of them in global placement, which
-places by wirelength only since that commit's parent
-([runs/global-placement.rst](runs/global-placement.rst)); the earlier
-timing-driven placement took 27 of 39 minutes.
+A run of `.ci/run` with an empty HOME on a clean clone of commit 0d953fd
+took 9 minutes on this machine, 1.7 of them in global placement, which
+places by wirelength only ([runs/global-placement.rst](runs/global-placement.rst));
+the earlier timing-driven placement took 27 of 39 minutes.
 Its placed timing with ideal clocks was WNS 0.00 ns at ss.
 
 The full sign-off is a separate target, because it routes the whole block:
