@@ -143,8 +143,8 @@ Test command
 
 It runs the reference model's checks, `signoff run signoff/tributary.toml
 --only lock,design,bench,mutants,coverage`, the flow through placement (synthesis,
-floorplan, power grid, timing-driven global placement, scan stitching,
-repair and legalization), the four-state reset simulation of the
+floorplan, power grid, global placement, scan stitching,
+reset trees, repair and legalization), the four-state reset simulation of the
 synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
