@@ -47,6 +47,13 @@ proc set_wire_parasitics {} {
     set_layer_rc -via via2 -resistance 3.368786e-3
     set_layer_rc -via via3 -resistance 0.376635e-3
     set_layer_rc -via via4 -resistance 0.00580e-3
-    set_wire_rc -signal -layer met2
+    # signal wires: met2's resistance, and 1.5 times its capacitance per micron
+    # on the fourth pass's routed database, the 357 endpoints within 0.3 ns of failing
+    # at ss read 1.31 ns better on average from this estimate with met2's own
+    # 0.136 fF/um than from the extracted wires, and 0.11 ns better with 0.204 fF/um
+    # (long nets routed with detours and coupling: 1.36 times the estimated net
+    # capacitance at 100 to 300 um, 1.6 times at 300 to 1,000 um); resistance moved
+    # the mean by 0.02 ns. Repair before routing then sees the wires it will get
+    set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.0435e-04
     set_wire_rc -clock -layer met3
 }

@@ -89,6 +89,62 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# antennas on the detailed routes
+# repair_antennas on a routed database routes the diodes' nets with a global route of
+# its own, after which the detailed router refused the guides (DRT-0352 in the fourth
+# pass). Here a diode goes beside each gate pin that check_antennas reports on the
+# routed wires, the nets of those pins lose their routes with the other changed nets,
+# and the one detailed route of this stage routes them; a diode lifts the side-area
+# ratio limit on metal from 400 to over 2,600 in the kit's rules
+proc antenna_pins {report} {
+    set pins {}
+    set pin ""
+    set f [open $report]
+    foreach line [split [read $f] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^Net:} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
+            dict set pins $pin 1
+        }
+    }
+    close $f
+    return [dict keys $pins]
+}
+set antenna_nets [check_antennas -report_file $stage/antenna_routed.rpt]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach pin [antenna_pins $stage/antenna_routed.rpt] {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "antenna report names $pin, whose cell is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "antenna report names $pin, which is not a connected pin"
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_[file tail $stage]_[incr diodes]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+}
+utl::report "antenna nets on the routed wires: $antenna_nets, diodes added: $diodes"
+if {$antenna_nets > 0 && $diodes == 0} {
+    error "check_antennas found $antenna_nets nets, but its report names no violated pin"
+}
+
 set clock_limit 0.22
 set resized 0
 set left 0

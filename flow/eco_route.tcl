@@ -1,5 +1,4 @@
-# detailed routing of the repair stage, the antenna repair on the detailed routes
-# and the fill
+# detailed routing of the repair stage, the antenna count and the fill
 # Sourced at the end of eco.tcl, or run alone with ECO_RESUME=1 on the database that
 # an earlier attempt saved. A pin whose old route lost its access point stops the
 # router (DRT-1231), and a router that has stopped is not run again in the same
@@ -58,15 +57,9 @@ proc route_or_resume {stage} {
 route_or_resume $stage
 set router_violations [drt::detailed_route_num_drvs]
 
-# antennas on the detailed routes
-# diodes where the routes break the ratio, and the router once more
-set antenna_before [check_antennas]
-if {$antenna_before > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-    check_placement
-    route_or_resume $stage
-    set router_violations [drt::detailed_route_num_drvs]
-}
+# antennas
+# eco.tcl put diodes on the pins that broke the ratio on the routes before this stage;
+# what this route leaves is counted here, and the next round repairs it
 set antenna_violations [check_antennas -report_file $stage/antenna.rpt]
 
 # decap and fill
@@ -82,7 +75,6 @@ global_connect
 write_db $stage/tributary.odb
 
 utl::teeFileBegin $stage/drc.rpt
-utl::report "antenna violations before the repair on the detailed routes $antenna_before"
 utl::report "router violations $router_violations"
 utl::report "antenna violations $antenna_violations"
 utl::teeFileEnd
