@@ -71,13 +71,19 @@ module predistorter #(
   // these drive SRAM inputs, so they have no asynchronous reset. the select
   // turns off at the first edge of a reset, which lets a latched read finish
   logic [DPD_TAPS-1:0][8:0] address;
-  logic gain_csb1;
+  logic [DPD_TAPS-1:0] gain_csb1;
 
   always_ff @(posedge clk) begin
     address[0] <= index;
     for (int k = 1; k < DPD_TAPS; k++)
       address[k] <= address[k-1];
-    gain_csb1 <= !rst_n;
+  end
+
+  // each tap has its own copy of the select, because the three SRAMs are
+  // placed far apart. keep stops synthesis from merging the copies
+  (* keep *)
+  always_ff @(posedge clk) begin
+    gain_csb1 <= {DPD_TAPS{!rst_n}};
   end
 
   // taps
@@ -94,7 +100,7 @@ module predistorter #(
 
     assign write_address = gain_addr0[9*k +: 9];
     assign write_data = gain_din0[32*k +: 32];
-    assign collision = !gain_csb0[k] && !gain_web0[k] && !gain_csb1 && write_address == address[k];
+    assign collision = !gain_csb0[k] && !gain_web0[k] && !gain_csb1[k] && write_address == address[k];
 
     sram_512x32 gain (
       .clk(clk),
@@ -104,7 +110,7 @@ module predistorter #(
       .addr0(write_address),
       .din0(write_data),
       .dout0(gain_dout0[32*k +: 32]),
-      .csb1(gain_csb1),
+      .csb1(gain_csb1[k]),
       .addr1(address[k]),
       .dout1(read_data)
     );
@@ -120,7 +126,7 @@ module predistorter #(
         take_read <= 1'b0;
         held_gain <= '0;
       end else begin
-        take_read <= dpd_enable && !gain_csb1 && !collision;
+        take_read <= dpd_enable && !gain_csb1[k] && !collision;
         if (!dpd_enable)
           held_gain <= FORCED_GAIN;
         else if (collision)
