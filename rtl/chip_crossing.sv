@@ -12,7 +12,7 @@ module chip_crossing (
   output logic       head_valid,
   output logic [3:0] head_word,
   output logic       synced,
-  output logic       epoch_load,
+  output logic [3:0] epoch_load,
   output logic       mute_req,
   output logic       underflow,
   output logic       overflow,
@@ -34,6 +34,7 @@ module chip_crossing (
   logic [7:0] seen_ptr;
   logic [7:0] epoch_ptr;
   logic       epoch_take;
+  logic       epoch_load_local;
 
   function automatic logic [7:0] advance(input logic [7:0] ptr);
     return {ptr[6:0], ~ptr[7]};
@@ -133,7 +134,6 @@ module chip_crossing (
       read_ptr   <= '0;
       seen_ptr   <= '0;
       epoch_ptr  <= '0;
-      epoch_load <= 1'b0;
       epoch_take <= 1'b0;
       synced     <= 1'b0;
       underflow  <= 1'b0;
@@ -150,14 +150,12 @@ module chip_crossing (
       if (!link_up) begin
         read_ptr   <= '0;
         seen_ptr   <= '0;
-        epoch_load <= 1'b0;
         epoch_take <= 1'b0;
         synced     <= 1'b0;
         fill       <= '0;
       end else begin
         seen_ptr   <= write_ptr_seen;
-        epoch_load <= epoch_seen;
-        epoch_take <= epoch_load;
+        epoch_take <= epoch_load_local;
         fill       <= distance(write_ptr_seen ^ read_ptr);
 
         if (epoch_seen) begin
@@ -173,10 +171,28 @@ module chip_crossing (
 
         if (fault) begin
           synced <= 1'b0;
-        end else if (epoch_load) begin
+        end else if (epoch_load_local) begin
           synced <= 1'b1;
         end
       end
+    end
+  end
+
+  // epoch load copies
+  // the read side keeps one copy and every consuming unit gets its own, in
+  // the order farrow, mapper, core_registers, adaptation, because their
+  // loads are spread over the die. keep stops synthesis from merging them
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_load_local <= 1'b0;
+      epoch_load <= '0;
+    end else if (!link_up) begin
+      epoch_load_local <= 1'b0;
+      epoch_load <= '0;
+    end else begin
+      epoch_load_local <= epoch_seen;
+      epoch_load <= {4{epoch_seen}};
     end
   end
 
