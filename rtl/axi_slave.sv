@@ -26,7 +26,7 @@ module axi_slave (
   input  logic        s_axi_rready,
 
   output logic        access_req,
-  output logic        access_write,
+  output logic [1:0]  access_write,
   output logic [15:2] access_addr,
   output logic [31:0] access_wdata,
   output logic [3:0]  access_wstrb,
@@ -52,6 +52,7 @@ module axi_slave (
   logic [15:2] ar_addr;
   logic        write_issued;
   logic        read_issued;
+  logic        write_access;
 
   logic        ack_seen;
   logic        busy_seen;
@@ -107,7 +108,7 @@ module axi_slave (
   assign respond = state != IDLE && ack_seen;
   assign refuse = state == ABORT && !ack_seen && !busy_seen;
 
-  assign access_addr = access_write ? aw_addr : ar_addr;
+  assign access_addr = write_access ? aw_addr : ar_addr;
 
   // synchronous reset, because clk_core samples these registers and an
   // asynchronous clear between two of its edges could hand it a half-cleared
@@ -125,7 +126,7 @@ module axi_slave (
       write_issued <= 1'b0;
       read_issued <= 1'b0;
       access_req <= 1'b0;
-      access_write <= 1'b0;
+      write_access <= 1'b0;
       ack_seen <= 1'b0;
       busy_seen <= 1'b0;
       b_valid <= 1'b0;
@@ -169,7 +170,7 @@ module axi_slave (
       if (start) begin
         state <= REQUEST;
         access_req <= 1'b1;
-        access_write <= write_pending;
+        write_access <= write_pending;
         if (write_pending) begin
           write_issued <= 1'b1;
         end else begin
@@ -180,7 +181,7 @@ module axi_slave (
       // the answer is sampled on every edge until the ack is seen, so it
       // always comes from the same edge as the ack that releases it
       if (state != IDLE && !ack_seen) begin
-        if (access_write) begin
+        if (write_access) begin
           b_error <= access_error;
         end else begin
           r_error <= access_error;
@@ -203,20 +204,33 @@ module axi_slave (
       if (respond || refuse) begin
         state <= IDLE;
         access_req <= 1'b0;
-        if (access_write) begin
+        if (write_access) begin
           b_valid <= 1'b1;
         end else begin
           r_valid <= 1'b1;
         end
       end
       if (refuse) begin
-        if (access_write) begin
+        if (write_access) begin
           b_error <= 1'b1;
         end else begin
           r_error <= 1'b1;
           s_axi_rdata <= '0;
         end
       end
+    end
+  end
+
+  // write flag copies for core_registers
+  // bit 0 feeds the register write decode and bit 1 the access handler, so
+  // that neither shares a net with write_access, which stays here to select
+  // access_addr. keep stops synthesis from merging the three flip-flops
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_write <= '0;
+    end else if (start) begin
+      access_write <= {2{write_pending}};
     end
   end
 

@@ -3,7 +3,8 @@ module core_registers (
   input  logic        rst_n,
 
   input  logic        access_req,
-  input  logic        access_write,
+  // copies of one flag, 0 for the register write decode and 1 for the access handler
+  input  logic [1:0]  access_write,
   input  logic [15:2] access_addr,
   input  logic [31:0] access_wdata,
   input  logic [3:0]  access_wstrb,
@@ -94,7 +95,7 @@ module core_registers (
   assign register_hit = access_addr[15:6] == '0 && index <= G_OBS;
   assign table_hit = access_addr[15:10] == 6'b000001;
   assign memory_hit = access_addr[15:12] >= 4'h1 && access_addr[15:12] <= 4'h5;
-  assign register_write = take && register_hit && access_write;
+  assign register_write = take && register_hit && access_write[0];
 
   // capture and lms starts
   logic engine_busy;
@@ -259,16 +260,16 @@ module core_registers (
               phase <= ANSWER;
               access_ack <= 1'b1;
               access_error <= refused;
-              access_rdata <= access_write ? '0 : register_rdata;
+              access_rdata <= access_write[1] ? '0 : register_rdata;
             end else if (table_hit) begin
               phase <= TABLE;
-              table_we <= access_write && access_wstrb[0];
+              table_we <= access_write[1] && access_wstrb[0];
               table_addr <= access_addr[9:2];
               table_wdata <= access_wdata[2:0];
             end else if (memory_hit) begin
               phase <= MEMORY;
               mem_req <= 1'b1;
-              mem_write <= access_write;
+              mem_write <= access_write[1];
               mem_addr <= {access_addr, 2'b00};
               mem_wdata <= access_wdata;
               mem_wstrb <= access_wstrb;

@@ -166,7 +166,7 @@ module tributary #(
   logic [31:0]               mem_rdata;
 
   logic                      access_req;
-  logic                      access_write;
+  logic [1:0]                access_write;
   logic [15:2]               access_addr;
   logic [31:0]               access_wdata;
   logic [3:0]                access_wstrb;
