@@ -126,7 +126,6 @@ module axi_slave (
       write_issued <= 1'b0;
       read_issued <= 1'b0;
       access_req <= 1'b0;
-      write_access <= 1'b0;
       ack_seen <= 1'b0;
       busy_seen <= 1'b0;
       b_valid <= 1'b0;
@@ -170,7 +169,6 @@ module axi_slave (
       if (start) begin
         state <= REQUEST;
         access_req <= 1'b1;
-        write_access <= write_pending;
         if (write_pending) begin
           write_issued <= 1'b1;
         end else begin
@@ -221,16 +219,28 @@ module axi_slave (
     end
   end
 
-  // write flag copies for core_registers
-  // bit 0 feeds the register write decode and bit 1 the access handler, so
-  // that neither shares a net with write_access, which stays here to select
-  // access_addr. keep stops synthesis from merging the three flip-flops
+  // write flag and its copies
+  // write_access selects access_addr and steers the answer, and core_registers
+  // has two copies, bit 0 for the register write decode and bit 1 for the
+  // access handler. each is a kept register of its own, because synthesis
+  // merges equal flip-flops and narrows a vector whose bits load one value
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_write <= '0;
+      write_access <= 1'b0;
     end else if (start) begin
-      access_write <= {2{write_pending}};
+      write_access <= write_pending;
+    end
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : write_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        access_write[n] <= 1'b0;
+      end else if (start) begin
+        access_write[n] <= write_pending;
+      end
     end
   end
 

@@ -181,18 +181,29 @@ module chip_crossing (
   // epoch load copies
   // the read side keeps one copy and every consuming unit gets its own, in
   // the order farrow, mapper, core_registers, adaptation, because their
-  // loads are spread over the die. keep stops synthesis from merging them
+  // loads are spread over the die. each copy is a register of its own, so
+  // that synthesis cannot narrow them to one
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_load_local <= 1'b0;
-      epoch_load <= '0;
     end else if (!link_up) begin
       epoch_load_local <= 1'b0;
-      epoch_load <= '0;
     end else begin
       epoch_load_local <= epoch_seen;
-      epoch_load <= {4{epoch_seen}};
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : epoch_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        epoch_load[n] <= 1'b0;
+      end else if (!link_up) begin
+        epoch_load[n] <= 1'b0;
+      end else begin
+        epoch_load[n] <= epoch_seen;
+      end
     end
   end
 

@@ -80,10 +80,13 @@ module predistorter #(
   end
 
   // each tap has its own copy of the select, because the three SRAMs are
-  // placed far apart. keep stops synthesis from merging the copies
-  (* keep *)
-  always_ff @(posedge clk) begin
-    gain_csb1 <= {DPD_TAPS{!rst_n}};
+  // placed far apart. every copy is a register of its own, because synthesis
+  // narrows a kept vector whose bits load the same value
+  for (genvar k = 0; k < DPD_TAPS; k++) begin : select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      gain_csb1[k] <= !rst_n;
+    end
   end
 
   // taps
