@@ -755,7 +755,7 @@ After the freeze an RTL change needs a reason from a timing, layout or
 sign-off report, a review finding or a failing test, and the run record that
 follows it names that reason.
 
-Three changes followed the freeze, for timing, each with the report lines
+Four changes followed the freeze, for timing, each with the report lines
 that asked for it:
 
 - Each SRAM's port 0 read data has a register of its own, and the memory
@@ -777,6 +777,34 @@ that asked for it:
   counter's borrow chain before crossing to the four capture SRAMs:
   ``adaptation.u_capture.delay_count[0]_reg ... adaptation.capture_addr0[27]_reg/D
   ... -0.46 slack (VIOLATED)``.
+- Three registers that each fed loads spread over the die have a copy for
+  every group of loads, for the fourth pass (run record "Fourth pass"),
+  whose routed setup at ss before repair ran from each of them through a
+  serial chain of 10 to 14 slew buffers:
+  ``predistorter.gain_csb1_reg/Q ... predistorter.tap[0].held_gain[25]_reg/D
+  ... -0.97 slack (VIOLATED)``,
+  ``adaptation.epoch_load_reg/Q ... farrow.low_square[14]_reg/D ... -1.51
+  slack (VIOLATED)`` and
+  ``access_write_reg/Q ... adaptation.g_obs[0]_reg/D ... -1.26 slack
+  (VIOLATED)``.
+  Each predistorter tap has its own ``gain_csb1`` for its SRAM's csb1 and
+  its collision and take_read logic.
+  The chip crossing drives ``epoch_load`` to the farrow, the mapper,
+  ``core_registers`` and adaptation as four copies and keeps a fifth for
+  ``epoch_take`` and the synchronisation state.
+  The AXI slave gives ``core_registers`` two copies of the write flag, one
+  for the register write decode and one for the access handler, and keeps
+  the original to select ``access_addr``.
+  The address, strobes and write data are not copied.
+  ``access_addr`` is a multiplexer output and not a register, and in the
+  synthesized netlist each address multiplexer, strobe and write data
+  flip-flop drives at most 11 gates, while the spread over the die starts
+  after the register decode.
+  Every copy is loaded from the same next state and reset as the register it
+  copies.
+  Synthesis narrowed a kept vector whose bits load one value to a single
+  flip-flop and merged a kept flip-flop into an equal one that was not kept,
+  so every copy, and the register it copies, is a kept register of its own.
 
 The cycle counts at every port are unchanged.
 Synthesis of the changed RTL gives 87,382 cells (85,977 without buffers and
@@ -784,6 +812,9 @@ ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select
 copies in place of the two bits of ``r1_phase``, before the capture change,
 which adds 12 flip-flops (the start flag and the observation offset).
+With the register copies, synthesis gives 87,045 cells with 7,420
+flip-flops, 8 more than the 7,412 before them: two more select copies in the
+predistorter, four more ``epoch_load`` flip-flops and two more write flags.
 The delay-oriented mapping moves the count by several hundred cells between
 runs of nearly the same logic (86,277 and 86,836 for two runs that differed
 in a wire's name only).

@@ -65,7 +65,8 @@ state (clk_core).
    head_valid      out  1      a chip is offered to this step, combinational
    head_word       out  4      {data_a, pilot_a, data_b, pilot_b}, combinational
    synced          out  1      read side follows the stream
-   epoch_load      out  1      1 in cycle E+1
+   epoch_load      out  4      1 in cycle E+1, equal copies for farrow, mapper, core_registers
+                               and adaptation (bits 0 to 3)
    mute_req        out  1      pulse on a fault (underflow, overflow, restart)
    underflow       out  1      pulse, regular pop from an empty FIFO while synced
    overflow        out  1      pulse, the write side dropped a word
@@ -220,6 +221,10 @@ Control
 ``axi_slave`` (clk_cfg) hands each access to ``core_registers`` (clk_core)
 with a four-phase handshake on registers of the two clocks, which are timed
 together with one clk_core period.
+The write flag reaches ``core_registers`` as two equal copies
+(``access_write[1:0]``), bit 0 for the register write decode and bit 1 for the
+access handler, while ``axi_slave`` keeps a third flip-flop of its own to
+select ``access_addr``.
 ``core_registers`` holds every setting and status bit, the active copies of
 DPD_ENABLE and BANK (loaded by ``epoch_load``), routes phase-table accesses to
 ``mapper`` and memory accesses to ``adaptation``, and answers SLVERR for
