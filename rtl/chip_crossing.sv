@@ -12,7 +12,7 @@ module chip_crossing (
   output logic       head_valid,
   output logic [3:0] head_word,
   output logic       synced,
-  output logic [3:0] epoch_load,
+  output logic [4:0] epoch_load,
   output logic       mute_req,
   output logic       underflow,
   output logic       overflow,
@@ -180,9 +180,9 @@ module chip_crossing (
 
   // epoch load copies
   // the read side keeps one copy and every consuming unit gets its own, in
-  // the order farrow, mapper, core_registers, adaptation, because their
-  // loads are spread over the die. each copy is a register of its own, so
-  // that synthesis cannot narrow them to one
+  // the order farrow (two), mapper, core_registers, adaptation, because
+  // their loads are spread over the die. each copy is a register of its own,
+  // so that synthesis cannot narrow them to one
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +194,7 @@ module chip_crossing (
     end
   end
 
-  for (genvar n = 0; n < 4; n++) begin : epoch_copy
+  for (genvar n = 0; n < 5; n++) begin : epoch_copy
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

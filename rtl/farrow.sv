@@ -2,7 +2,7 @@ module farrow (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               epoch_load,
+  input  logic [1:0]         epoch_load,
   input  logic [31:0]        ratio,
   input  logic [31:0]        start_phase,
   input  logic signed [13:0] hb_i,
@@ -28,7 +28,12 @@ module farrow (
   logic        window_loaded;
 
   assign next_acc = {1'b0, acc} + {1'b0, step};
-  assign next_phase = epoch_load ? start_phase : next_acc[31:0];
+
+  // the high half of the phase feeds the squares, so its reload select has a
+  // copy of epoch_load to itself. the other copy takes the low half, the step
+  // and the advance
+  assign next_phase[31:16] = epoch_load[0] ? start_phase[31:16] : next_acc[31:16];
+  assign next_phase[15:0] = epoch_load[1] ? start_phase[15:0] : next_acc[15:0];
 
   // the square of mu takes two stages, so its 8 x 8 products are taken from
   // the accumulator's next value and the square still lands beside mu
@@ -53,7 +58,7 @@ module farrow (
       low_square <= 16'(next_phase[23:16]) * 16'(next_phase[23:16]);
       window_loaded <= adv;
       acc <= next_phase;
-      if (epoch_load) begin
+      if (epoch_load[1]) begin
         step <= ratio;
         adv <= 1'b1;
       end else begin

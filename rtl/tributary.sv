@@ -95,7 +95,7 @@ module tributary #(
 
   // crossing and datapath signals
   logic                      adv;
-  logic [3:0]                epoch_load;
+  logic [4:0]                epoch_load;
   logic                      synced;
   logic                      pop_req;
   logic                      head_valid;
@@ -259,7 +259,7 @@ module tributary #(
     .access_busy(access_busy),
     .access_error(access_error),
     .access_rdata(access_rdata),
-    .epoch_load(epoch_load[2]),
+    .epoch_load(epoch_load[3]),
     .dpd_enable(dpd_enable),
     .bank(bank),
     .ratio(ratio),
@@ -304,7 +304,7 @@ module tributary #(
     .rst_n(core_rst_n),
     .adv(adv),
     .scan_en(scan_en),
-    .epoch_load(epoch_load[1]),
+    .epoch_load(epoch_load[2]),
     .synced(synced),
     .head_valid(head_valid),
     .head_word(head_word),
@@ -340,7 +340,7 @@ module tributary #(
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .epoch_load(epoch_load[0]),
+    .epoch_load(epoch_load[1:0]),
     .ratio(ratio),
     .start_phase(start_phase),
     .hb_i(hb_i),
@@ -378,7 +378,7 @@ module tributary #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .adv(adv),
-    .epoch_load(epoch_load[3]),
+    .epoch_load(epoch_load[4]),
     .x_i(x_i),
     .x_q(x_q),
     .zr_i(zr_i),
