@@ -789,16 +789,22 @@ that asked for it:
   (VIOLATED)``.
   Each predistorter tap has its own ``gain_csb1`` for its SRAM's csb1 and
   its collision and take_read logic.
-  The chip crossing drives ``epoch_load`` to the farrow, the mapper,
-  ``core_registers`` and adaptation as four copies and keeps a fifth for
-  ``epoch_take`` and the synchronisation state.
+  The chip crossing drives ``epoch_load`` as five copies and keeps a sixth
+  for ``epoch_take`` and the synchronisation state.
+  The farrow takes two, one for the reload of the phase's high half, which
+  feeds the squares, and one for the low half, the step and the advance,
+  because a single farrow copy still reached its 69 loads through a chain of
+  four slew buffers on placement (ideal clocks, ss):
+  ``farrow.epoch_load_reg/Q ... farrow.cross_term[15]_reg/D ... 0.25 slack
+  (MET)``.
+  The mapper, ``core_registers`` and adaptation take one each.
   The AXI slave gives ``core_registers`` two copies of the write flag, one
   for the register write decode and one for the access handler, and keeps
   the original to select ``access_addr``.
   The address, strobes and write data are not copied.
   ``access_addr`` is a multiplexer output and not a register, and in the
   synthesized netlist each address multiplexer, strobe and write data
-  flip-flop drives at most 11 gates, while the spread over the die starts
+  flip-flop drives at most 12 gates, while the spread over the die starts
   after the register decode.
   Every copy is loaded from the same next state and reset as the register it
   copies.
@@ -812,9 +818,9 @@ ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select
 copies in place of the two bits of ``r1_phase``, before the capture change,
 which adds 12 flip-flops (the start flag and the observation offset).
-With the register copies, synthesis gives 87,045 cells with 7,420
-flip-flops, 8 more than the 7,412 before them: two more select copies in the
-predistorter, four more ``epoch_load`` flip-flops and two more write flags.
+With the register copies, synthesis gives 87,006 cells with 7,421
+flip-flops, 9 more than the 7,412 before them: two more select copies in the
+predistorter, five more ``epoch_load`` flip-flops and two more write flags.
 The delay-oriented mapping moves the count by several hundred cells between
 runs of nearly the same logic (86,277 and 86,836 for two runs that differed
 in a wire's name only).

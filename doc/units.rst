@@ -65,8 +65,8 @@ state (clk_core).
    head_valid      out  1      a chip is offered to this step, combinational
    head_word       out  4      {data_a, pilot_a, data_b, pilot_b}, combinational
    synced          out  1      read side follows the stream
-   epoch_load      out  4      1 in cycle E+1, equal copies for farrow, mapper, core_registers
-                               and adaptation (bits 0 to 3)
+   epoch_load      out  5      1 in cycle E+1, equal copies for farrow (bits 1:0), mapper (2),
+                               core_registers (3) and adaptation (4)
    mute_req        out  1      pulse on a fault (underflow, overflow, restart)
    underflow       out  1      pulse, regular pop from an empty FIFO while synced
    overflow        out  1      pulse, the write side dropped a word
@@ -144,7 +144,8 @@ Datapath
    signal          dir  width  function
    ==============  ===  =====  =================================================================
    scan_en         in   1
-   epoch_load      in   1
+   epoch_load      in   2      bit 0 selects the reload of the phase's high half, bit 1 that
+                               of the low half, the step and the advance
    ratio           in   32     RATIO register, taken at the epoch load
    start_phase     in   32     START_PHASE register
    hb_i, hb_q      in   14     halfband SUM
