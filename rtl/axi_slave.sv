@@ -53,6 +53,7 @@ module axi_slave (
   logic        write_issued;
   logic        read_issued;
   logic        write_access;
+  logic        address_select;
 
   logic        ack_seen;
   logic        busy_seen;
@@ -108,7 +109,7 @@ module axi_slave (
   assign respond = state != IDLE && ack_seen;
   assign refuse = state == ABORT && !ack_seen && !busy_seen;
 
-  assign access_addr = write_access ? aw_addr : ar_addr;
+  assign access_addr = address_select ? aw_addr : ar_addr;
 
   // synchronous reset, because clk_core samples these registers and an
   // asynchronous clear between two of its edges could hand it a half-cleared
@@ -220,16 +221,20 @@ module axi_slave (
   end
 
   // write flag and its copies
-  // write_access selects access_addr and steers the answer, and core_registers
-  // has two copies, bit 0 for the register write decode and bit 1 for the
-  // access handler. each is a kept register of its own, because synthesis
-  // merges equal flip-flops and narrows a vector whose bits load one value
+  // write_access steers the answer and address_select picks access_addr,
+  // whose multiplexers are placed beside the decode in core_registers.
+  // core_registers has two more copies, bit 0 for the register write decode
+  // and bit 1 for the access handler. each is a kept register of its own,
+  // because synthesis merges equal flip-flops and narrows a vector whose bits
+  // load one value
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_access <= 1'b0;
+      address_select <= 1'b0;
     end else if (start) begin
       write_access <= write_pending;
+      address_select <= write_pending;
     end
   end
 
