@@ -799,13 +799,17 @@ that asked for it:
   (MET)``.
   The mapper, ``core_registers`` and adaptation take one each.
   The AXI slave gives ``core_registers`` two copies of the write flag, one
-  for the register write decode and one for the access handler, and keeps
-  the original to select ``access_addr``.
-  The address, strobes and write data are not copied.
-  ``access_addr`` is a multiplexer output and not a register, and in the
-  synthesized netlist each address multiplexer, strobe and write data
-  flip-flop drives at most 12 gates, while the spread over the die starts
-  after the register decode.
+  for the register write decode and one for the access handler.
+  It keeps one for its own answer and one that selects ``access_addr``,
+  because the address multiplexers are placed beside the decode, and a
+  single flag for both still ran through eight slew buffers to them on
+  placement (ideal clocks, ss):
+  ``axi_slave.write_access_reg/Q ... adaptation.g_obs[22]_reg/D ... 0.39
+  slack (MET)``.
+  The address registers, strobes and write data are not copied.
+  In the synthesized netlist each of them drives at most 12 gates, and on
+  placement the address register ``aw_addr[5]`` reached the same endpoint
+  with 3.39 ns of slack.
   Every copy is loaded from the same next state and reset as the register it
   copies.
   Synthesis narrowed a kept vector whose bits load one value to a single
@@ -818,9 +822,10 @@ ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select
 copies in place of the two bits of ``r1_phase``, before the capture change,
 which adds 12 flip-flops (the start flag and the observation offset).
-With the register copies, synthesis gives 87,006 cells with 7,421
-flip-flops, 9 more than the 7,412 before them: two more select copies in the
-predistorter, five more ``epoch_load`` flip-flops and two more write flags.
+With the register copies, synthesis gives 86,913 cells with 7,422
+flip-flops, 10 more than the 7,412 before them: two more select copies in
+the predistorter, five more ``epoch_load`` flip-flops and three more write
+flags.
 The delay-oriented mapping moves the count by several hundred cells between
 runs of nearly the same logic (86,277 and 86,836 for two runs that differed
 in a wire's name only).

@@ -224,8 +224,8 @@ with a four-phase handshake on registers of the two clocks, which are timed
 together with one clk_core period.
 The write flag reaches ``core_registers`` as two equal copies
 (``access_write[1:0]``), bit 0 for the register write decode and bit 1 for the
-access handler, while ``axi_slave`` keeps a third flip-flop of its own to
-select ``access_addr``.
+access handler, while ``axi_slave`` keeps one for its answer and one that
+selects ``access_addr``.
 ``core_registers`` holds every setting and status bit, the active copies of
 DPD_ENABLE and BANK (loaded by ``epoch_load``), routes phase-table accesses to
 ``mapper`` and memory accesses to ``adaptation``, and answers SLVERR for
