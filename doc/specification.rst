@@ -755,7 +755,7 @@ After the freeze an RTL change needs a reason from a timing, layout or
 sign-off report, a review finding or a failing test, and the run record that
 follows it names that reason.
 
-Three changes followed the freeze, for timing, each with the report lines
+Four changes followed the freeze, for timing, each with the report lines
 that asked for it:
 
 - Each SRAM's port 0 read data has a register of its own, and the memory
@@ -777,6 +777,44 @@ that asked for it:
   counter's borrow chain before crossing to the four capture SRAMs:
   ``adaptation.u_capture.delay_count[0]_reg ... adaptation.capture_addr0[27]_reg/D
   ... -0.46 slack (VIOLATED)``.
+- Three registers that each fed loads spread over the die have a copy for
+  every group of loads, for the fourth pass (run record "Fourth pass"),
+  whose routed setup at ss before repair ran from each of them through a
+  serial chain of 10 to 14 slew buffers:
+  ``predistorter.gain_csb1_reg/Q ... predistorter.tap[0].held_gain[25]_reg/D
+  ... -0.97 slack (VIOLATED)``,
+  ``adaptation.epoch_load_reg/Q ... farrow.low_square[14]_reg/D ... -1.51
+  slack (VIOLATED)`` and
+  ``access_write_reg/Q ... adaptation.g_obs[0]_reg/D ... -1.26 slack
+  (VIOLATED)``.
+  Each predistorter tap has its own ``gain_csb1`` for its SRAM's csb1 and
+  its collision and take_read logic.
+  The chip crossing drives ``epoch_load`` as five copies and keeps a sixth
+  for ``epoch_take`` and the synchronisation state.
+  The farrow takes two, one for the reload of the phase's high half, which
+  feeds the squares, and one for the low half, the step and the advance,
+  because a single farrow copy still reached its 69 loads through a chain of
+  four slew buffers on placement (ideal clocks, ss):
+  ``farrow.epoch_load_reg/Q ... farrow.cross_term[15]_reg/D ... 0.25 slack
+  (MET)``.
+  The mapper, ``core_registers`` and adaptation take one each.
+  The AXI slave gives ``core_registers`` two copies of the write flag, one
+  for the register write decode and one for the access handler.
+  It keeps one for its own answer and one that selects ``access_addr``,
+  because the address multiplexers are placed beside the decode, and a
+  single flag for both still ran through eight slew buffers to them on
+  placement (ideal clocks, ss):
+  ``axi_slave.write_access_reg/Q ... adaptation.g_obs[22]_reg/D ... 0.39
+  slack (MET)``.
+  The address registers, strobes and write data are not copied.
+  In the synthesized netlist each of them drives at most 12 gates, and on
+  placement the address register ``aw_addr[5]`` reached the same endpoint
+  with 3.39 ns of slack.
+  Every copy is loaded from the same next state and reset as the register it
+  copies.
+  Synthesis narrowed a kept vector whose bits load one value to a single
+  flip-flop and merged a kept flip-flop into an equal one that was not kept,
+  so every copy, and the register it copies, is a kept register of its own.
 
 The cycle counts at every port are unchanged.
 Synthesis of the changed RTL gives 87,382 cells (85,977 without buffers and
@@ -784,6 +822,10 @@ ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select
 copies in place of the two bits of ``r1_phase``, before the capture change,
 which adds 12 flip-flops (the start flag and the observation offset).
+With the register copies, synthesis gives 86,913 cells with 7,422
+flip-flops, 10 more than the 7,412 before them: two more select copies in
+the predistorter, five more ``epoch_load`` flip-flops and three more write
+flags.
 The delay-oriented mapping moves the count by several hundred cells between
 runs of nearly the same logic (86,277 and 86,836 for two runs that differed
 in a wire's name only).

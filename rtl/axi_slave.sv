@@ -26,7 +26,7 @@ module axi_slave (
   input  logic        s_axi_rready,
 
   output logic        access_req,
-  output logic        access_write,
+  output logic [1:0]  access_write,
   output logic [15:2] access_addr,
   output logic [31:0] access_wdata,
   output logic [3:0]  access_wstrb,
@@ -52,6 +52,8 @@ module axi_slave (
   logic [15:2] ar_addr;
   logic        write_issued;
   logic        read_issued;
+  logic        write_access;
+  logic        address_select;
 
   logic        ack_seen;
   logic        busy_seen;
@@ -107,7 +109,7 @@ module axi_slave (
   assign respond = state != IDLE && ack_seen;
   assign refuse = state == ABORT && !ack_seen && !busy_seen;
 
-  assign access_addr = access_write ? aw_addr : ar_addr;
+  assign access_addr = address_select ? aw_addr : ar_addr;
 
   // synchronous reset, because clk_core samples these registers and an
   // asynchronous clear between two of its edges could hand it a half-cleared
@@ -125,7 +127,6 @@ module axi_slave (
       write_issued <= 1'b0;
       read_issued <= 1'b0;
       access_req <= 1'b0;
-      access_write <= 1'b0;
       ack_seen <= 1'b0;
       busy_seen <= 1'b0;
       b_valid <= 1'b0;
@@ -169,7 +170,6 @@ module axi_slave (
       if (start) begin
         state <= REQUEST;
         access_req <= 1'b1;
-        access_write <= write_pending;
         if (write_pending) begin
           write_issued <= 1'b1;
         end else begin
@@ -180,7 +180,7 @@ module axi_slave (
       // the answer is sampled on every edge until the ack is seen, so it
       // always comes from the same edge as the ack that releases it
       if (state != IDLE && !ack_seen) begin
-        if (access_write) begin
+        if (write_access) begin
           b_error <= access_error;
         end else begin
           r_error <= access_error;
@@ -203,19 +203,48 @@ module axi_slave (
       if (respond || refuse) begin
         state <= IDLE;
         access_req <= 1'b0;
-        if (access_write) begin
+        if (write_access) begin
           b_valid <= 1'b1;
         end else begin
           r_valid <= 1'b1;
         end
       end
       if (refuse) begin
-        if (access_write) begin
+        if (write_access) begin
           b_error <= 1'b1;
         end else begin
           r_error <= 1'b1;
           s_axi_rdata <= '0;
         end
+      end
+    end
+  end
+
+  // write flag and its copies
+  // write_access steers the answer and address_select picks access_addr,
+  // whose multiplexers are placed beside the decode in core_registers.
+  // core_registers has two more copies, bit 0 for the register write decode
+  // and bit 1 for the access handler. each is a kept register of its own,
+  // because synthesis merges equal flip-flops and narrows a vector whose bits
+  // load one value
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_access <= 1'b0;
+      address_select <= 1'b0;
+    end else if (start) begin
+      write_access <= write_pending;
+      address_select <= write_pending;
+    end
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : write_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        access_write[n] <= 1'b0;
+      end else if (start) begin
+        access_write[n] <= write_pending;
       end
     end
   end
