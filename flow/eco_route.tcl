@@ -1,9 +1,11 @@
 # detailed routing of the repair stage, the antenna count and the fill
 # Sourced at the end of eco.tcl, or run alone with ECO_RESUME=1 on the database that
-# an earlier attempt saved. A pin whose old route lost its access point stops the
-# router (DRT-1231), and a router that has stopped is not run again in the same
-# session: the nets of that pin's cell lose their routes, the database is saved as
-# resume.odb and the session ends with status 3, and make runs this script again.
+# an earlier attempt saved. A router that has stopped is not run again in the same
+# session, so the database is saved as resume.odb, the session ends with status 3 and
+# make runs this script again. A pin whose old route lost its access point
+# (DRT-1231) costs the nets of its cell their routes. Nets that the router left open
+# (DRT-0206) are named on standard output only, which make keeps in the stage's
+# session output; they lose their routes and get new global routes here.
 if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"} {
     set stage $::env(STAGE_DIR)
     read_db $stage/resume.odb
@@ -14,6 +16,43 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"} {
     set_routing_layers -signal met1-met4 -clock met3-met4
     set block [ord::get_db_block]
     global_connect
+
+    # open nets of the last attempt
+    set open_nets {}
+    if {[file exists $::env(SESSION_OUTPUT)]} {
+        set f [open $::env(SESSION_OUTPUT)]
+        foreach {match name} [regexp -all -inline -line {^Error: (\S+) [0-9]+ pin not visited} [read $f]] {
+            dict set open_nets $name 1
+        }
+        close $f
+    }
+    if {[dict size $open_nets] > 0} {
+        global_route -start_incremental
+        foreach name [dict keys $open_nets] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "the router left $name open, which is not in the database"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        utl::report "nets left open by the last attempt, routed again: [join [dict keys $open_nets]]"
+    }
+}
+
+# trunk rules
+# the router broke trunk nets with the clock_trunk rule when it ripped them up beside
+# repaired cells and left them open (DRT-0206), so this stage routes every net with
+# the default rule; wires that are not ripped up keep their widths
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
 }
 
 proc route_or_resume {stage} {
@@ -30,7 +69,7 @@ proc route_or_resume {stage} {
         lappend pins $pin
     }
     set pins [lsort -unique $pins]
-    if {[llength $pins] == 0} {
+    if {[llength $pins] == 0 && ![string match "*DRT-0206*" "$log $message"]} {
         error "detailed routing failed: $message"
     }
     foreach pin $pins {

@@ -49,14 +49,18 @@ $(FLOW)/6_eco2/tributary.odb: ECO_FROM := $(FLOW)/6_eco/tributary.odb
 $(FLOW)/6_eco/tributary.odb $(FLOW)/6_eco2/tributary.odb: %/tributary.odb: %/inputs.sha
 	rm -f $(@D)/time.txt
 	STAGE_DIR=$(@D) PREVIOUS=$(ECO_FROM) RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,eco_extract.tcl) $(OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
-	# status 3: the router stopped on a pin without an access point, and eco_route.tcl
-	# goes on from the saved database in a new session, at most four times
-	rm -f $(@D)/resume.odb
-	STAGE_DIR=$(@D) PREVIOUS=$(ECO_FROM) $(call timed,eco.tcl) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl; \
+	# status 3: the router stopped on a pin without an access point or left nets open,
+	# and eco_route.tcl goes on from the saved database in a new session, at most four
+	# times; each session's standard output is kept, since the router names open nets
+	# there only
+	rm -f $(@D)/resume.odb $(@D)/session_*.out
+	STAGE_DIR=$(@D) PREVIOUS=$(ECO_FROM) $(call timed,eco.tcl) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl \
+		> $(@D)/session_0.out 2>&1; \
 	status=$$?; attempt=1; \
 	while [ $$status -eq 3 ] && [ $$attempt -le 4 ]; do \
 		echo "routing again from the saved database, attempt $$attempt"; \
-		STAGE_DIR=$(@D) ECO_RESUME=1 $(call timed,eco_route.tcl) $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl; \
+		STAGE_DIR=$(@D) ECO_RESUME=1 SESSION_OUTPUT=$(@D)/session_$$((attempt - 1)).out $(call timed,eco_route.tcl) \
+			$(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > $(@D)/session_$$attempt.out 2>&1; \
 		status=$$?; attempt=$$((attempt + 1)); \
 	done; \
 	test $$status -eq 0
