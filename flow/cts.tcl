@@ -103,7 +103,7 @@ dict for {gate iterm} $gates {
     lappend gated_nets [[$cell findITerm GCLK] getNet]
     set trunk [odb::dbNet_create $block clk_core_$gate]
     $trunk setSigType CLOCK
-    set clock [odb::dbNet_create $block clk_core_${gate}_end]
+    set clock [odb::dbNet_create $block clk_core_${gate}_input]
     $clock setSigType CLOCK
     set root [odb::dbInst_create $block $inverter clk_core_${gate}_root]
     [$root findITerm A] connect $port_net
@@ -210,7 +210,7 @@ foreach inst [$block getInsts] {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / 1000.0}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group] / 1000.0}]
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location [list $x $y] \
-            -buffer_name ${name}_leaf -net_name ${name}_leaf
+            -buffer_name ${name}_leaf_buffer -net_name ${name}_leaf
         incr leaf_count
     }
 }

@@ -65,7 +65,7 @@ dict for {row sinks} $ram_rows {
         # buf_12, since an SRAM whose pins face the die edge has no row beside
         # them, and its buf_8 leaf legalized 420 um away left 153 ps at tt
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [sta_pin $iterm] \
-            -location [list [lindex $xs end] [lindex $ys end]] -buffer_name ram_leaf -net_name ram_leaf
+            -location [list [lindex $xs end] [lindex $ys end]] -buffer_name ram_leaf_buffer -net_name ram_leaf
     }
 
     # a repeater in the middle of the row, since a root by the pin driving the

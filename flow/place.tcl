@@ -84,7 +84,7 @@ foreach net [get_nets -hierarchical *] {
     while {[llength $loads] > 12} {
         foreach group [split_by_place $loads $size] {
             insert_buffer -buffer_cell $cell -load_pins $group -location [centre $group] \
-                -buffer_name reset_tree_$tree_buffers -net_name reset_tree_$tree_buffers
+                -buffer_name reset_buffer_$tree_buffers -net_name reset_tree_$tree_buffers
             incr tree_buffers
         }
         set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
