@@ -162,6 +162,14 @@ foreach {net pins} [slow_clock_pins $clock_limit] {
 }
 utl::report "clock drivers resized for slew: $resized, slow clock nets left: $left"
 
+# placement estimates under the extracted parasitics, so that the nets that repair
+# adds are judged by their length: without them repair judged its new nets by a
+# wire-load model and left a clkbuf_1 driving 800 um (2.96 ns of slew on the final
+# layout of the run of 00b7ee8). The extraction is read again over the estimates
+estimate_parasitics -placement
+read_spef -corner ss $stage/routed_ss.spef
+read_spef -corner ff $stage/routed_ff.spef
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
