@@ -155,6 +155,17 @@ Commit 64cb875 names those buffers apart from their nets.
 The scan shift simulation passed (9 chains, 7,412 flip-flops, 2,452 shift
 cycles) and so did the floorplan check.
 
+The sign-off command (``signoff run signoff/tributary.toml``, 00b7ee8's
+configuration and pending list) ended with SIGNOFF FAIL: 17 checks passed,
+drc (32 minutes) and lvs among them.
+The netlist checks (rtl, structure, crossings, equiv, gatesim, power, ir)
+stopped on the name clash above.
+Clock pin slew and routing passed, so their pending rows failed as stale and
+were removed.
+Slack, electrical and antenna stayed open with the figures above, and the
+record check failed against the second pass's figures, as a run without
+``RECORD=1`` does.
+
 .. image:: fifth-pass.png
    :width: 600
    :alt: final layout of the fifth pass
