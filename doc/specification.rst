@@ -527,6 +527,9 @@ within 60 um.
 The far (west) trunks and the gate trunks are driven and ended by clkinv_16
 pairs and run with double width and spacing on met3 and met4; each clock
 gate sits beside its tree's root.
+Repair on the routed database takes that rule off before it routes,
+because the router left trunks that it had ripped up open under it
+(DRT-0206), so a trunk that the repair routes again has default width.
 Early subtrees carry delay cells so that the regions arrive together.
 The SRAM clock pins and the advance loop have branches of their own for
 their scheduled offsets, one for each SRAM row, driven and repeated by

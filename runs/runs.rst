@@ -31,4 +31,5 @@ clocks.
    placement trial C   global rt.  -0.15      -0.16       n/a         0         n/a  n/a           third-pass.rst
    placement trial D   global rt.  0.00       0.00        n/a         0         n/a  n/a           third-pass.rst
    fourth pass         detail rt.  -2.25      -193.89     0.06 (ff)   0         0    2.80 mm2 47%  fourth-pass.rst
+   fifth pass          sign-off    -1.97      -7.64       0.03 (ff)   0         0    2.87 mm2 48%  fifth-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
