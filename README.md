@@ -11,9 +11,9 @@ transmit and observation samples, sits ahead of the DAC port.
 The block has seven 512x32 SRAMs (three gain tables, four capture memories),
 four clocks, an AXI4-Lite control port, and the modes func and scan shift.
 
-<img src="runs/second-pass.png" width="600" alt="routed design">
+<img src="runs/sixth-pass.png" width="600" alt="routed design">
 
-The routed second pass: capture SRAMs in the north row, gain SRAMs in the
+The final layout of the sixth pass: capture SRAMs in the north row, gain SRAMs in the
 middle row, cap_obs1 in the south-east corner, the PLL keep-out in the
 north-east corner, logic and its met1 to met4 wiring in the bands between
 the rows.
@@ -33,103 +33,101 @@ The RTL, the reference model, the testbench, the constraints for both modes,
 the flow from synthesis to GDS with repair on the routed database, the
 hand-off views and the clock report with its offset table are in place.
 
-The last full layout is the second pass: `make signoff` from a clean clone
-of commit 48565ce ([runs/second-pass.rst](runs/second-pass.rst)) ran in 185
-minutes and ended with SIGNOFF FAIL.
-Twenty-one checks passed, drc and lvs among them, while slack, clocks,
-electrical, antenna and routing stayed open, and the clock report missed its
-insertion, skew and offset targets.
-Every miss stands in signoff/pending with its figure from that run.
+The last full layout is the sixth pass, `make signoff RECORD=1` from a clean
+clone of commit 479b669 ([runs/sixth-pass.rst](runs/sixth-pass.rst)).
+The clone was moved to commit 610bb89 before the sign-off step; the commits
+between change only the pending list, run records and documents, which no
+flow stage reads.
+It ended with SIGNOFF OPEN after 111 minutes (74 in the flow to GDS, 37
+in the sign-off step, nearly all of it the drc check).
+Twenty-six checks passed, drc, lvs, routing, clocks, gate-level
+simulation, equivalence, rtl, crossings, power and IR drop among them,
+and antenna, slack and electrical are open with the rows of
+signoff/pending.
+Of the project's own checks on the final layout, the scan shift, four-state
+reset and floorplan checks and the views passed, and the clock report failed
+on insertion and skew at ss and the ram offset at ss and tt.
 
-The third pass, `make signoff` from a clean clone of commit 2acc7a5, carries
-the changes since: the frozen outline, three post-freeze RTL changes for
-setup (see the specification's section "RTL freeze"), global placement by
-wirelength with the SRAM input drivers held at their pins, buffer trees on
-the reset nets, clock tree 3, and routed repair that sizes clock drivers
-only.
-It stopped in global routing with 67 overflows in the strips beside the
-SRAM pin edges, and a fourth run from its repair database stopped in the
-incremental route after slew repair
-([runs/third-pass.rst](runs/third-pass.rst)).
-Four placement trials judged at global route traced the overflow to the
-SRAM data drivers held in one row at the pin edges; commit a5c24b7 holds
-only the address, mask and select drivers, spread over eight rows, and
-keeps other logic out of a 12 um strip along each pin edge.
+The sixth pass carries four changes from the fifth pass and its trials
+([runs/fifth-pass.rst](runs/fifth-pass.rst)):
 
-The fourth pass carried that placement with clock tree 4 through detailed
-routing ([runs/fourth-pass.rst](runs/fourth-pass.rst)), in a clone of
-commit a5c24b7 with the third pass's synthesis, floorplan and grid.
-Global routing had no overflow and detailed routing no violation.
-On the routed database, extracted at each corner, clk_core insertion is
-3.28 ns at ss and hold is met, but setup at ss is -2.25 ns (reads from the
-SRAMs to the AXI read register across the die), the skew misses by 0.02 ns
-and the advance and one ram offset come out later than planned.
-Repair on the routed database sized 864 cells (about -0.9 ns by its own
-estimate) and routed them cleanly, and then the antenna repair's route
-gave the detailed router congested guides, so the run ended without a final
-database and the sign-off command did not run on it.
-
-Clock tree 4 ([runs/clock-tree-4.rst](runs/clock-tree-4.rst)) is the tree
-of that pass; a move of the clk_core pin towards its sinks
-([runs/clock-pin-move.rst](runs/clock-pin-move.rst)) saved about 0.3 ns on
-placement parasitics but broke the skew target and was not merged.
+- The wire estimate before routing is calibrated on the fourth pass's
+  extraction (0.204 fF/um), so repair before routing sees the wires it will
+  get; setup at ss on the global routes went from -2.08 ns (fourth pass) to
+  -0.77 ns (fifth pass).
+- Repair on the routed database puts a diode beside each pin that breaks the
+  antenna rule on the routes, routes the trunk nets without their
+  non-default rule, routes again the nets that the router leaves open, and
+  judges the nets it adds by placement estimates rather than a wire-load
+  model.
+- Register copies for three broadcast registers (gain_csb1 per tap,
+  epoch_load per unit, the AXI write flag per use), an RTL change after the
+  freeze with its report lines in the specification's section "RTL freeze"
+  (commit 59a12fd).
+- Buffer instance names apart from their nets, without which the final
+  netlist of the fifth pass did not compile.
 
 The RTL is frozen at commit 60893a0 with the outline of the second pass
 (die 3029.88 x 2019.92 um, 3:2, starting utilization 44.85%); the
-specification's section "RTL freeze" gives the figures, the two RTL
-changes that routed runs asked for before it and the three timing changes
-after it (commits c35f21e, 811a1e8 and a404f5a), each with the report lines
-that asked for it.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+specification's section "RTL freeze" gives the changes made since, each
+with the report lines that asked for it.
 
-Open, in the order of the next pass: the setup paths that cross the die
-after routing (the read data registers held beside their SRAMs, and a wire
-model before routing that matches the extraction), the antenna repair on
-the detailed routes, the skew and the advance and gain0 ram offsets after
-routing, then a full `make signoff` from a clean clone with the sign-off
-verdict, the offset table and the views of its final layout.
+Open, in the order of the next pass:
 
-The figures below come from the second pass (commit 48565ce, RTL of
-60893a0) unless the run column names another; the fourth pass ran at
-commit a5c24b7 and its repair stage at 0d953fd.
+- Setup at ss on the final layout (-0.20 ns, 13 endpoints): the read of
+  cap_obs1, in the south-east corner, into the LMS engine's observation
+  register in the band north of the gain row, in the half cycle after the
+  falling edge.
+  The worst five endpoints are all bits of that register.
+- Slew at ss just over 0.75 ns (0.95 ns at worst) on the ram clock branch
+  and the scan enable nets with their antenna diodes.
+- The clock trees after routing: clk_core and clk_cfg insertion over 3.5 ns
+  at ss, the clk_cfg tree ends later than clk_core's and sets the skew at
+  ss, and gain0's clk0 gets too small a ram offset at ss and tt.
+- Eleven antenna nets left after two rounds of routed repair: the second
+  round put a diode on each, and the met1 ratio at the gate still reads
+  over 400.
+
+The figures below come from the sixth pass (commit 479b669) unless the run
+column names another.
 
 Targets against results
 -----------------------
 
 | target | specification | result | state | run |
 |---|---|---|---|---|
-| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | second pass, bench workload |
-| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | second pass, bench |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs pass (18 of 18 bench items); 28 of 30 and 20 of 20 caught | met | second pass |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | met | second pass |
-| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | second pass |
-| equivalence | final netlist equal to the synthesized one | proved | met | second pass |
-| final netlist against the RTL | every register's next state | every register matches; 448 of 24,005 compare points rest on 20,000 random cycles, not a full proof | met | second pass |
-| clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | second pass |
-| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS 0.00 ns on the second pass and on the third pass (RTL with the timing changes, placement by wirelength) | met | second pass, third pass |
-| setup, extracted | WNS 0 at every corner | -1.59 ns at ss (mapper table select), 1.76 ns at tt, 3.00 ns at ff on the second pass; -2.25 ns at ss on the fourth pass before repair | open | second pass, fourth pass |
-| hold, extracted | WNS 0 at every corner | -0.43 / -0.34 / -0.17 ns at ss / tt / ff on the second pass (farrow.window_mark); 0.39 / 0.06 ns at ss / ff on the fourth pass before repair | open | second pass, fourth pass |
-| recovery | WNS 0 | -0.06 ns at ss, reset chain | open | second pass |
-| starting utilization | reported since the outline was frozen (45% planned) | 44.85% on the second pass, 44.96% on the third | met | second pass, third pass |
-| outline | frozen at 3029.88 x 2019.92 um (3:2) | die 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um, from the floorplan stage as given | met | second pass, third pass |
-| cell count | about 38,000 (requirements' estimate) | planned size corrected to about 86,000 cells and 0.53 mm2 of standard cells at three taps (first synthesis record: 82,902 cells); 86,429 after synthesis, and the sign-off size check passes (85,005 without buffers and ties, at most 114,000) | met | first synthesis, second pass |
-| clk_core insertion delay | at most 3.5 ns at ss | 5.65 ns on the second pass (clk_cfg 4.48 ns); 3.28 ns (clk_cfg 3.31 ns) on the fourth pass, routed and extracted before repair | open until a final layout meets it | second pass, fourth pass |
-| skew without offsets | at most 0.6 ns | 2.02 / 0.84 / 0.68 ns at ss / tt / ff on the second pass; 0.62 / 0.38 / 0.26 ns on the fourth pass before repair | open | second pass, fourth pass |
-| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | second pass: advance 0.53 to 0.58 ns at ss (plan 0.80), ram -0.75 to 0.23 ns at ss (plan 0.50); fourth pass before repair: advance 0.58 to 0.65 ns at ss, ram 0.16 to 0.54 ns at ss and 0.10 to 0.34 ns at tt, ff within plan | open | second pass, fourth pass |
-| SRAM output-hold window | margin at every corner | 0.82 / 0.48 / 0.40 ns at ss / tt / ff | met | second pass |
-| hold buffers | under 8% of standard-cell area | 0.43% | met | second pass |
-| layers | signals met1 to met4, grid met4 and met5 | nothing above met4 | met | second pass |
-| global routing | no overflow | 0 | met | second pass |
-| detailed routing | no violations | 2 met1 spacings at the PLL keep-out on the second pass; none on the fourth pass before repair, whose rows stop 2 um short of the keep-out | open until a final layout | second pass, fourth pass |
-| antennas | none | 2 nets | open | second pass |
-| slew and capacitance | Liberty and SDC limits | 397 slew pins over at ss (SRAM clock and address nets), one clock buffer over capacitance | open | second pass |
-| clock pin slew | 150 ps at tt | 24 of 7,178 pins over, worst 544 ps | open | second pass |
-| power, IR drop | 3% static drop per rail | 152.3 mW, 0.56% drop | met | second pass |
-| DRC | clean | 0 violations of 236 rules; density not checked, no metal fill drawn | met | second pass |
-| LVS | clean | 10 of 10 items | met | second pass |
-| scan | every chain shifts | 9 chains, 7,178 flip-flops, no wrong bit | met | second pass |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, not signed off | open | second pass |
+| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | sixth pass, bench workload |
+| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | sixth pass, bench |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 18 of 18 bench items; 28 of 30 and 20 of 20 mutants caught | met | sixth pass |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | met | sixth pass |
+| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | sixth pass |
+| equivalence | final netlist equal to the synthesized one | 6 of 6 items, with scan_en and scan_mode at 0 | met | sixth pass |
+| final netlist against the RTL | every register's next state | 7 of 7 items; 448 of 24,737 compare points rest on 20,000 random cycles, not a full proof | met | sixth pass |
+| clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | sixth pass |
+| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.12 ns with ideal clocks (Farrow mu to cube) | met | sixth pass |
+| setup, extracted | WNS 0 at every corner | -0.20 ns at ss (13 endpoints, TNS -1.12 ns; cap_obs1 read into the LMS engine across the die), met at tt and ff (3.36 ns at ff) | open | sixth pass |
+| hold, extracted | WNS 0 at every corner | met at every corner (0.28 ns at ss and 0.04 ns at ff on the final stage) | met | sixth pass |
+| recovery and removal | WNS 0 | met (5.49 ns of recovery slack at ss) | met | sixth pass |
+| starting utilization | reported since the outline was frozen (45% planned) | 44.98% | met | sixth pass |
+| outline | frozen at 3029.88 x 2019.92 um (3:2) | die 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um, from the floorplan stage as given | met | sixth pass |
+| cell count | about 38,000 (requirements' estimate) | planned size corrected to about 86,000 cells and 0.53 mm2 of standard cells at three taps (first synthesis record: 82,902 cells); 86,913 after synthesis, and the sign-off size check passes | met | first synthesis, sixth pass |
+| clk_core insertion delay | at most 3.5 ns at ss | 3.608 ns (clk_cfg 3.716 ns); 3.443 ns on the fifth pass | open | sixth pass, fifth pass |
+| skew without offsets | at most 0.6 ns | 0.835 / 0.489 / 0.332 ns at ss / tt / ff | open at ss | sixth pass |
+| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.714 to 0.763 ns at ss (plan 0.80), within plan at every corner; ram 0.062 to 0.448 ns at ss (plan 0.50) and 0.076 to 0.270 ns at tt (plan 0.35), the gain0 clk0 too early by too little; ram within plan at ff | open (ram at ss and tt) | sixth pass |
+| SRAM output-hold window | margin at every corner (estimate, typical SRAM model) | 0.769 / 0.497 / 0.309 ns at ss / tt / ff | met | sixth pass |
+| hold buffers | under 8% of standard-cell area | 0.21% | met | sixth pass |
+| layers | signals met1 to met4, grid met4 and met5 | nothing above met4 | met | sixth pass |
+| global routing | no overflow | 0 | met | sixth pass |
+| detailed routing | no violations | none, and the sign-off's routing check passes | met | sixth pass |
+| antennas | none | 11 nets over the met1 ratio (worst 840 against 400 at output_stage.y_i[11]) | open | sixth pass |
+| slew and capacitance | Liberty and SDC limits | 192 pins over the 0.75 ns slew limit at ss, worst 0.95 ns (ram clock branch and the scan enable nets with their diodes); met at tt and ff, capacitance met | open | sixth pass |
+| clock pin slew | 150 ps at tt | met (the sign-off's clocks check passes) | met | sixth pass |
+| power, IR drop | 3% static drop per rail | 152.3 mW (66.9 mW of it the SRAMs' estimate), 0.56% drop | met | sixth pass |
+| DRC | clean | 0 violations; density not checked, no metal fill drawn | met | sixth pass |
+| LVS | clean | 10 of 10 items (SRAMs as black boxes) | met | sixth pass |
+| scan | every chain shifts | 9 chains, 7,422 flip-flops, 2,454 shift cycles without a wrong bit | met | sixth pass |
+| four-state reset | no unknown port output after reset | 10 outputs known for 400 cycles on the final netlist | met | sixth pass |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; antenna, slack and electrical open), not signed off | open | sixth pass |
 
 Two mutants survive the bench, both lost resets of registers that other
 logic clears before any port can see them (halfband delay line, flushed by
@@ -149,11 +147,12 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit 0d953fd
-took 9 minutes on this machine, 1.7 of them in global placement, which
-places by wirelength only ([runs/global-placement.rst](runs/global-placement.rst));
-the earlier timing-driven placement took 27 of 39 minutes.
-Its placed timing with ideal clocks was WNS 0.00 ns at ss.
+A run of `.ci/run` with an empty HOME on a clean clone of commit 50bf09d
+took 19.8 minutes on this machine, 1.7 of them in global placement, which
+places by wirelength only ([runs/global-placement.rst](runs/global-placement.rst)),
+and 11.9 in placement, whose repair now sees the calibrated wire estimate
+and inserts about 14,600 slew buffers (3 minutes before that change).
+Its placed timing with ideal clocks was WNS -0.12 ns at ss.
 
 The full sign-off is a separate target, because it routes the whole block:
 
@@ -166,8 +165,8 @@ beside the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the clock report with its
 offset table, the floorplan check and the hand-off views
 (`scripts/run_signoff.sh`).
-The second pass took 185 minutes with eight threads and one repair round,
-53 of them in the sign-off's drc check.
+The sixth pass took 111 minutes with eight threads, 74 of them in the
+flow to GDS and 37 in the sign-off step, whose drc check is the longest.
 `make signoff RECORD=1` also writes the run's main figures to
 runs/signoff.csv, which the sign-off's record check compares later runs
 with.
@@ -186,8 +185,9 @@ build/views/, none of which is committed:
 | pin table | pins.rst | scripts/pin_table.py |
 
 The clock report writes the table of planned against extracted clock
-offsets to build/signoff/steps/offsets.rst; the release run's copy goes to
-doc/offsets.rst.
+offsets to build/signoff/steps/offsets.rst; [doc/offsets.rst](doc/offsets.rst)
+holds that of the sixth pass, made by the same script with the run and
+commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make views`, `make clock-report`,
