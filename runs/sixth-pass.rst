@@ -119,6 +119,37 @@ The smallest ram offset is that of gain0's clk0, whose pin faces the west
 die edge.
 Hold buffers are 0.21% of cell area.
 
+Clock estimate against extraction
+---------------------------------
+
+After the run, the clock arrivals of the final database at ss were read
+once with the placement estimate that the tree stage tunes with (met3 for
+clock wires) and once with the final extraction:
+
+.. table:: Clock arrivals at ss, final database of the sixth pass
+
+   =================================  ========  =========  =========  =========
+   clock wire estimate                clk_core  clk_cfg    advance    ram
+                                      mean      minus      offset     offset,
+                                      (ns)      clk_core   (ns)       least (ns)
+   =================================  ========  =========  =========  =========
+   met3 (0.215 fF/um), as tuned       3.449     0.233      0.779      0.348
+   1.25 times met3's capacitance      3.765     0.044      0.867      0.323
+   1.5 times met3's capacitance       4.079     -0.142     0.954      0.292
+   extracted                          3.205     0.388      0.739      0.062
+   =================================  ========  =========  =========  =========
+
+The estimate makes the register tree 0.24 ns later than extracted, and
+clk_cfg and gain0's clk0 earlier, so no single wire capacitance brings the
+offsets and the clk_cfg balance to their extracted values, as a larger one
+makes clk_core later still.
+Even on the estimate, clk_cfg ends 0.23 ns after clk_core on the final
+database, against 0 at the tree stage, so the stages after the tree move
+it too.
+The balance and the offsets therefore need a trim on the routed database
+with its extraction (delay cells resized in the repair stage), which is not
+yet in the flow.
+
 Sign-off
 --------
 
