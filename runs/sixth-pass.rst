@@ -143,12 +143,12 @@ The estimate makes the register tree 0.24 ns later than extracted, and
 clk_cfg and gain0's clk0 earlier, so no single wire capacitance brings the
 offsets and the clk_cfg balance to their extracted values, as a larger one
 makes clk_core later still.
-Even on the estimate, clk_cfg ends 0.23 ns after clk_core on the final
-database, against 0 at the tree stage, so the stages after the tree move
-it too.
-The balance and the offsets therefore need a trim on the routed database
-with its extraction (delay cells resized in the repair stage), which is not
-yet in the flow.
+The clk_cfg gap is already in the tree stage's own figures: after its last
+trim and legalization the means were 3.651 ns for clk_cfg and 3.441 ns for
+clk_core, so that trim did not reach its target.
+The balance and the offsets therefore need a trim that converges at the
+tree stage and another on the routed database with its extraction (delay
+cells resized in the repair stage), which is not yet in the flow.
 
 Sign-off
 --------
