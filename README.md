@@ -84,6 +84,10 @@ Open, in the order of the next pass:
 - The clock trees after routing: clk_core and clk_cfg insertion over 3.5 ns
   at ss, the clk_cfg tree ends later than clk_core's and sets the skew at
   ss, and gain0's clk0 gets too small a ram offset at ss and tt.
+  The tree stage's clk_cfg trim already ends 0.21 ns short, and its clock
+  estimate puts the register tree 0.24 ns later than the extraction and
+  the clk_cfg tree and gain0's clk0 earlier, so a trim on the routed
+  database is the next step.
 - Eleven antenna nets left after two rounds of routed repair: the second
   round put a diode on each, and the met1 ratio at the gate still reads
   over 400.
