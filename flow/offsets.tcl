@@ -141,21 +141,39 @@ foreach {name sinks driver offset clock} $groups {
 tune_offsets $clusters ss
 
 # legalization moves the new cells, so the groups are measured and trimmed
-# once more
-detailed_placement
-set parasitics_stale 1
-set core_mean [dict get [register_means ss $advance_names] clk_core]
-set trims {}
-foreach cluster $clusters {
-    dict set cluster name [dict get $cluster name]_trim
-    dict set cluster target [expr {$core_mean - [dict get $cluster offset]}]
-    dict set cluster level 0
-    dict set cluster count 0
-    dict set cluster added 0
-    dict set cluster done 0
-    lappend trims $cluster
+# again, up to three times. A group that legalization made late first loses the
+# delay cell in front of its driver, since a trim only adds cells (cfg_balance
+# went from 3.479 to 3.651 ns against 3.441 ns on the sixth pass)
+for {set trim 0} {$trim < 3} {incr trim} {
+    detailed_placement
+    set parasitics_stale 1
+    set core_mean [dict get [register_means ss $advance_names] clk_core]
+    set trims {}
+    set off 0
+    foreach cluster $clusters {
+        set target [expr {$core_mean - [dict get $cluster offset]}]
+        set reached [mean_arrival [dict get $cluster sinks] [dict get $cluster clock] ss]
+        if {abs($reached - $target) > $offset_tolerance} {
+            incr off
+        }
+        set driver [dict get $cluster driver]
+        set front [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$reached > $target + $offset_tolerance && $front ne "NULL"
+                && [regexp {_delay[0-9]+$} [[$front getInst] getName]]} {
+            remove_before $driver
+        }
+        dict set cluster name [dict get $cluster name]_trim$trim
+        dict set cluster target $target
+        dict set cluster level 0
+        dict set cluster count 0
+        dict set cluster added 0
+        dict set cluster done 0
+        lappend trims $cluster
+    }
+    utl::report "trim $trim: $off groups off their target"
+    if {!$off} break
+    tune_offsets $trims ss
 }
-tune_offsets $trims ss
 
 detailed_placement
 check_placement
