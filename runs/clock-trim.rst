@@ -9,7 +9,7 @@ The trim that followed could only add cells, so it left that group 0.21 ns
 late, and the final layout carried the gap into its skew at ss (0.835 ns,
 clk_cfg latest at 3.716 ns).
 
-Commit 5b0a7c4... trims up to three times after legalization, and a group
+Commit 1316708 trims up to three times after legalization, and a group
 that legalization made late first loses the delay cell in front of its
 driver before the trim tunes it again.
 
