@@ -33,4 +33,5 @@ clocks.
    fourth pass         detail rt.  -2.25      -193.89     0.06 (ff)   0         0    2.80 mm2 47%  fourth-pass.rst
    fifth pass          sign-off    -1.97      -7.64       0.03 (ff)   0         0    2.87 mm2 48%  fifth-pass.rst
    sixth pass          sign-off    -0.20      -1.12       0.04 (ff)   0         0    2.88 mm2 49%  sixth-pass.rst
+   clock trim          tree        n/a        n/a         n/a         n/a       n/a  n/a           clock-trim.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

@@ -88,6 +88,10 @@ Open, in the order of the next pass:
   estimate puts the register tree 0.24 ns later than the extraction and
   the clk_cfg tree and gain0's clk0 earlier, so a trim on the routed
   database is the next step.
+  Commit 1316708 trims the tree stage again after legalization, which took
+  the clk_cfg gap there from 0.21 to 0.056 ns on the sixth pass's placement
+  ([runs/clock-trim.rst](runs/clock-trim.rst)); no routed pass has run
+  with it yet.
 - Eleven antenna nets left after two rounds of routed repair: the second
   round put a diode on each, and the met1 ratio at the gate still reads
   over 400.
