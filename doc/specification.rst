@@ -758,7 +758,7 @@ After the freeze an RTL change needs a reason from a timing, layout or
 sign-off report, a review finding or a failing test, and the run record that
 follows it names that reason.
 
-Four changes followed the freeze, for timing, each with the report lines
+Five changes followed the freeze, for timing, each with the report lines
 that asked for it:
 
 - Each SRAM's port 0 read data has a register of its own, and the memory
@@ -818,6 +818,25 @@ that asked for it:
   Synthesis narrowed a kept vector whose bits load one value to a single
   flip-flop and merged a kept flip-flop into an equal one that was not kept,
   so every copy, and the register it copies, is a kept register of its own.
+- The LMS engine takes each observation SRAM's word into a register of its
+  own (``obs_words``) and selects the word after these registers, with the
+  bank bit registered beside them (``obs_bank``), for the sixth pass (run
+  record "Sixth pass"), whose only setup misses on the final layout ran from
+  cap_obs1 in the south-east corner, after its falling edge, to the single
+  observation register beside the LMS engine through 15 wire buffers:
+  ``adaptation.u_cap_obs1.u_macro/clk0 ...
+  adaptation.u_lms_engine.obs_data[7]_reg/D ... -0.1970 slack (VIOLATED)``.
+  The registers load at the same edge and under the same condition as the
+  single register did, each only when its bank is read, so the selected
+  word equals that register's content in every cycle; the half-cycle read
+  now ends at a register that placement holds beside its macro, and the
+  selected word reaches the multiplier's pre-add register in a full cycle.
+  The transmit words stay in one register, since both transmit SRAMs sit in
+  the north row beside the LMS engine.
+  Placement holds a flip-flop beside its SRAM when read data load it
+  directly or through up to two gates that drive nothing else, which takes
+  in these registers and the AXI read data registers behind their selects.
+  Synthesis gives 87,275 cells with 7,455 flip-flops, 33 more.
 
 The cycle counts at every port are unchanged.
 Synthesis of the changed RTL gives 87,382 cells (85,977 without buffers and

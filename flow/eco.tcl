@@ -170,7 +170,12 @@ estimate_parasitics -placement
 read_spef -corner ss $stage/routed_ss.spef
 read_spef -corner ff $stage/routed_ff.spef
 
+# the test controls are freed while slews and capacitances are repaired, since
+# repair leaves constant nets alone: the scan enable nets, constant in func, kept
+# 0.92 ns of extracted slew at their scan pins and diodes on the sixth pass
+free_test_controls
 repair_design -slew_margin 10 -cap_margin 10
+hold_test_controls
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 

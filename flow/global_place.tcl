@@ -40,12 +40,50 @@ global_placement -density 0.5 -pad_left 1 -pad_right 1
 
 # sram neighbours
 # each register or gate that drives an address, write-mask or select pin of an
-# SRAM, and each flip-flop that its read data loads directly, goes just outside the
+# SRAM, and each flip-flop that its read data loads directly or through up to two
+# gates (read_registers below), goes just outside the
 # macro edge nearest its pin and is held there while the cells are placed again,
 # which draws the logic on its other side towards the macro too (the placer ignores
 # net weights, so a heavier net does not do this). Successive cells go one row
 # deeper, over eight rows, and the data drivers are left to the placer, because
 # all of them in one row beside the pin edges overflowed global routing.
+# the registers that a read data pin loads: the cell on the pin itself, or the
+# flip-flops behind up to two gates that each drive at most two cells (a load
+# enable's multiplexer, a select's AND, an inverter that synthesis shares
+# between the two). The AXI read registers and the LMS engine's observation
+# words sit behind such gates
+proc read_registers {inst levels} {
+    if {[[$inst getMaster] isSequential]} {
+        return [list $inst]
+    }
+    if {$levels == 0} {
+        return {}
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    if {[llength $outputs] != 1} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [[lindex $outputs 0] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] > 2} {
+        return {}
+    }
+    set registers {}
+    foreach load $loads {
+        lappend registers {*}[read_registers $load [expr {$levels - 1}]]
+    }
+    return $registers
+}
+
 set core [$block getCoreArea]
 set gap 2000
 set anchors {}
@@ -69,8 +107,8 @@ foreach macro [$block getInsts] {
             }
         } elseif {[regexp {^dout[01]\[} $pin_name]} {
             foreach other [$net getITerms] {
-                if {[$other isInputSignal] && [[[$other getInst] getMaster] isSequential]} {
-                    lappend neighbours [$other getInst]
+                if {[$other isInputSignal]} {
+                    lappend neighbours {*}[read_registers [$other getInst] 2]
                 }
             }
         }

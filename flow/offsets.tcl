@@ -69,20 +69,44 @@ dict for {row sinks} $ram_rows {
     }
 
     # a repeater in the middle of the row, since a root by the pin driving the
-    # whole row left 1.6 ns of slew at the far leaves
-    set repeater [odb::dbInst_create $block $inverter ${name}_repeater]
-    set row_net [odb::dbNet_create $block ${name}_row]
-    $row_net setSigType CLOCK
+    # whole row left 1.6 ns of slew at the far leaves. A row wider than 1 mm is cut
+    # in two halves by x, each with a repeater of its own: the gain row's single
+    # repeater drove 2.2 mm of wire, and the extraction of the sixth pass's final
+    # layout put 0.95 ns of slew on its far leaf (tap 0's clk0), which also made
+    # that pin the latest of the group
+    set leaves {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
-            $iterm disconnect
-            $iterm connect $row_net
+            lassign [$iterm getAvgXY] found x y
+            lappend leaves [list $x $y $iterm]
         }
     }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $row_net
-    place_at $repeater [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) * 500}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) * 500}]
+    set leaves [lsort -integer -index 0 $leaves]
+    set span [expr {[lindex $leaves end 0] - [lindex $leaves 0 0]}]
+    if {$span > 1000000 && [llength $leaves] > 1} {
+        set half [expr {[llength $leaves] / 2}]
+        set parts [list "" [lrange $leaves 0 [expr {$half - 1}]] _east [lrange $leaves $half end]]
+    } else {
+        set parts [list "" $leaves]
+    }
+    foreach {suffix part} $parts {
+        set repeater [odb::dbInst_create $block $inverter ${name}${suffix}_repeater]
+        set row_net [odb::dbNet_create $block ${name}${suffix}_row]
+        $row_net setSigType CLOCK
+        set part_xs {}
+        set part_ys {}
+        foreach leaf $part {
+            lassign $leaf x y iterm
+            $iterm disconnect
+            $iterm connect $row_net
+            lappend part_xs $x
+            lappend part_ys $y
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $row_net
+        place_at $repeater [expr {([tcl::mathfunc::min {*}$part_xs] + [tcl::mathfunc::max {*}$part_xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$part_ys] + [tcl::mathfunc::max {*}$part_ys]) / 2}]
+    }
     set parasitics_stale 1
 }
 
@@ -102,8 +126,12 @@ set parasitics_stale 1
 # the band trees spread by 0.55 to 0.62 ns at ss and the pins of a ram row by
 # up to 0.3 ns, so early subtrees get a delay cell in front until every sink
 # lies within the window
+# The window is 0.35 ns: the sixth pass balanced within 0.5 ns on this
+# estimate, and the extraction of its final layout spread the clk_core
+# registers without an offset by 0.73 ns at ss against the 0.6 ns target
+set band_window 0.35e-9
 for {set pass 0} {$pass < 3} {incr pass} {
-    set added [balance_tree [[$block findBTerm clk_core] getNet] 0.5e-9 [register_arrivals ss $advance_names] balance$pass]
+    set added [balance_tree [[$block findBTerm clk_core] getNet] $band_window [register_arrivals ss $advance_names] balance$pass]
     set ram_arrivals {}
     foreach iterm $ram_sinks {
         dict set ram_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [arrival_at [sta_pin $iterm] clk_core ss]
@@ -127,12 +155,23 @@ foreach pin [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::m
 }
 set cfg_buffer [[lindex [[[$block findBTerm clk_cfg] getNet] getITerms] 0] getInst]
 set clusters {}
+# targets at ss on placement parasitics: the plan plus the bias that the sixth
+# pass's extraction of its final layout showed against this stage's estimate.
+# The extraction put the register mean 0.24 ns earlier than the estimate
+# (3.205 against 3.441 ns), while the ram pins kept their estimated arrival,
+# so the ram offsets came out 0.19 ns short on average (0.29 against 0.48 ns,
+# tap 0's clk0 apart), the advance group 0.08 ns short (0.74 against 0.82 ns),
+# and the clk_cfg registers 0.155 ns later against clk_core than estimated
+# (0.388 against 0.233 ns). Each target here is moved by that bias
+set ram_target [expr {0.50e-9 + 0.19e-9}]
+set advance_target [expr {0.80e-9 + 0.08e-9}]
+set cfg_target 0.155e-9
 # the delay cells go behind each group root, because a cell in front of it
 # takes 11 fF off the port buffer and moved the clk_core mean by 0.08 ns
-set groups [list advance $advance_sinks [behind [$block findInst advance_root]] 0.80e-9 clk_core \
-    cfg_balance $cfg_sinks $cfg_buffer 0 clk_cfg]
+set groups [list advance $advance_sinks [behind [$block findInst advance_root]] $advance_target clk_core \
+    cfg_balance $cfg_sinks $cfg_buffer $cfg_target clk_cfg]
 foreach root $ram_roots sinks [dict values $ram_rows] {
-    lappend groups [regsub {_root$} [$root getName] {}] $sinks [behind $root] 0.50e-9 clk_core
+    lappend groups [regsub {_root$} [$root getName] {}] $sinks [behind $root] $ram_target clk_core
 }
 foreach {name sinks driver offset clock} $groups {
     lappend clusters [dict create name $name driver $driver sinks $sinks offset $offset \

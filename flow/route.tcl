@@ -54,7 +54,9 @@ utl::teeFileEnd
 # each move of repair_timing estimates the global routes again, and a trial had not
 # finished its first 1,024 moves after 20 minutes.
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+free_test_controls
 repair_design -slew_margin 20 -cap_margin 20
+hold_test_controls
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair_design.rpt

@@ -111,6 +111,8 @@ module lms_engine #(
   logic                      rounding;
 
   logic [31:0]               tx_data;
+  logic [1:0][31:0]          obs_words;
+  logic                      obs_bank;
   logic [31:0]               obs_data;
   logic signed [15:0]        sample_i;
   logic signed [15:0]        sample_q;
@@ -211,7 +213,8 @@ module lms_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= '0;
-      obs_data <= '0;
+      obs_words <= '0;
+      obs_bank <= 1'b0;
       square <= '0;
       first_square <= '0;
       x_history <= '0;
@@ -219,7 +222,8 @@ module lms_engine #(
     end else begin
       if (boundary && fetching) begin
         tx_data <= tx_dout[slot[9]];
-        obs_data <= obs_dout[slot[9]];
+        obs_words[slot[9]] <= obs_dout[slot[9]];
+        obs_bank <= slot[9];
       end
       square <= 31'(32'(square_input) * 32'(square_input));
       if (phase == 3'd1) begin
@@ -243,6 +247,12 @@ module lms_engine #(
       end
     end
   end
+
+  // each observation SRAM's word has a register of its own, which placement
+  // holds beside the macro, and the word is selected after the registers: the
+  // read from the falling edge then ends beside the macro, and the selected
+  // word crosses the die in the full cycle before the multiplier's pre-add
+  assign obs_data = obs_words[obs_bank];
 
   assign operand_a = error_step ? {g_q, g_i} : error_word;
   assign operand_b = error_step ? obs_data : history_word;
