@@ -115,6 +115,21 @@ proc antenna_pins {report} {
 set antenna_nets [check_antennas -report_file $stage/antenna_routed.rpt]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
+set antenna_buffers 0
+# a pin whose net already has a diode, from global routing or an earlier round,
+# gets a buffer beside it instead: on the sixth pass, each of the 11 nets left
+# after the second round had a diode beside the pin, and the checker still
+# counted no diffusion on the met1 piece at the gate (840 against 400 at
+# output_stage.y_i[11]_reg/D, whose net runs 172 um on met1). The buffer takes
+# the gate off the long wire, whose piece then ends at the buffer's input, with
+# 3.4 times the gate area of a scan flip-flop's D input (0.495 against
+# 0.144 um2), so the ratio falls below the limit whatever layer the router
+# joins a diode by. A trial of this as a third round on the sixth pass's final
+# database took the 11 nets to none and left one new net of that round's own
+# slew repair over the limit; in the last round a diode has no later round to
+# be checked by, so every pin there gets a buffer
+set antenna_buffer_cell sky130_fd_sc_hd__buf_6
+set last_round [expr {[file tail $stage] eq "6_eco2"}]
 foreach pin [antenna_pins $stage/antenna_routed.rpt] {
     set slash [string last / $pin]
     set inst_name [string range $pin 0 [expr {$slash - 1}]]
@@ -129,19 +144,33 @@ foreach pin [antenna_pins $stage/antenna_routed.rpt] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "antenna report names $pin, which is not a connected pin"
     }
-    set diode [odb::dbInst_create $block $diode_master antenna_[file tail $stage]_[incr diodes]]
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
         set box [$inst getBBox]
         set x [$box xMin]
         set y [$box yMin]
     }
+    set earlier_diode 0
+    foreach other [[$iterm getNet] getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            set earlier_diode 1
+        }
+    }
+    if {$earlier_diode || $last_round} {
+        insert_buffer -buffer_cell $antenna_buffer_cell \
+            -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name antenna_buffer_[file tail $stage]_ -net_name antenna_input_[file tail $stage]_
+        incr antenna_buffers
+        continue
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_[file tail $stage]_[incr diodes]]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect [$iterm getNet]
 }
-utl::report "antenna nets on the routed wires: $antenna_nets, diodes added: $diodes"
-if {$antenna_nets > 0 && $diodes == 0} {
+utl::report "antenna nets on the routed wires: $antenna_nets, diodes added: $diodes, buffers added: $antenna_buffers"
+if {$antenna_nets > 0 && $diodes + $antenna_buffers == 0} {
     error "check_antennas found $antenna_nets nets, but its report names no violated pin"
 }
 
