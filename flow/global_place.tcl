@@ -86,6 +86,11 @@ proc read_registers {inst levels} {
 
 set core [$block getCoreArea]
 set gap 2000
+# read data registers go beyond the 12 um strip, over 16 rows: with all of them
+# in the first eight rows (64 of them at cap_obs1 alone) the strip above
+# cap_obs1's pins overflowed global routing by 62
+set read_gap 14000
+set read_anchors 0
 set anchors {}
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
@@ -122,7 +127,12 @@ foreach macro [$block getInsts] {
             }
             set width [[$neighbour getMaster] getWidth]
             set height [[$neighbour getMaster] getHeight]
-            set depth [expr {$gap + [llength $anchors] % 8 * 2720}]
+            if {[regexp {^dout} $pin_name]} {
+                set depth [expr {$read_gap + $read_anchors % 16 * 2720}]
+                incr read_anchors
+            } else {
+                set depth [expr {$gap + [llength $anchors] % 8 * 2720}]
+            }
             set best ""
             foreach {left bottom} [list \
                     $x [expr {[$box yMin] - $depth - $height}] \
