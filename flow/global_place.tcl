@@ -40,21 +40,56 @@ global_placement -density 0.5 -pad_left 1 -pad_right 1
 
 # sram neighbours
 # each register or gate that drives an address, write-mask or select pin of an
-# SRAM, and each flip-flop that its read data loads directly or through up to two
-# gates (read_registers below), goes just outside the
+# SRAM, and each flip-flop that its read data loads directly or that holds a read
+# word behind up to two gates (read_registers below), goes just outside the
 # macro edge nearest its pin and is held there while the cells are placed again,
 # which draws the logic on its other side towards the macro too (the placer ignores
 # net weights, so a heavier net does not do this). Successive cells go one row
 # deeper, over eight rows, and the data drivers are left to the placer, because
 # all of them in one row beside the pin edges overflowed global routing.
-# the registers that a read data pin loads: the cell on the pin itself, or the
-# flip-flops behind up to two gates that each drive at most two cells (a load
-# enable's multiplexer, a select's AND, an inverter that synthesis shares
-# between the two). The AXI read registers and the LMS engine's observation
-# words sit behind such gates
-proc read_registers {inst levels} {
+# a flip-flop holds its word when its output comes back to the gate in front of
+# its D input, directly or through one more gate
+proc holds_word {register gate} {
+    foreach iterm [$register getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set other [$load getInst]
+            if {[$other getName] eq $gate} {
+                return 1
+            }
+            foreach out [$other getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    foreach next [[$out getNet] getITerms] {
+                        if {[$next isInputSignal] && [[$next getInst] getName] eq $gate} {
+                            return 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# the registers that a read data pin loads: the cell on the pin itself, or a
+# flip-flop behind up to two gates that each drive at most four cells and that
+# holds the word (holds_word: a load enable's multiplexer, with an inverter that
+# synthesis may share with other loads of the pin). The LMS
+# engine's observation words are such registers. The AXI read data registers,
+# which take a word for one cycle behind a select's AND, are left to the placer:
+# held beside the macros too, their OR across the die into access_rdata missed
+# setup by 0.16 ns at ss on a routed trial
+proc read_registers {inst levels {path {}}} {
     if {[[$inst getMaster] isSequential]} {
-        return [list $inst]
+        if {![llength $path] || [holds_word $inst [lindex $path end]]} {
+            return [list $inst]
+        }
+        return {}
     }
     if {$levels == 0} {
         return {}
@@ -74,21 +109,22 @@ proc read_registers {inst levels} {
             lappend loads [$iterm getInst]
         }
     }
-    if {[llength $loads] > 2} {
+    if {[llength $loads] > 4} {
         return {}
     }
+    lappend path [$inst getName]
     set registers {}
     foreach load $loads {
-        lappend registers {*}[read_registers $load [expr {$levels - 1}]]
+        lappend registers {*}[read_registers $load [expr {$levels - 1}] $path]
     }
     return $registers
 }
 
 set core [$block getCoreArea]
 set gap 2000
-# read data registers go beyond the 12 um strip, over 16 rows: with all of them
-# in the first eight rows (64 of them at cap_obs1 alone) the strip above
-# cap_obs1's pins overflowed global routing by 62
+# read data registers go beyond the 12 um strip, over 16 rows: with them in the
+# first eight rows (64 at cap_obs1 alone, AXI read registers included) the strip
+# above cap_obs1's pins overflowed global routing by 62
 set read_gap 14000
 set read_anchors 0
 set anchors {}

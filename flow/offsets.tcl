@@ -83,9 +83,21 @@ dict for {row sinks} $ram_rows {
     }
     set leaves [lsort -integer -index 0 $leaves]
     set span [expr {[lindex $leaves end 0] - [lindex $leaves 0 0]}]
+    # The two repeaters hang on a buffer at the middle of the row, so that the
+    # root by the pin drives one load at the row as before: with the root driving
+    # both repeaters, the north row's west repeater, 2 mm from the root, had
+    # 1.53 ns of slew at ss on a routed trial
+    set repeater_input $net
     if {$span > 1000000 && [llength $leaves] > 1} {
         set half [expr {[llength $leaves] / 2}]
         set parts [list "" [lrange $leaves 0 [expr {$half - 1}]] _east [lrange $leaves $half end]]
+        set row_driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_row_driver]
+        set repeater_input [odb::dbNet_create $block ${name}_split]
+        $repeater_input setSigType CLOCK
+        [$row_driver findITerm A] connect $net
+        [$row_driver findITerm X] connect $repeater_input
+        place_at $row_driver [expr {([lindex $leaves 0 0] + [lindex $leaves end 0]) / 2}] \
+            [expr {([lindex $leaves 0 1] + [lindex $leaves end 1]) / 2}]
     } else {
         set parts [list "" $leaves]
     }
@@ -102,7 +114,7 @@ dict for {row sinks} $ram_rows {
             lappend part_xs $x
             lappend part_ys $y
         }
-        [$repeater findITerm A] connect $net
+        [$repeater findITerm A] connect $repeater_input
         [$repeater findITerm Y] connect $row_net
         place_at $repeater [expr {([tcl::mathfunc::min {*}$part_xs] + [tcl::mathfunc::max {*}$part_xs]) / 2}] \
             [expr {([tcl::mathfunc::min {*}$part_ys] + [tcl::mathfunc::max {*}$part_ys]) / 2}]
