@@ -534,6 +534,8 @@ Early subtrees carry delay cells so that the regions arrive together.
 The SRAM clock pins and the advance loop have branches of their own for
 their scheduled offsets, one for each SRAM row, driven and repeated by
 inverter pairs, with a buf_12 beside each SRAM clock pin.
+A row wider than 1 mm (the north row and the gain row) has a repeater for
+each half, both driven by a clkbuf_16 at the middle of the row.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 
@@ -606,9 +608,13 @@ and the three gain tables) is registered at the edge after the SRAM's
 falling edge in a register of its own, which holds the word when its memory
 is the read's target and zero otherwise.
 The read data handed to the settings unit is the OR of these registers, in
-the same cycle as the single read data register before them, so the
-register beside each macro takes the half-cycle read and the path across
-the die to the settings unit has a full cycle.
+the same cycle as the single read data register before them, so each
+register takes the half-cycle read and the OR to the settings unit has a
+full cycle.
+Placement leaves these registers to the placer, which puts them between
+their macro and the settings unit: held beside the macros, the OR crossed
+the die from cap_obs1 and missed setup by 0.16 ns on a routed trial of
+commit 6521721.
 ``DPD_TAPS`` (2 to 4, 3 in this design) sets the number of gain tables.
 Each tap brings one gain SRAM and its share of the predistorter logic (see Sizes and margins).
 
@@ -834,8 +840,10 @@ that asked for it:
   The transmit words stay in one register, since both transmit SRAMs sit in
   the north row beside the LMS engine.
   Placement holds a flip-flop beside its SRAM when read data load it
-  directly or through up to two gates that drive nothing else, which takes
-  in these registers and the AXI read data registers behind their selects.
+  directly, or through up to two gates when it holds the word (its output
+  comes back to the gate in front of it, as a load enable's multiplexer
+  does), which takes in these registers but not the AXI read data
+  registers.
   Synthesis gives 87,275 cells with 7,455 flip-flops, 33 more.
 
 The cycle counts at every port are unchanged.

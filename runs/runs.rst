@@ -34,4 +34,9 @@ clocks.
    fifth pass          sign-off    -1.97      -7.64       0.03 (ff)   0         0    2.87 mm2 48%  fifth-pass.rst
    sixth pass          sign-off    -0.20      -1.12       0.04 (ff)   0         0    2.88 mm2 49%  sixth-pass.rst
    clock trim          tree        n/a        n/a         n/a         n/a       n/a  n/a           clock-trim.rst
+   obs. words trial    global rt.  n/a        n/a         n/a         62        n/a  n/a           seventh-pass.rst
+   layer adj. trials   global rt.  stopped    n/a         n/a         n/a       n/a  n/a           seventh-pass.rst
+   antenna buffers     repair      n/a        n/a         n/a         n/a       n/a  n/a           seventh-pass.rst
+   routed trial        final       -0.16      -1.21       0.03 (ff)   0         0    n/a           seventh-pass.rst
+   seventh pass        sign-off    -0.16      -1.29       0.03 (ff)   0         0    2.90 mm2 49%  seventh-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
