@@ -11,9 +11,9 @@ transmit and observation samples, sits ahead of the DAC port.
 The block has seven 512x32 SRAMs (three gain tables, four capture memories),
 four clocks, an AXI4-Lite control port, and the modes func and scan shift.
 
-<img src="runs/sixth-pass.png" width="600" alt="routed design">
+<img src="runs/eighth-pass.png" width="600" alt="routed design">
 
-The final layout of the sixth pass: capture SRAMs in the north row, gain SRAMs in the
+The final layout of the eighth pass: capture SRAMs in the north row, gain SRAMs in the
 middle row, cap_obs1 in the south-east corner, the PLL keep-out in the
 north-east corner, logic and its met1 to met4 wiring in the bands between
 the rows.
@@ -33,39 +33,41 @@ The RTL, the reference model, the testbench, the constraints for both modes,
 the flow from synthesis to GDS with repair on the routed database, the
 hand-off views and the clock report with its offset table are in place.
 
-The last full layout is the sixth pass, `make signoff RECORD=1` from a clean
-clone of commit 479b669 ([runs/sixth-pass.rst](runs/sixth-pass.rst)).
-The clone was moved to commit 610bb89 before the sign-off step; the commits
-between change only the pending list, run records and documents, which no
-flow stage reads.
-It ended with SIGNOFF OPEN after 111 minutes (74 in the flow to GDS, 37
-in the sign-off step, nearly all of it the drc check).
-Twenty-six checks passed, drc, lvs, routing, clocks, gate-level
-simulation, equivalence, rtl, crossings, power and IR drop among them,
-and antenna, slack and electrical are open with the rows of
-signoff/pending.
+The last full layout is the eighth pass, `make signoff RECORD=1` from a
+clean clone of commit 102a28b ([runs/eighth-pass.rst](runs/eighth-pass.rst)).
+The clone was moved to commit 54c4d93 before the sign-off step; the commits
+between change only the pending list, run records and the specification,
+which no flow stage reads.
+EIGHTH_VERDICT_SENTENCE
 Of the project's own checks on the final layout, the scan shift, four-state
-reset and floorplan checks and the views passed, and the clock report failed
-on insertion and skew at ss and the ram offset at ss and tt.
+reset and floorplan checks and the views passed, and the clock report
+failed on the skew at ss (0.675 ns against 0.6 ns) and one ram offset at
+ss (cap_obs1's clk1, 0.285 ns against 0.30 to 0.70 ns); clk_core insertion
+at ss is within its target (3.461 ns against 3.5 ns).
 
-The sixth pass carries four changes from the fifth pass and its trials
-([runs/fifth-pass.rst](runs/fifth-pass.rst)):
+The seventh pass ([runs/seventh-pass.rst](runs/seventh-pass.rst), commit
+6521721) and the eighth carry these changes from the sixth pass:
 
-- The wire estimate before routing is calibrated on the fourth pass's
-  extraction (0.204 fF/um), so repair before routing sees the wires it will
-  get; setup at ss on the global routes went from -2.08 ns (fourth pass) to
-  -0.77 ns (fifth pass).
-- Repair on the routed database puts a diode beside each pin that breaks the
-  antenna rule on the routes, routes the trunk nets without their
-  non-default rule, routes again the nets that the router leaves open, and
-  judges the nets it adds by placement estimates rather than a wire-load
-  model.
-- Register copies for three broadcast registers (gain_csb1 per tap,
-  epoch_load per unit, the AXI write flag per use), an RTL change after the
-  freeze with its report lines in the specification's section "RTL freeze"
-  (commit 59a12fd).
-- Buffer instance names apart from their nets, without which the final
-  netlist of the fifth pass did not compile.
+- The LMS engine's observation words have a register for each observation
+  SRAM, selected after the registers, and placement holds them beside
+  their macros, so the read after the falling edge no longer crosses the
+  die (the sixth pass's only setup misses, -0.197 ns).
+  This is an RTL change after the freeze, with its report lines in the
+  specification's section "RTL freeze".
+- Slew repair frees the test controls in every repair stage, so the scan
+  enable nets, constant in func, are repaired (0.92 ns on the sixth pass).
+- Ram rows wider than 1 mm have a repeater for each half on a clkbuf_16 at
+  the middle of the row, and the tree stage's targets carry the bias that
+  the sixth pass's extraction showed against its estimate; the band window
+  is 0.35 ns.
+- Routed repair puts a buffer beside an antenna pin whose net already has a
+  diode, and beside every antenna pin in its last round, and runs three
+  rounds.
+
+The seventh pass, with the AXI read registers also held beside their
+macros and each split row's repeaters driven from the pin, ended SIGNOFF
+OPEN with setup at -0.16 ns, 22 slew pins up to 1.55 ns and 3 antenna
+nets; the eighth pass changed those three things.
 
 The RTL is frozen at commit 60893a0 with the outline of the second pass
 (die 3029.88 x 2019.92 um, 3:2, starting utilization 44.85%); the
@@ -74,29 +76,21 @@ with the report lines that asked for it.
 
 Open, in the order of the next pass:
 
-- Setup at ss on the final layout (-0.20 ns, 13 endpoints): the read of
-  cap_obs1, in the south-east corner, into the LMS engine's observation
-  register in the band north of the gain row, in the half cycle after the
-  falling edge.
-  The worst five endpoints are all bits of that register.
-- Slew at ss just over 0.75 ns (0.95 ns at worst) on the ram clock branch
-  and the scan enable nets with their antenna diodes.
-- The clock trees after routing: clk_core and clk_cfg insertion over 3.5 ns
-  at ss, the clk_cfg tree ends later than clk_core's and sets the skew at
-  ss, and gain0's clk0 gets too small a ram offset at ss and tt.
-  The tree stage's clk_cfg trim already ends 0.21 ns short, and its clock
-  estimate puts the register tree 0.24 ns later than the extraction and
-  the clk_cfg tree and gain0's clk0 earlier, so a trim on the routed
-  database is the next step.
-  Commit 1316708 trims the tree stage again after legalization, which took
-  the clk_cfg gap there from 0.21 to 0.056 ns on the sixth pass's placement
-  ([runs/clock-trim.rst](runs/clock-trim.rst)); no routed pass has run
-  with it yet.
-- Eleven antenna nets left after two rounds of routed repair: the second
-  round put a diode on each, and the met1 ratio at the gate still reads
-  over 400.
+- Setup at ss on the final layout, -0.03 ns at two endpoints: the AXI read
+  data from ``core_registers.table_addr`` across the die into
+  ``access_rdata[1]``, and the Farrow's ``high_square[12]`` (-0.01 ns),
+  left after three rounds of routed repair whose own estimate read
+  +0.006 ns.
+- 13 pins at 0.77 ns against the 0.75 ns slew limit at ss, all on one net
+  that carries 12 diodes from global routing's antenna repair; the routed
+  repair's estimate does not see the detour that the diodes make.
+- One antenna net, the input of a wire buffer that the last round of routed
+  repair added (612 against 400); no round checks the last round's routes.
+- Clock skew at ss, 0.675 ns against 0.6 ns among the clk_core and clk_cfg
+  registers without an offset (0.400 ns at tt, 0.277 ns at ff), and
+  cap_obs1's clk1 offset at ss (0.285 ns, plan 0.50 within 0.2 ns).
 
-The figures below come from the sixth pass (commit 479b669) unless the run
+The figures below come from the eighth pass (commit 102a28b) unless the run
 column names another.
 
 Targets against results
