@@ -41,7 +41,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - An SRAM clocked 1 ns early drives its read data to X before the late capture flip-flop samples it; static timing has no arc for it.
      - The ram offset is 0.5 ns at ss, and the clock report checks the capture window at every corner (see C5).
-     - clock report: output-hold margin 0.42, 0.33 and 0.21 ns at ss, tt and ff after the tree (clock tree 1), 0.82, 0.48 and 0.40 ns on the final layout (second pass, extracted at ss and ff), 0.72, 0.52 and 0.35 ns on the routed fourth pass before repair, and 0.77, 0.50 and 0.31 ns on the final layout of the sixth pass (both extracted at each corner); the margin rests on the SRAM's typical-only model and is an estimate
+     - clock report: output-hold margin 0.42, 0.33 and 0.21 ns at ss, tt and ff after the tree (clock tree 1), 0.82, 0.48 and 0.40 ns on the final layout (second pass, extracted at ss and ff), 0.72, 0.52 and 0.35 ns on the routed fourth pass before repair, 0.77, 0.50 and 0.31 ns on the final layout of the sixth pass and 0.40, 0.35 and 0.23 ns on that of the eighth pass (both extracted at each corner); the margin rests on the SRAM's typical-only model and is an estimate
    * - R6
      - high
      - Observation words become visible after 2 or 3 cycles, so a read-when-not-empty reader slips a sample silently.
@@ -71,7 +71,7 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - One planned figure per offset cannot hold at every corner within 0.2 ns, because buffer delays scale.
      - Each offset is planned at ss, tt and ff and checked at each.
-     - clock report at ss, tt and ff (second pass, extracted at ss and ff): the advance offset meets its plan at tt only and the ram offset at no corner; on the final layout of the sixth pass, extracted at each corner, the advance offset meets its plan at ss, tt and ff and the ram offset at ff only (gain0's clk0 at ss and tt), which stays listed in signoff/pending
+     - clock report at ss, tt and ff (second pass, extracted at ss and ff): the advance offset meets its plan at tt only and the ram offset at no corner; on the final layout of the sixth pass, extracted at each corner, the advance offset meets its plan at ss, tt and ff and the ram offset at ff only (gain0's clk0 at ss and tt); on that of the eighth pass the advance offset meets its plan at every corner and the ram offset at tt and ff and at ss for 13 of 14 pins (cap_obs1's clk1 0.285 ns against at least 0.30 ns), which stays listed in signoff/pending
    * - R12
      - medium
      - A core sized on the synthesized netlist starts near 46 to 47%, because taps and scan flip-flops are left out.

@@ -265,9 +265,9 @@ module adaptation #(
   );
 
   // responses
-  // each memory's read data is registered beside its macro, so that the read
-  // does not cross the die after the SRAM's clock-to-output. Only the target's
-  // register loads a word, and mem_rdata is the OR of all seven.
+  // each memory's read data has a register of its own, which takes the read in
+  // the half cycle after the SRAM's falling edge, and the OR of all seven to
+  // mem_rdata has a full cycle. Only the target's register loads a word.
   assign read_valid = pending[1] && pending_read[1] && !pending_refused[1];
 
   always_comb begin

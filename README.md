@@ -84,6 +84,13 @@ Open, in the order of the next pass:
 - 13 pins at 0.77 ns against the 0.75 ns slew limit at ss, all on one net
   that carries 12 diodes from global routing's antenna repair; the routed
   repair's estimate does not see the detour that the diodes make.
+- One SRAM read data output (tap 1's dout0[0]) at 28.36 fF against its
+  27.56 fF Liberty limit at ss.
+- Five clock pins of the advance group over 150 ps at tt (186.8 ps at
+  ``farrow.acc[27]``), all on one leaf net whose buf_16 driver has no larger
+  size; routed repair only sizes clock drivers up and warned of this net in
+  each round, so the leaf needs a split at the tree stage or in routed
+  repair.
 - One antenna net, the input of a wire buffer that the last round of routed
   repair added (612 against 400); no round checks the last round's routes.
 - Clock skew at ss, 0.675 ns against 0.6 ns among the clk_core and clk_cfg
@@ -102,33 +109,33 @@ Targets against results
 | epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | sixth pass, bench |
 | bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 18 of 18 bench items; 28 of 30 and 20 of 20 mutants caught | met | sixth pass |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | met | sixth pass |
-| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | sixth pass |
-| equivalence | final netlist equal to the synthesized one | 6 of 6 items, with scan_en and scan_mode at 0 | met | sixth pass |
-| final netlist against the RTL | every register's next state | 7 of 7 items; 448 of 24,737 compare points rest on 20,000 random cycles, not a full proof | met | sixth pass |
-| clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | sixth pass |
-| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.12 ns with ideal clocks (Farrow mu to cube) | met | sixth pass |
-| setup, extracted | WNS 0 at every corner | -0.20 ns at ss (13 endpoints, TNS -1.12 ns; cap_obs1 read into the LMS engine across the die), met at tt and ff (3.36 ns at ff) | open | sixth pass |
-| hold, extracted | WNS 0 at every corner | met at every corner (0.28 ns at ss and 0.04 ns at ff on the final stage) | met | sixth pass |
-| recovery and removal | WNS 0 | met (5.49 ns of recovery slack at ss) | met | sixth pass |
-| starting utilization | reported since the outline was frozen (45% planned) | 44.98% | met | sixth pass |
-| outline | frozen at 3029.88 x 2019.92 um (3:2) | die 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um, from the floorplan stage as given | met | sixth pass |
-| cell count | about 38,000 (requirements' estimate) | planned size corrected to about 86,000 cells and 0.53 mm2 of standard cells at three taps (first synthesis record: 82,902 cells); 86,913 after synthesis, and the sign-off size check passes | met | first synthesis, sixth pass |
-| clk_core insertion delay | at most 3.5 ns at ss | 3.608 ns (clk_cfg 3.716 ns); 3.443 ns on the fifth pass | open | sixth pass, fifth pass |
-| skew without offsets | at most 0.6 ns | 0.835 / 0.489 / 0.332 ns at ss / tt / ff | open at ss | sixth pass |
-| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.714 to 0.763 ns at ss (plan 0.80), within plan at every corner; ram 0.062 to 0.448 ns at ss (plan 0.50) and 0.076 to 0.270 ns at tt (plan 0.35), the gain0 clk0 too early by too little; ram within plan at ff | open (ram at ss and tt) | sixth pass |
-| SRAM output-hold window | margin at every corner (estimate, typical SRAM model) | 0.769 / 0.497 / 0.309 ns at ss / tt / ff | met | sixth pass |
-| hold buffers | under 8% of standard-cell area | 0.21% | met | sixth pass |
-| layers | signals met1 to met4, grid met4 and met5 | nothing above met4 | met | sixth pass |
-| global routing | no overflow | 0 | met | sixth pass |
-| detailed routing | no violations | none, and the sign-off's routing check passes | met | sixth pass |
-| antennas | none | 11 nets over the met1 ratio (worst 840 against 400 at output_stage.y_i[11]) | open | sixth pass |
-| slew and capacitance | Liberty and SDC limits | 192 pins over the 0.75 ns slew limit at ss, worst 0.95 ns (ram clock branch and the scan enable nets with their diodes); met at tt and ff, capacitance met | open | sixth pass |
-| clock pin slew | 150 ps at tt | met (the sign-off's clocks check passes) | met | sixth pass |
+| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | eighth pass |
+| equivalence | final netlist equal to the synthesized one | 6 of 6 items, with scan_en and scan_mode at 0 | met | eighth pass |
+| final netlist against the RTL | every register's next state | 7 of 7 items; 448 of 24,836 compare points rest on 20,000 random cycles, not a full proof | met | eighth pass |
+| clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | eighth pass |
+| placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.30 ns with ideal clocks | met | eighth pass |
+| setup, extracted | WNS 0 at every corner | -0.027 ns at ss (2 endpoints, TNS -0.04 ns; AXI read data into access_rdata[1], Farrow high_square[12]), met at tt and ff (3.73 ns at ff) | open | eighth pass |
+| hold, extracted | WNS 0 at every corner | met at every corner (0.23 ns at ss and 0.03 ns at ff on the final stage) | met | eighth pass |
+| recovery and removal | WNS 0 | met (6.95 ns of recovery slack at ss) | met | eighth pass |
+| starting utilization | reported since the outline was frozen (45% planned) | 45.03% | met | eighth pass |
+| outline | frozen at 3029.88 x 2019.92 um (3:2) | die 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um, from the floorplan stage as given | met | eighth pass |
+| cell count | about 38,000 (requirements' estimate) | planned size corrected to about 86,000 cells and 0.53 mm2 of standard cells at three taps (first synthesis record: 82,902 cells); 87,275 after synthesis, and the sign-off size check passes | met | first synthesis, eighth pass |
+| clk_core insertion delay | at most 3.5 ns at ss | 3.461 ns (clk_cfg 3.354 ns); 3.735 ns on the seventh pass, 3.608 ns on the sixth | met | eighth pass |
+| skew without offsets | at most 0.6 ns | 0.675 / 0.400 / 0.277 ns at ss / tt / ff | open at ss | eighth pass |
+| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | advance 0.685 to 0.875 ns at ss (plan 0.80), within plan at every corner; ram 0.285 to 0.690 ns at ss (plan 0.50), cap_obs1's clk1 0.015 ns short of the window, and within plan at tt (0.215 to 0.389 ns) and ff (0.151 to 0.262 ns) | open (one ram pin at ss) | eighth pass |
+| SRAM output-hold window | margin at every corner (estimate, typical SRAM model) | 0.395 / 0.347 / 0.233 ns at ss / tt / ff | met | eighth pass |
+| hold buffers | under 8% of standard-cell area | 0.13% | met | eighth pass |
+| layers | signals met1 to met4, grid met4 and met5 | nothing above met4 | met | eighth pass |
+| global routing | no overflow | 0 | met | eighth pass |
+| detailed routing | no violations | none, and the sign-off's routing check passes | met | eighth pass |
+| antennas | none | 1 net (net3183 at wire3192/A, 612 against 400, a wire buffer of the last round of routed repair); 3 on the seventh pass, 11 on the sixth | open | eighth pass |
+| slew and capacitance | Liberty and SDC limits | 13 pins at 0.779 ns against 0.75 ns at ss, all on one net with 12 diodes from global routing; one SRAM output (tap 1's dout0[0]) at 28.36 fF against 27.56 fF at ss; met at tt and ff | open | eighth pass |
+| clock pin slew | 150 ps at tt | 5 pins over on one advance leaf net, worst 186.8 ps at farrow.acc[27]_reg/CLK (met on the sixth pass) | open | eighth pass |
 | power, IR drop | 3% static drop per rail | 152.3 mW (66.9 mW of it the SRAMs' estimate), 0.56% drop | met | sixth pass |
 | DRC | clean | 0 violations; density not checked, no metal fill drawn | met | sixth pass |
 | LVS | clean | 10 of 10 items (SRAMs as black boxes) | met | sixth pass |
-| scan | every chain shifts | 9 chains, 7,422 flip-flops, 2,454 shift cycles without a wrong bit | met | sixth pass |
-| four-state reset | no unknown port output after reset | 10 outputs known for 400 cycles on the final netlist | met | sixth pass |
+| scan | every chain shifts | 9 chains, 7,455 flip-flops, 2,464 shift cycles without a wrong bit | met | eighth pass |
+| four-state reset | no unknown port output after reset | 10 outputs known for 400 cycles on the final netlist | met | eighth pass |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; antenna, slack and electrical open), not signed off | open | sixth pass |
 
 Two mutants survive the bench, both lost resets of registers that other
@@ -149,26 +156,27 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit 50bf09d
-took 19.8 minutes on this machine, 1.7 of them in global placement, which
+A run of `.ci/run` with an empty HOME on a clean clone of commit 102a28b
+took 16.9 minutes on this machine, 2.1 of them in global placement, which
 places by wirelength only ([runs/global-placement.rst](runs/global-placement.rst)),
-and 11.9 in placement, whose repair now sees the calibrated wire estimate
-and inserts about 14,600 slew buffers (3 minutes before that change).
-Its placed timing with ideal clocks was WNS -0.12 ns at ss.
+and 7.8 in placement, whose repair sees the calibrated wire estimate and
+inserts about 14,600 slew buffers.
+Its placed timing with ideal clocks was WNS -0.30 ns at ss.
 
 The full sign-off is a separate target, because it routes the whole block:
 
     make signoff
 
-It builds the flow to GDS (clock trees, repair, routing, two repair rounds on
+It builds the flow to GDS (clock trees, repair, routing, three repair rounds on
 the routed database with its extracted parasitics, final views and
 stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
 beside the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the clock report with its
 offset table, the floorplan check and the hand-off views
 (`scripts/run_signoff.sh`).
-The sixth pass took 111 minutes with eight threads, 74 of them in the
-flow to GDS and 37 in the sign-off step, whose drc check is the longest.
+The eighth pass took 92 minutes with eight threads in the flow to GDS,
+while other runs shared the machine during its clock trees, and the
+sign-off step takes about 37 minutes, whose drc check is the longest.
 `make signoff RECORD=1` also writes the run's main figures to
 runs/signoff.csv, which the sign-off's record check compares later runs
 with.
@@ -188,7 +196,7 @@ build/views/, none of which is committed:
 
 The clock report writes the table of planned against extracted clock
 offsets to build/signoff/steps/offsets.rst; [doc/offsets.rst](doc/offsets.rst)
-holds that of the sixth pass, made by the same script with the run and
+holds that of the eighth pass, made by the same script with the run and
 commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
