@@ -38,7 +38,14 @@ clean clone of commit 102a28b ([runs/eighth-pass.rst](runs/eighth-pass.rst)).
 The clone was moved to commit 54c4d93 before the sign-off step; the commits
 between change only the pending list, run records and the specification,
 which no flow stage reads.
-EIGHTH_VERDICT_SENTENCE
+It ended with SIGNOFF OPEN after 92 minutes in the flow to GDS and 38 in
+the sign-off step.
+Twenty-five checks passed, drc, lvs, routing, gate-level simulation,
+equivalence, rtl, crossings, power and IR drop among them, and antenna,
+slack, clocks and electrical are open with the rows of signoff/pending.
+The first sign-off step of the pass was stopped after 15 minutes, when its
+clocks check failed with no pending row, and was run again from the same
+build once signoff/pending named it (commit e1036f2).
 Of the project's own checks on the final layout, the scan shift, four-state
 reset and floorplan checks and the views passed, and the clock report
 failed on the skew at ss (0.675 ns against 0.6 ns) and one ram offset at
@@ -82,8 +89,10 @@ Open, in the order of the next pass:
   left after three rounds of routed repair whose own estimate read
   +0.006 ns.
 - 13 pins at 0.77 ns against the 0.75 ns slew limit at ss, all on one net
-  that carries 12 diodes from global routing's antenna repair; the routed
-  repair's estimate does not see the detour that the diodes make.
+  that carries 12 diodes from global routing's antenna repair; each round
+  of routed repair counted slew violations and left this net, and why its
+  repair did not take there was not examined (the diodes' detour is a
+  guess, not a finding).
 - One SRAM read data output (tap 1's dout0[0]) at 28.36 fF against its
   27.56 fF Liberty limit at ss.
 - Five clock pins of the advance group over 150 ps at tt (186.8 ps at
@@ -105,10 +114,10 @@ Targets against results
 
 | target | specification | result | state | run |
 |---|---|---|---|---|
-| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | sixth pass, bench workload |
-| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | sixth pass, bench |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 18 of 18 bench items; 28 of 30 and 20 of 20 mutants caught | met | sixth pass |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | met | sixth pass |
+| throughput | one 14-bit I/Q sample per clk_core cycle | 1.0 sample per cycle (bench_dac_samples_per_cycle) | met | eighth pass, bench workload |
+| epoch latency | fixed, at most 32 cycles | 30 cycles in every run and every epoch, spread 0 | met | eighth pass, bench |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 18 of 18 bench items; 28 of 30 (93.3%) and 20 of 20 mutants caught | met | eighth pass |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | met | eighth pass |
 | gate-level simulation | bench on the synthesized and final netlists | 24 of 24 | met | eighth pass |
 | equivalence | final netlist equal to the synthesized one | 6 of 6 items, with scan_en and scan_mode at 0 | met | eighth pass |
 | final netlist against the RTL | every register's next state | 7 of 7 items; 448 of 24,836 compare points rest on 20,000 random cycles, not a full proof | met | eighth pass |
@@ -131,12 +140,12 @@ Targets against results
 | antennas | none | 1 net (net3183 at wire3192/A, 612 against 400, a wire buffer of the last round of routed repair); 3 on the seventh pass, 11 on the sixth | open | eighth pass |
 | slew and capacitance | Liberty and SDC limits | 13 pins at 0.779 ns against 0.75 ns at ss, all on one net with 12 diodes from global routing; one SRAM output (tap 1's dout0[0]) at 28.36 fF against 27.56 fF at ss; met at tt and ff | open | eighth pass |
 | clock pin slew | 150 ps at tt | 5 pins over on one advance leaf net, worst 186.8 ps at farrow.acc[27]_reg/CLK (met on the sixth pass) | open | eighth pass |
-| power, IR drop | 3% static drop per rail | 152.3 mW (66.9 mW of it the SRAMs' estimate), 0.56% drop | met | sixth pass |
-| DRC | clean | 0 violations; density not checked, no metal fill drawn | met | sixth pass |
-| LVS | clean | 10 of 10 items (SRAMs as black boxes) | met | sixth pass |
+| power, IR drop | 3% static drop per rail | 153.1 mW (66.9 mW of it the SRAMs' estimate), 0.57% drop | met | eighth pass |
+| DRC | clean | 0 violations; density not checked, no metal fill drawn | met | eighth pass |
+| LVS | clean | 10 of 10 items (SRAMs as black boxes) | met | eighth pass |
 | scan | every chain shifts | 9 chains, 7,455 flip-flops, 2,464 shift cycles without a wrong bit | met | eighth pass |
 | four-state reset | no unknown port output after reset | 10 outputs known for 400 cycles on the final netlist | met | eighth pass |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; antenna, slack and electrical open), not signed off | open | sixth pass |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 passed; antenna, slack, clocks and electrical open), not signed off | open | eighth pass |
 
 Two mutants survive the bench, both lost resets of registers that other
 logic clears before any port can see them (halfband delay line, flushed by
@@ -157,7 +166,8 @@ synthesized netlist, the floorplan and scan check
 database.
 `.ci/run` calls it.
 A run of `.ci/run` with an empty HOME on a clean clone of commit 102a28b
-took 16.9 minutes on this machine, 2.1 of them in global placement, which
+took 16.9 minutes on this machine (15.3 minutes on commit 2df22dc), 2.1 of
+them in global placement, which
 places by wirelength only ([runs/global-placement.rst](runs/global-placement.rst)),
 and 7.8 in placement, whose repair sees the calibrated wire estimate and
 inserts about 14,600 slew buffers.
