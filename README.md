@@ -108,6 +108,9 @@ Open, in the order of the next pass:
 
 The figures below come from the eighth pass (commit 102a28b) unless the run
 column names another.
+The commits after 102a28b change documents, run records, the pending list
+and one comment in rtl/adaptation.sv, none of which changes the logic or a
+flow script.
 
 Targets against results
 -----------------------
