@@ -129,7 +129,7 @@ set antenna_buffers 0
 # slew repair over the limit; in the last round a diode has no later round to
 # be checked by, so every pin there gets a buffer
 set antenna_buffer_cell sky130_fd_sc_hd__buf_6
-set last_round [expr {[file tail $stage] eq "6_eco3"}]
+set last_round [expr {[file tail $stage] eq "6_eco4"}]
 foreach pin [antenna_pins $stage/antenna_routed.rpt] {
     set slash [string last / $pin]
     set inst_name [string range $pin 0 [expr {$slash - 1}]]

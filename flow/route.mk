@@ -5,7 +5,7 @@ RCX_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.cal
 .PHONY: route eco final
 
 route: $(FLOW)/6_route/tributary.odb
-eco: $(FLOW)/6_eco3/tributary.odb
+eco: $(FLOW)/6_eco4/tributary.odb
 final: $(FLOW)/6_final/tributary.odb $(FLOW)/6_final/tributary.gds
 
 # run-time SRAM abstract
@@ -29,13 +29,17 @@ $(FLOW)/6_route/tributary.odb: $(FLOW)/6_route/inputs.sha
 	cp $(SDC) $(@D)/tributary.sdc
 	cat $(@D)/drc.rpt
 
-# repair on the routed database, in three rounds
+# repair on the routed database, in four rounds
 # a round judges the nets that it adds by a wire-load model, so the clock buffers
 # of the first round hid hold misses that its extraction showed (second pass:
 # -0.43 ns at ss); the second round starts from that extraction. The nets that the
 # second round routes again are checked by no round, and a routed trial of commit
 # 6521721 ended with setup at -0.16 ns and 66 pins over the slew limit at ss after
-# two rounds, so a third round starts from the second round's extraction
+# two rounds, so a third round starts from the second round's extraction. The
+# eighth pass's final layout kept what the third round's own routes broke (one
+# antenna net at a wire buffer of that round, one net over the slew limit, an SRAM
+# output over its capacitance and -0.03 ns of setup at ss), so a fourth round
+# starts from the third round's extraction
 ECO_SCRIPTS := $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
 
 $(FLOW)/6_eco/inputs.sha: FORCE $(FLOW)/6_route/tributary.odb $(ECO_SCRIPTS)
@@ -50,11 +54,16 @@ $(FLOW)/6_eco3/inputs.sha: FORCE $(FLOW)/6_eco2/tributary.odb $(ECO_SCRIPTS)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(FLOW)/6_eco2/tributary.odb $(ECO_SCRIPTS)
 
+$(FLOW)/6_eco4/inputs.sha: FORCE $(FLOW)/6_eco3/tributary.odb $(ECO_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(FLOW)/6_eco3/tributary.odb $(ECO_SCRIPTS)
+
 $(FLOW)/6_eco/tributary.odb: ECO_FROM := $(FLOW)/6_route/tributary.odb
 $(FLOW)/6_eco2/tributary.odb: ECO_FROM := $(FLOW)/6_eco/tributary.odb
 $(FLOW)/6_eco3/tributary.odb: ECO_FROM := $(FLOW)/6_eco2/tributary.odb
+$(FLOW)/6_eco4/tributary.odb: ECO_FROM := $(FLOW)/6_eco3/tributary.odb
 
-$(FLOW)/6_eco/tributary.odb $(FLOW)/6_eco2/tributary.odb $(FLOW)/6_eco3/tributary.odb: %/tributary.odb: %/inputs.sha
+$(FLOW)/6_eco/tributary.odb $(FLOW)/6_eco2/tributary.odb $(FLOW)/6_eco3/tributary.odb $(FLOW)/6_eco4/tributary.odb: %/tributary.odb: %/inputs.sha
 	rm -f $(@D)/time.txt
 	STAGE_DIR=$(@D) PREVIOUS=$(ECO_FROM) RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,eco_extract.tcl) $(OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
 	# status 3: the router stopped on a pin without an access point or left nets open,
@@ -76,7 +85,7 @@ $(FLOW)/6_eco/tributary.odb $(FLOW)/6_eco2/tributary.odb $(FLOW)/6_eco3/tributar
 	cat $(@D)/drc.rpt
 
 # final views
-FINAL_INPUTS := $(FLOW)/6_eco3/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
+FINAL_INPUTS := $(FLOW)/6_eco4/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
 
 $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 	@mkdir -p $(@D)
@@ -84,7 +93,7 @@ $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 
 $(FLOW)/6_final/tributary.odb: $(FLOW)/6_final/inputs.sha
 	rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco3/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco4/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	cp $(SDC) $(@D)/tributary.sdc
 	STAGE_DIR=$(@D) $(call timed,route_image.py) $(OPENROAD_PYTHON) flow/route_image.py
 

@@ -40,4 +40,6 @@ clocks.
    routed trial        final       -0.16      -1.21       0.03 (ff)   0         0    n/a           seventh-pass.rst
    seventh pass        sign-off    -0.16      -1.29       0.03 (ff)   0         0    2.90 mm2 49%  seventh-pass.rst
    eighth pass         sign-off    -0.03      -0.04       0.03 (ff)   0         0    2.89 mm2 49%  eighth-pass.rst
+   fourth round        final       -0.02      n/a         0.03 (ff)   0         0    n/a           fourth-round.rst
+   advance clustering  tree        n/a        n/a         n/a         n/a       n/a  n/a           fourth-round.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

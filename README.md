@@ -109,8 +109,14 @@ Open, in the order of the next pass:
 The figures below come from the eighth pass (commit 102a28b) unless the run
 column names another.
 The commits after 102a28b change documents, run records, the pending list
-and one comment in rtl/adaptation.sv, none of which changes the logic or a
-flow script.
+and one comment in rtl/adaptation.sv, none of which changes the logic, and
+one flow change: routed repair now has a fourth round, which the eighth pass
+did not have. On a working build (not a clean clone, no sign-off run; record
+"Fourth round of routed repair, and an advance tree trial" in runs/) the
+fourth round took the antenna nets from 1 to 0, setup at ss from -0.03 to
+-0.02 ns, and the SRAM output capacitance miss out of the final report; the
+slew net and the five advance clock pins were unchanged. The next full pass
+gives the sign-off verdict on it.
 
 Targets against results
 -----------------------
