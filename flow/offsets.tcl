@@ -39,6 +39,75 @@ clock_tree_synthesis -clk_nets [list [$advance_net getName]] \
     -buf_list {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} \
     -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# advance leaves
+# the tree builder's H-tree hung five advance registers on one buf_16 leaf
+# across 650 um (clknet_3_0__leaf_advance_clk, x 621 to 1275 um on the
+# placement of the commit a5e63b4), and the extraction of the eighth pass's
+# final layout put 186.8 ps of slew at tt on its far pins against the 150 ps
+# limit; the routed repair had no larger driver to give it (FLW-0012). A leaf
+# whose sinks span more than 250 um in x is cut at its widest gap, and the far
+# part gets a copy of the leaf driver on the same input net, so every register
+# keeps the tree's buffer depth; each driver goes to the middle of its part
+proc split_leaf {net limit} {
+    set block [ord::get_db_block]
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    if {[llength $sinks] < 2 || [lindex $sinks end 0] - [lindex $sinks 0 0] <= $limit} {
+        return 0
+    }
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+        set gap [expr {[lindex $sinks $i 0] - [lindex $sinks [expr {$i - 1}] 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    set name [$driver getName]_split
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy getFirstOutput] connect $copy_net
+    foreach sink [lrange $sinks $cut end] {
+        [lindex $sink 2] disconnect
+        [lindex $sink 2] connect $copy_net
+    }
+    foreach inst [list $driver $copy] part [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]] {
+        set xs {}
+        set ys {}
+        foreach sink $part {
+            lappend xs [lindex $sink 0]
+            lappend ys [lindex $sink 1]
+        }
+        place_at $inst [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    }
+    utl::report [format "advance leaf %s: %d sinks over %.0f um cut at a gap of %.0f um" \
+        [$net getName] [llength $sinks] [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / 1000.0}] [expr {$widest / 1000.0}]]
+    set ::parasitics_stale 1
+    return [expr {1 + [split_leaf $net $limit] + [split_leaf $copy_net $limit]}]
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_.*_leaf_advance_clk$} [$net getName]]} {
+        lappend leaves $net
+    }
+}
+set splits 0
+foreach net $leaves {
+    incr splits [split_leaf $net 250000]
+}
+utl::report "advance leaves cut: $splits"
+
 # ram rows
 # one ram tree reached the 14 pins through wires of up to 1.5 mm and spread
 # them by 0.38 ns at ss, and a buffer stage more made it too late for its
