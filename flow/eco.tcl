@@ -59,6 +59,161 @@ set next_size {
     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
 
+# nets that the router took round a macro
+# repair_design judges a net by its estimate, a Steiner tree through the macros,
+# while the router takes it round them. A net whose extracted slew at ss is over
+# the repair target and whose global route is more than twice the distance from
+# its driver to its farthest load gets a buffer halfway along that route
+proc guide_path {net from to} {
+    # guides of the net as nodes, joined where they touch on the same or an
+    # adjacent layer; the shortest chain from the guide at the driver to the
+    # guide at the load, weighted by each guide's length
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set count [llength $boxes]
+    if {$count == 0} {
+        return {}
+    }
+    # the guides nearest the driver and the load, since a pin on a GCell's edge
+    # may lie just outside the guide that serves it
+    set start -1
+    set goal -1
+    set start_d 1e18
+    set goal_d 1e18
+    lassign $from fx fy
+    lassign $to tx ty
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $boxes $i] level x0 y0 x1 y1
+        set d [expr {max($x0 - $fx, $fx - $x1, 0) + max($y0 - $fy, $fy - $y1, 0)}]
+        if {$d < $start_d} {
+            set start $i
+            set start_d $d
+        }
+        set d [expr {max($x0 - $tx, $tx - $x1, 0) + max($y0 - $ty, $ty - $y1, 0)}]
+        if {$d < $goal_d} {
+            set goal $i
+            set goal_d $d
+        }
+    }
+    # Dijkstra over the guides, a node's cost its longer side
+    set dist [lrepeat $count 1e18]
+    set prev [lrepeat $count -1]
+    set done [lrepeat $count 0]
+    lset dist $start 0
+    while 1 {
+        set best -1
+        set best_d 1e18
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && [lindex $dist $i] < $best_d} {
+                set best $i
+                set best_d [lindex $dist $i]
+            }
+        }
+        if {$best < 0 || $best == $goal} break
+        lset done $best 1
+        lassign [lindex $boxes $best] level x0 y0 x1 y1
+        for {set j 0} {$j < $count} {incr j} {
+            if {[lindex $done $j]} continue
+            lassign [lindex $boxes $j] l2 a0 b0 a1 b1
+            if {abs($l2 - $level) > 1 || $a0 > $x1 || $a1 < $x0 || $b0 > $y1 || $b1 < $y0} continue
+            set d [expr {$best_d + max($a1 - $a0, $b1 - $b0)}]
+            if {$d < [lindex $dist $j]} {
+                lset dist $j $d
+                lset prev $j $best
+            }
+        }
+    }
+    if {[lindex $dist $goal] >= 1e18} {
+        return {}
+    }
+    set path {}
+    for {set i $goal} {$i >= 0} {set i [lindex $prev $i]} {
+        set path [linsert $path 0 [lindex $boxes $i]]
+    }
+    return $path
+}
+
+# the point halfway along a chain of guides, walking each guide from the side
+# where the chain enters it
+proc path_middle {path} {
+    set points {}
+    foreach box $path {
+        lassign $box level x0 y0 x1 y1
+        lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    set length 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] ax ay
+        lassign [lindex $points $i] bx by
+        set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    set half [expr {$length / 2.0}]
+    set walked 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] ax ay
+        lassign [lindex $points $i] bx by
+        set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$walked + $step >= $half && $step > 0} {
+            set f [expr {($half - $walked) / double($step)}]
+            return [list [expr {$ax + $f * ($bx - $ax)}] [expr {$ay + $f * ($by - $ay)}] $length]
+        }
+        set walked [expr {$walked + $step}]
+    }
+    lassign [lindex $points end] x y
+    return [list $x $y $length]
+}
+
+proc detour_nets {target ratio} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $target} {
+            set net [get_nets -of_objects $pin]
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
+    set found {}
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        # a net on a port is left to the port's own buffer
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set far ""
+        set far_d -1
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            lassign [$iterm getAvgXY] ok x y
+            set d [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$d > $far_d} {
+                set far_d $d
+                set far [list $x $y]
+            }
+        }
+        if {$far_d <= 0} continue
+        set path [guide_path $net [list $dx $dy] $far]
+        if {![llength $path]} {
+            utl::warn FLW 13 "$name: over the slew target, but its guides give no path from driver to load"
+            continue
+        }
+        lassign [path_middle $path] mx my length
+        utl::report [format "slow net %s: route %.0f um against %.0f um from driver to farthest load" \
+            $name [expr {$length / 1000.0}] [expr {$far_d / 1000.0}]]
+        if {$length > $ratio * $far_d} {
+            lappend found [list $net $loads $mx $my]
+        }
+    }
+    return $found
+}
+
 utl::teeFileBegin $stage/eco.rpt
 report_state "routed, before repair"
 
@@ -191,6 +346,26 @@ foreach {net pins} [slow_clock_pins $clock_limit] {
 }
 utl::report "clock drivers resized for slew: $resized, slow clock nets left: $left"
 
+# the slew target is the constraints' 0.75 ns limit less repair's 10% margin. On
+# the global route of a5e63b4, net6969 (wire6979, a buf_12 above tap 1's gain
+# SRAM, to _128188_ below it) ran 1,521 um round the macro against 453 um
+# straight, and the eighth pass's final extraction put 0.78 ns of slew on its
+# load and the 12 diodes that global routing had added; four rounds of repair
+# left it, since the net's estimate runs straight through the macro
+set detour_buffers 0
+foreach detour [detour_nets 0.675 2.0] {
+    lassign $detour net loads x y
+    set pins {}
+    foreach iterm $loads {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name detour_buffer_[file tail $stage]_ -net_name detour_[file tail $stage]_
+    incr detour_buffers
+}
+utl::report "nets round a macro given a buffer halfway along their route: $detour_buffers"
+
 # placement estimates under the extracted parasitics, so that the nets that repair
 # adds are judged by their length: without them repair judged its new nets by a
 # wire-load model and left a clkbuf_1 driving 800 um (2.96 ns of slew on the final
@@ -205,7 +380,13 @@ read_spef -corner ff $stage/routed_ff.spef
 free_test_controls
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_controls
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.02
+# setup margin: in the run of the commit a5e63b4 the fourth round's repair ended
+# at +0.028 ns on its estimates, and on the working build of that commit the
+# extraction of the final layout read -0.02 ns (access_rdata[1]_reg, and the
+# recovery check at farrow.acc[11]_reg); the new routes of the nets that a round
+# changes cost up to about 0.05 ns against their estimate, so each round repairs
+# to 0.08 ns
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.08
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 
 # legalize only what repair added or resized
