@@ -366,6 +366,69 @@ foreach detour [detour_nets 0.675 2.0] {
 }
 utl::report "nets round a macro given a buffer halfway along their route: $detour_buffers"
 
+# SRAM outputs near their capacitance limit on the extracted wires
+# predistorter.tap[1].gain.u_macro/dout0[0] drove 28.36 fF against its
+# 27.56 fF Liberty limit in the sign-off's extraction at ss, in the eighth pass
+# and in the run of a5e63b4, while this stage's extraction put it just under the
+# limit and four rounds of repair, whose estimate of the net is lighter, left
+# it. A macro cannot be sized up, so each SRAM output whose extracted load is
+# over 90% of its limit gets a buffer beside it that drives the net's loads
+proc sram_outputs_near_limit {report share} {
+    set pins {}
+    file delete $report
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "direction == output"] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        report_net -digits 5 [get_full_name $net] >> $report
+        lappend pins $pin
+    }
+    set f [open $report]
+    set text [read $f]
+    close $f
+    # one figure, or a range when the corners differ
+    set totals [regexp -all -inline {Total capacitance: ([0-9.]+)(-[0-9.]+)?} $text]
+    if {[llength $totals] != 3 * [llength $pins]} {
+        error "$report: [llength $pins] SRAM output nets, but [expr {[llength $totals] / 3}] total capacitances"
+    }
+    # the macro's Liberty gives its output buses one limit
+    set f [open $::env(SRAM_LIB)]
+    set limits [lsort -unique [regexp -all -inline {max_capacitance\s*:\s*([0-9.]+)} [read $f]]]
+    close $f
+    set limits [lsearch -all -inline -not -regexp $limits {^max_capacitance}]
+    if {[llength $limits] != 1} {
+        error "$::env(SRAM_LIB): expected one output capacitance limit, found: $limits"
+    }
+    set limit [lindex $limits 0]
+    set over {}
+    foreach pin $pins {total least most} $totals {
+        set total_max [expr {$most eq "" ? $least : [string range $most 1 end]}]
+        if {$total_max > $share * $limit} {
+            lappend over $pin
+        }
+    }
+    return $over
+}
+set cap_buffers 0
+foreach pin [sram_outputs_near_limit $stage/sram_outputs.rpt 0.9] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} {
+            lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+        }
+    }
+    if {[llength [[$iterm getNet] getBTerms]] || ![llength $loads]} {
+        error "[get_full_name $pin]: near its capacitance limit on a net with a port or no load"
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name output_buffer_[file tail $stage]_ -net_name output_load_[file tail $stage]_
+    utl::report "[get_full_name $pin]: buffer beside the pin"
+    incr cap_buffers
+}
+utl::report "SRAM outputs near their capacitance limit given a buffer beside them: $cap_buffers"
+
 # placement estimates under the extracted parasitics, so that the nets that repair
 # adds are judged by their length: without them repair judged its new nets by a
 # wire-load model and left a clkbuf_1 driving 800 um (2.96 ns of slew on the final
