@@ -373,24 +373,8 @@ utl::report "nets round a macro given a buffer halfway along their route: $detou
 # limit and four rounds of repair, whose estimate of the net is lighter, left
 # it. A macro cannot be sized up, so each SRAM output whose extracted load is
 # over 90% of its limit gets a buffer beside it that drives the net's loads
-proc sram_outputs_near_limit {report share} {
-    set pins {}
-    file delete $report
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "direction == output"] {
-        set net [get_nets -of_objects $pin]
-        if {$net eq ""} continue
-        report_net -digits 5 [get_full_name $net] >> $report
-        lappend pins $pin
-    }
-    set f [open $report]
-    set text [read $f]
-    close $f
-    # one figure, or a range when the corners differ
-    set totals [regexp -all -inline {Total capacitance: ([0-9.]+)(-[0-9.]+)?} $text]
-    if {[llength $totals] != 3 * [llength $pins]} {
-        error "$report: [llength $pins] SRAM output nets, but [expr {[llength $totals] / 3}] total capacitances"
-    }
-    # the macro's Liberty gives its output buses one limit
+proc sram_outputs_near_limit {share} {
+    # the macro's Liberty gives its output buses one limit, in pF
     set f [open $::env(SRAM_LIB)]
     set limits [lsort -unique [regexp -all -inline {max_capacitance\s*:\s*([0-9.]+)} [read $f]]]
     close $f
@@ -398,18 +382,28 @@ proc sram_outputs_near_limit {report share} {
     if {[llength $limits] != 1} {
         error "$::env(SRAM_LIB): expected one output capacitance limit, found: $limits"
     }
-    set limit [lindex $limits 0]
+    set limit [expr {[lindex $limits 0] * 1e-12}]
+    array set keys {-scene ss}
+    set scene [sta::parse_scene_or_default keys]
     set over {}
-    foreach pin $pins {total least most} $totals {
-        set total_max [expr {$most eq "" ? $least : [string range $most 1 end]}]
-        if {$total_max > $share * $limit} {
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "direction == output"] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        incr count
+        if {[$net capacitance $scene max] > $share * $limit} {
             lappend over $pin
         }
     }
+    if {$count == 0} {
+        error "no connected SRAM output found"
+    }
+    utl::report [format "SRAM outputs: %d connected, %d over %.0f%% of the %.2f fF limit at ss" \
+        $count [llength $over] [expr {$share * 100}] [expr {$limit * 1e15}]]
     return $over
 }
 set cap_buffers 0
-foreach pin [sram_outputs_near_limit $stage/sram_outputs.rpt 0.9] {
+foreach pin [sram_outputs_near_limit 0.9] {
     set iterm [sta::sta_to_db_pin $pin]
     set loads {}
     foreach other [[$iterm getNet] getITerms] {

@@ -42,4 +42,6 @@ clocks.
    eighth pass         sign-off    -0.03      -0.04       0.03 (ff)   0         0    2.89 mm2 49%  eighth-pass.rst
    fourth round        final       -0.02      n/a         0.03 (ff)   0         0    n/a           fourth-round.rst
    advance clustering  tree        n/a        n/a         n/a         n/a       n/a  n/a           fourth-round.rst
+   ninth pass          sign-off    -0.02      -0.02       0.03 (ff)   0         0    2.89 mm2 49%  ninth-pass.rst
+   region bias trial   tree        n/a        n/a         n/a         n/a       n/a  n/a           ninth-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
