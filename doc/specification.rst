@@ -536,6 +536,13 @@ their scheduled offsets, one for each SRAM row, driven and repeated by
 inverter pairs, with a buf_12 beside each SRAM clock pin.
 A row wider than 1 mm (the north row and the gain row) has a repeater for
 each half, both driven by a clkbuf_16 at the middle of the row.
+The advance branch is a tree of buf_16 stages; a leaf whose registers span
+more than 250 um is cut at its widest gap into two leaves, each on a copy of
+the leaf driver, so every advance register keeps the same buffer depth.
+The tree stage judges the offsets on placement estimates, so the SRAM rows
+aim at the plan plus 0.19 ns and the advance group at the plan plus
+0.08 ns, the shortfall that the extraction of the sixth pass's final layout
+showed against the estimate.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 

@@ -252,22 +252,14 @@ set cfg_target 0.155e-9
 set groups [list advance $advance_sinks [behind [$block findInst advance_root]] $advance_target clk_core \
     cfg_balance $cfg_sinks $cfg_buffer $cfg_target clk_cfg]
 foreach root $ram_roots sinks [dict values $ram_rows] {
-    # each row's own bias: on the final layout of a5e63b4, extracted at ss, the
-    # three rows' mean offsets fell short of this stage's estimate by 0.196 ns
-    # (north row, the transmit and cap_obs0 captures), 0.094 ns (middle row, the
-    # gain tables) and 0.364 ns (cap_obs1 alone in the south-east corner), which
-    # spread the 14 pins from 0.285 to 0.690 ns against the 0.30 to 0.70 ns window
-    set target $ram_target
-    foreach {macro bias} {adaptation.u_cap_tx0.u_macro 0.196e-9 predistorter.tap*gain.u_macro 0.094e-9
-                          adaptation.u_cap_obs1.u_macro 0.364e-9} {
-        foreach iterm $sinks {
-            if {[string match $macro [string map {\\ {}} [[$iterm getInst] getName]]]} {
-                set target [expr {0.50e-9 + $bias}]
-            }
-        }
-    }
-    utl::report [format "%s: offset target %.3f ns" [$root getName] [expr {$target * 1e9}]]
-    lappend groups [regsub {_root$} [$root getName] {}] $sinks [behind $root] $target clk_core
+    # a target for each row, the plan plus the row's own bias from the ninth
+    # pass's extraction (0.196, 0.094 and 0.364 ns), was tried on the tenth
+    # pass and spread the 14 pins from 0.226 to 0.833 ns at ss (0.285 to
+    # 0.690 ns before): the north row's two delay cells ended its 1.3 mm trunk
+    # with a clkbuf_1 whose net took 56 antenna diodes and 0.78 ns of slew, and
+    # cap_obs1's row moved 0.46 ns against the 0.18 ns of the estimate. Every
+    # row has the one bias again
+    lappend groups [regsub {_root$} [$root getName] {}] $sinks [behind $root] $ram_target clk_core
 }
 foreach {name sinks driver offset clock} $groups {
     lappend clusters [dict create name $name driver $driver sinks $sinks offset $offset \
