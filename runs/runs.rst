@@ -44,4 +44,5 @@ clocks.
    advance clustering  tree        n/a        n/a         n/a         n/a       n/a  n/a           fourth-round.rst
    ninth pass          sign-off    -0.02      -0.02       0.03 (ff)   0         0    2.89 mm2 49%  ninth-pass.rst
    region bias trial   tree        n/a        n/a         n/a         n/a       n/a  n/a           ninth-pass.rst
+   tenth pass          sign-off    -0.09      -0.09       0.03 (ff)   0         0    2.89 mm2 49%  tenth-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
