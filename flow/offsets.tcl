@@ -255,10 +255,8 @@ foreach root $ram_roots sinks [dict values $ram_rows] {
     # a target for each row, the plan plus the row's own bias from the ninth
     # pass's extraction (0.196, 0.094 and 0.364 ns), was tried on the tenth
     # pass and spread the 14 pins from 0.226 to 0.833 ns at ss (0.285 to
-    # 0.690 ns before): the north row's two delay cells ended its 1.3 mm trunk
-    # with a clkbuf_1 whose net took 56 antenna diodes and 0.78 ns of slew, and
-    # cap_obs1's row moved 0.46 ns against the 0.18 ns of the estimate. Every
-    # row has the one bias again
+    # 0.690 ns before); cap_obs1's row moved 0.46 ns where the estimate had
+    # moved it 0.18 ns. Every row has the one bias again
     lappend groups [regsub {_root$} [$root getName] {}] $sinks [behind $root] $ram_target clk_core
 }
 foreach {name sinks driver offset clock} $groups {

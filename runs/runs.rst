@@ -45,4 +45,5 @@ clocks.
    ninth pass          sign-off    -0.02      -0.02       0.03 (ff)   0         0    2.89 mm2 49%  ninth-pass.rst
    region bias trial   tree        n/a        n/a         n/a         n/a       n/a  n/a           ninth-pass.rst
    tenth pass          sign-off    -0.09      -0.09       0.03 (ff)   0         0    2.89 mm2 49%  tenth-pass.rst
+   one ram bias        final       -0.04      -0.04       0.04 (ff)   0         0    n/a           tenth-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

@@ -88,15 +88,20 @@ What did not hold:
   margin did not give the routes room; the path needs the fan-out structure
   named in the closure plan (a select register for each slice of the
   table), which is an RTL change.
-- 56 slew pins at 0.78 ns at ss, all on ``ram0_clk``: the per-row targets
-  gave the north SRAM row two delay cells in front of its row driver, so
-  the 1.3 mm trunk from the root by the clk_core pin ends at a clkbuf_1;
-  global routing put 56 antenna diodes on that net. The routed repair's
+- 56 slew pins at 0.78 ns at ss, all on ``ram0_clk``, the north SRAM row's
+  1.3 mm trunk from its root by the clk_core pin to two delay cells (a
+  clkbuf_1 first) in front of the row driver, with 55 antenna diodes from
+  global routing. The ninth pass had the same two delay cells, the same 55
+  diodes and about the same load (0.39 against 0.37 pF), and 0.47 ns of
+  slew there; why this pass's net is slower is not yet found (one
+  candidate: a routed repair round routed the trunk again at default
+  width, since the rounds take the trunk rule off). The routed repair's
   slew handling looks only at register clock pins and at signal nets.
 - Ram offsets at ss from 0.226 to 0.833 ns (ninth pass 0.285 to
-  0.690 ns): the north row 0.25 ns later (behind those delay cells),
-  cap_obs1's row 0.46 ns earlier where the estimate had moved it 0.18 ns.
-  The per-row targets are taken back out (commit f8c00d4).
+  0.690 ns): the north row about 0.25 ns later, behind that slow trunk,
+  and cap_obs1's row 0.46 ns earlier where the per-row target had moved
+  its estimate 0.18 ns. The per-row targets are taken back out (commit
+  f8c00d4).
 - Advance offsets at ss from 0.541 to 0.816 ns: the registers of the leaf
   beside the cut one (``farrow.acc[16]`` and others) arrive about 0.15 ns
   later than on the ninth pass, since the copy of the cut leaf's driver, placed at
@@ -116,3 +121,23 @@ tt); the scan shift, four-state reset, floorplan and views steps passed.
 .. image:: tenth-pass.png
    :width: 600
    :alt: final layout of the tenth pass
+
+Working build of f8c00d4 (one ram bias again)
+----------------------------------------------
+
+From the tenth pass's placed database, ``make final`` with six threads
+(not eight, so its results are not those that eight threads give) on
+commit f8c00d4, then the clock report on its final database with
+extraction. No sign-off run.
+
+- Setup at ss -0.04 ns at one endpoint (table_addr[0] to access_rdata[1]);
+  no antenna net and no router violation after the fourth round.
+- The same 56 slew pins on ``ram0_clk``, at 0.80 ns: with one bias again
+  the north row keeps its two delay cells, as on the ninth pass, so the
+  per-row targets are not the cause of that net's slew.
+- Skew 0.543 / 0.314 / 0.195 ns at ss / tt / ff, within 0.6 ns.
+- Ram offsets 0.186 to 0.620 ns at ss: cap_obs1 at 0.355 and 0.462 ns,
+  the gain row 0.531 to 0.620 ns, the north row 0.186 to 0.223 ns behind
+  its slow trunk.
+- Advance offsets 0.520 to 0.799 ns at ss, the late leaf as on the tenth
+  pass.

@@ -64,9 +64,10 @@ The tenth pass carried, against the ninth:
 - Each round buffers every SRAM output whose extracted load is over 90% of
   its Liberty limit; tap 1's dout0[0] (28.36 fF) is within its limit.
 - Routed repair aims at 0.08 ns of setup margin (0.02 ns before).
-- Each SRAM row had an offset target with its own bias; that spread the ram
-  offsets further and left a slew miss on the north row's clock trunk, and
-  it is taken out again at commit f8c00d4, which no full pass has run.
+- Each SRAM row had an offset target with its own bias; cap_obs1's row
+  came out 0.46 ns earlier where its estimate had moved 0.18 ns, and the
+  per-row targets are taken out again at commit f8c00d4, which no full pass
+  has run.
 
 Open, in the order of the next pass (rows of signoff/pending):
 
@@ -81,12 +82,16 @@ Open, in the order of the next pass (rows of signoff/pending):
   south-west region's clock trunk ``net15954`` between a wire buffer of the
   tree stage and the region root; no router message named it, and the round
   that left it open is not yet found.
-- 56 slew pins at 0.78 ns at ss on the north row's clock trunk, caused by
-  the per-row targets taken out at f8c00d4.
+- 56 slew pins at 0.78 ns at ss on the north row's clock trunk
+  (``ram0_clk``, 55 antenna diodes); the ninth pass had the same net, the
+  same diodes and about the same load at 0.47 ns, and the cause of the
+  difference is not yet found. The north row's ram offsets (about 0.2 ns
+  at ss, plan 0.50) come late behind it.
 - Clock report: skew at ss 0.692 ns against 0.6 ns (three attempts
   recorded: band windows of 0.5 and 0.35 ns, and a region-bias balance
-  stopped at the tree stage), ram offsets at ss and tt (from the per-row
-  targets), and advance offsets at ss and tt, where the leaf beside the cut
+  stopped at the tree stage), ram offsets at ss and tt (the north row
+  behind its slow trunk, cap_obs1 from its per-row target), and advance
+  offsets at ss and tt, where the leaf beside the cut
   one arrives about 0.15 ns late because the copied driver adds about
   290 um of wire to their common input net.
 
@@ -101,6 +106,11 @@ b33c19f) where the run column says so, and from the eighth pass (commit
 both.
 The commits after b33c19f change run records, documents and the pending
 list, and one flow change, the per-row ram targets taken out (f8c00d4).
+A working build of f8c00d4 from the tenth pass's placement, with six
+threads and no sign-off run (record "Tenth pass"), gave setup -0.04 ns at
+ss, skew 0.543 ns at ss (within 0.6 ns), ram offsets 0.186 to 0.620 ns at
+ss with the north row late, the same slew net, and the advance offsets of
+the tenth pass.
 
 Targets against results
 -----------------------
@@ -124,7 +134,7 @@ Targets against results
 | cell count | about 38,000 (requirements' estimate) | planned size corrected to about 86,000 cells and 0.53 mm2 of standard cells at three taps (first synthesis record: 82,902 cells); 87,275 after synthesis, and the sign-off size check passes | met | first synthesis, eighth pass |
 | clk_core insertion delay | at most 3.5 ns at ss | 3.325 ns (clk_cfg 3.474 ns); 3.461 ns on the eighth pass | met | tenth pass |
 | skew without offsets | at most 0.6 ns | 0.692 / 0.401 / 0.245 ns at ss / tt / ff (0.675 ns at ss on the eighth pass) | open at ss | tenth pass |
-| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | ram 0.226 to 0.833 ns at ss (plan 0.50) and 0.091 to 0.496 ns at tt (plan 0.35), from per-row targets taken out since; advance 0.541 to 0.816 ns at ss (plan 0.80) and 0.327 to 0.486 ns at tt (plan 0.55); both within plan at ff. Eighth pass: advance within plan at every corner, ram 0.285 to 0.690 ns at ss | open | tenth pass |
+| scheduled offsets | within 0.2 ns of plan at ss, tt, ff | ram 0.226 to 0.833 ns at ss (plan 0.50) and 0.091 to 0.496 ns at tt (plan 0.35), the north row late behind its slow clock trunk and cap_obs1 early from its per-row target, taken out since; advance 0.541 to 0.816 ns at ss (plan 0.80) and 0.327 to 0.486 ns at tt (plan 0.55); both within plan at ff. Eighth pass: advance within plan at every corner, ram 0.285 to 0.690 ns at ss | open | tenth pass |
 | SRAM output-hold window | margin at every corner (estimate, typical SRAM model) | 0.312 / 0.290 / 0.211 ns at ss / tt / ff | met | tenth pass |
 | hold buffers | under 8% of standard-cell area | 0.13% | met | eighth pass |
 | layers | signals met1 to met4, grid met4 and met5 | nothing above met4 | met | eighth pass |
