@@ -524,6 +524,22 @@ foreach inst $changed_insts {
 foreach inst [dict values $neighbours] {
     mark_nets $inst
 }
+# trunk nets
+# the router, given a trunk net's old wide wires to repair around changed cells,
+# left it open: with the clock_trunk rule it stopped on DRT-0206 (the run of
+# 00b7ee8), and without the rule it cut 62 um out of the south-west trunk net15954
+# in the first round of the tenth pass and named no error, which the sign-off's
+# routing, lvs and parasitics checks then failed. Each round takes every trunk
+# net's route away and the router routes it afresh along its guides with its rule,
+# as the first detailed route did, so no round repairs an old trunk wire
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set changed [$net getName] $net
+        incr trunk_nets
+    }
+}
+utl::report "trunk nets routed again with their rule: $trunk_nets"
 set removed 0
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} {

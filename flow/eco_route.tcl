@@ -46,14 +46,10 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"} {
 }
 
 # trunk rules
-# the router broke trunk nets with the clock_trunk rule when it ripped them up beside
-# repaired cells and left them open (DRT-0206), so this stage routes every net with
-# the default rule; wires that are not ripped up keep their widths
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
+# trunk nets keep the clock_trunk rule: eco.tcl takes their routes away in every
+# round, so the router routes them afresh with it and repairs no old trunk wire
+# (without the rule and with its old wires, the router cut the south-west trunk
+# open in the tenth pass and named no error)
 
 proc route_or_resume {stage} {
     global block
