@@ -265,6 +265,51 @@ foreach {name sinks driver offset clock} $groups {
 }
 tune_offsets $clusters ss
 
+# trunk repeaters
+# a ram root by the pin drives its trunk of up to 2.6 mm, and where the row's
+# delay cells stand at the far end the trunk ends on a delay cell's small input.
+# The north row's trunk (1.67 mm from ram0_root to ram0_delay0, a clkbuf_1) took
+# 55 antenna diodes at global route, was routed 414 um on met2 and 202 um on met1
+# in the tenth pass (met3 and met4 only in the ninth), and the extraction of its
+# final layout put 0.78 ns of slew at ss on its 56 load pins. A trunk longer than
+# 800 um that ends on a delay cell gets a clkbuf_16 halfway, which halves the
+# wire behind each driver; the trims below take the delay it adds off the row's
+# delay cells
+set trunk_repeaters 0
+foreach root $ram_roots {
+    set net [[$root getFirstOutput] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load [lindex $loads 0]
+    if {[[[$load getInst] getMaster] getName] ni $delay_cells} {
+        continue
+    }
+    lassign [[$root getFirstOutput] getAvgXY] found root_x root_y
+    lassign [$load getAvgXY] found load_x load_y
+    if {abs($load_x - $root_x) + abs($load_y - $root_y) <= 800000} {
+        continue
+    }
+    set name [regsub {_root$} [$root getName] {}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_trunk_repeater]
+    set far_net [odb::dbNet_create $block ${name}_trunk]
+    $far_net setSigType CLOCK
+    $load disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    $load connect $far_net
+    place_at $repeater [expr {($root_x + $load_x) / 2}] [expr {($root_y + $load_y) / 2}]
+    incr trunk_repeaters
+    set parasitics_stale 1
+}
+utl::report "trunk repeaters: $trunk_repeaters"
+
 # legalization moves the new cells, so the groups are measured and trimmed
 # again, up to three times. A group that legalization made late first loses the
 # delay cell in front of its driver, since a trim only adds cells (cfg_balance
