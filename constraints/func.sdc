@@ -81,3 +81,12 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set_output_delay 0 -clock [lindex $scan_clocks $chain] [get_ports "scan_out\[$chain\]"]
 }
 set_false_path -to [get_ports scan_out*]
+
+# phase-table reads over the register interface
+# core_registers loads table_addr in its IDLE phase only and loads access_rdata
+# from the table's read data in its TABLE_READ phase only, which follows TABLE,
+# which follows IDLE: the address is held for two clk_core cycles before the read
+# data is taken. The setup check moves to the second edge and hold stays at the
+# launch edge. Writes into the table (table_addr to the entries) keep one cycle.
+set_multicycle_path 2 -setup -from [get_cells {core_registers.table_addr*_reg}] -to [get_cells {access_rdata*_reg}]
+set_multicycle_path 1 -hold -from [get_cells {core_registers.table_addr*_reg}] -to [get_cells {access_rdata*_reg}]

@@ -852,8 +852,24 @@ that asked for it:
   does), which takes in these registers but not the AXI read data
   registers.
   Synthesis gives 87,275 cells with 7,455 flip-flops, 33 more.
+- The access handler reads the phase table one cycle after it sets the
+  table address (phase ``TABLE_READ`` after ``TABLE``), and the functional
+  constraints give the path from ``table_addr`` to ``access_rdata`` two
+  clk_core cycles, for the tenth pass (run record "Tenth pass"), whose only
+  setup miss on the final layout ran from the table address through the
+  256-entry read multiplexer across the die and a serial chain of eleven
+  slew buffers: ``core_registers.table_addr[1]_reg ...
+  access_rdata[1]_reg/D ... -0.094 slack (VIOLATED)`` (-0.04 ns on the
+  working build of f8c00d4). ``table_addr`` is loaded only in ``IDLE``,
+  ``access_rdata`` takes the table's read data only in ``TABLE_READ``, and
+  ``TABLE_READ`` is entered only from ``TABLE``, which is entered only from
+  ``IDLE``, so the address is held for two cycles before its read data is
+  taken; the hold check stays at the launch edge. A write lands in its
+  entry at the end of ``TABLE`` as before, and the path from ``table_addr``
+  to the entries keeps one cycle.
 
-The cycle counts at every port are unchanged.
+The cycle counts at every port are unchanged, except that an AXI access to
+the phase table is answered one clk_core cycle later.
 Synthesis of the changed RTL gives 87,382 cells (85,977 without buffers and
 ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select

@@ -229,6 +229,10 @@ selects ``access_addr``.
 ``core_registers`` holds every setting and status bit, the active copies of
 DPD_ENABLE and BANK (loaded by ``epoch_load``), routes phase-table accesses to
 ``mapper`` and memory accesses to ``adaptation``, and answers SLVERR for
-unmapped addresses.
+unmapped addresses. A phase-table access takes three clk_core cycles before
+its answer: ``IDLE`` sets the table address (and the write enable of a
+write), ``TABLE`` writes the entry, and ``TABLE_READ`` takes the read data,
+two cycles after the address, which the functional constraints time as a
+two-cycle path (see the specification's "RTL freeze").
 ``output_stage`` takes ``y_i``, ``y_q``, ``y_mark`` and ``mute_req`` and drives
 ``dac_i`` and ``dac_q``.

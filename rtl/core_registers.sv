@@ -72,6 +72,7 @@ module core_registers (
   typedef enum logic [2:0] {
     IDLE,
     TABLE,
+    TABLE_READ,
     MEMORY,
     ANSWER,
     RELEASE
@@ -282,7 +283,18 @@ module core_registers (
           end
         end
 
+        // table_addr is loaded in IDLE only, and the entry it selects is
+        // taken in TABLE_READ, which only TABLE leads to: the address is held
+        // for two cycles before access_rdata takes the read data, so the
+        // timing constraints give the path from table_addr to access_rdata
+        // two cycles (the read crosses the die through the 256-entry mux and
+        // missed one cycle at ss by 0.04 to 0.09 ns). A write lands in the
+        // entry at the end of TABLE; a write's answer carries no data
         TABLE: begin
+          phase <= TABLE_READ;
+        end
+
+        TABLE_READ: begin
           phase <= ANSWER;
           access_ack <= 1'b1;
           access_error <= 1'b0;
