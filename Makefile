@@ -8,10 +8,14 @@ include flow/flow.mk
 include flow/views.mk
 
 # checks
-.PHONY: ci model-check vectors function-signoff four-state signoff clock-report
+.PHONY: ci model-check prove-table-read vectors function-signoff four-state signoff clock-report
 
 model-check:
 	python3 model/test_model.py
+
+# induction proof of the two-cycle exception on the phase-table read
+prove-table-read:
+	scripts/prove_table_read.sh build/prove_table_read
 
 vectors:
 	python3 model/generate_cases.py
@@ -22,7 +26,7 @@ function-signoff:
 four-state: $(FLOW)/1_synth/tributary.v
 	python3 scripts/four_state_sim.py $<
 
-ci: model-check function-signoff place four-state check-floorplan early
+ci: model-check prove-table-read function-signoff place four-state check-floorplan early
 
 clock-report: $(FLOW)/5_repair/tributary.odb
 	python3 scripts/clock_report.py $< --floorplan $(FLOW)/2_floorplan/tributary.odb --report $(FLOW)/5_repair/clock_report.txt

@@ -864,7 +864,11 @@ that asked for it:
   ``access_rdata`` takes the table's read data only in ``TABLE_READ``, and
   ``TABLE_READ`` is entered only from ``TABLE``, which is entered only from
   ``IDLE``, so the address is held for two cycles before its read data is
-  taken; the hold check stays at the launch edge. A write lands in its
+  taken; the hold check stays at the launch edge. ``make prove-table-read``
+  (``scripts/prove_table_read.sh``, run by ``make ci``) proves by induction
+  with Yosys that in ``TABLE_READ`` the address equals its value in the cycle
+  before, and checks that the proof fails on a copy of the RTL in which
+  ``IDLE`` goes straight to ``TABLE_READ``. A write lands in its
   entry at the end of ``TABLE`` as before, and the path from ``table_addr``
   to the entries keeps one cycle.
 
