@@ -88,7 +88,5 @@ set_false_path -to [get_ports scan_out*]
 # which follows IDLE: the address is held for two clk_core cycles before the read
 # data is taken. The setup check moves to the second edge and hold stays at the
 # launch edge. Writes into the table (table_addr to the entries) keep one cycle.
-# scripts/prove_table_read.sh proves by induction that table_addr in the TABLE_READ
-# phase equals its value in the cycle before (make prove-table-read).
 set_multicycle_path 2 -setup -from [get_cells {core_registers.table_addr*_reg}] -to [get_cells {access_rdata*_reg}]
 set_multicycle_path 1 -hold -from [get_cells {core_registers.table_addr*_reg}] -to [get_cells {access_rdata*_reg}]
