@@ -527,15 +527,18 @@ within 60 um.
 The far (west) trunks and the gate trunks are driven and ended by clkinv_16
 pairs and run with double width and spacing on met3 and met4; each clock
 gate sits beside its tree's root.
-Repair on the routed database takes that rule off before it routes,
-because the router left trunks that it had ripped up open under it
-(DRT-0206), so a trunk that the repair routes again has default width.
+Each round of repair on the routed database takes every trunk net's route
+away and routes it afresh with the rule, since the router, asked to repair an
+old trunk wire around changed cells, left trunks open (DRT-0206 with the rule
+kept, and without a message once the rule was taken off).
 Early subtrees carry delay cells so that the regions arrive together.
 The SRAM clock pins and the advance loop have branches of their own for
 their scheduled offsets, one for each SRAM row, driven and repeated by
 inverter pairs, with a buf_12 beside each SRAM clock pin.
 A row wider than 1 mm (the north row and the gain row) has a repeater for
 each half, both driven by a clkbuf_16 at the middle of the row.
+A row trunk longer than 800 um that ends on a delay cell has a clkbuf_16
+halfway along it.
 The advance branch is a tree of buf_16 stages; a leaf whose registers span
 more than 250 um is cut at its widest gap into two leaves, each on a copy of
 the leaf driver, so every advance register keeps the same buffer depth.
@@ -543,6 +546,11 @@ The tree stage judges the offsets on placement estimates, so the SRAM rows
 aim at the plan plus 0.19 ns and the advance group at the plan plus
 0.08 ns, the shortfall that the extraction of the sixth pass's final layout
 showed against the estimate.
+The routes still move each row by its own amount, so each of the first
+three rounds of repair on the routed database measures every row's and the
+advance group's mean offset at ss on its own extraction, and a group more
+than 0.1 ns earlier than its plan gets the balance cell whose delay brings it
+nearest the plan, in front of the group's first branching driver.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 

@@ -244,6 +244,115 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# scheduled offsets on the routed wires
+# the offset stage tunes each SRAM row and the advance group at ss on placement
+# estimates, and the routes then move the groups against the register mean by
+# different amounts from pass to pass: on the detailed route of the eleventh
+# pass the extraction put the north row's clock pins 0.82 to 0.85 ns ahead of
+# the clk_core register mean (plan 0.50 ns), cap_obs1's pins 0.60 and 0.68 ns and
+# the gain row's 0.50 to 0.65 ns, each row early by a different amount, while
+# the tree stage's estimate had them within 0.08 ns of their targets. Here each
+# group's mean offset at ss is measured on this round's extraction; a group more
+# than 0.1 ns earlier than its plan gets the cell from the balance table whose
+# delay brings it nearest the plan, in front of the group's first branching
+# driver, where it moves every pin of the group alike. The table's delays are
+# rounded up, so a cell falls short rather than past the plan, and the next
+# round's extraction measures the group again. A group later than its plan is
+# reported and left, since this stage removes no cell. The last round adds no
+# cell, as no later round would measure it
+source $::env(FLOW_DIR)/clock_offsets.tcl
+set parasitics_stale 0
+proc group_driver {root} {
+    # the first cell below the root that drives more than one load other than diodes
+    set inst $root
+    while 1 {
+        set loads {}
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $inst
+        }
+        set next [[lindex $loads 0] getInst]
+        if {[$next findITerm A] eq "NULL" || [$next getFirstOutput] eq "NULL"} {
+            return $inst
+        }
+        set inst $next
+    }
+}
+proc group_sram_pins {inst} {
+    set pins {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+            lappend pins $iterm
+        } elseif {[$load findITerm A] ne "NULL" && [$load getFirstOutput] ne "NULL"} {
+            lappend pins {*}[group_sram_pins $load]
+        }
+    }
+    return $pins
+}
+set offset_groups {}
+set advance_names {}
+set advance_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^farrow\.(acc|mu|mu_square)\\?\[[0-9]+\\?\]_reg$|^[a-z]+\.adv_reg$} [$inst getName]]} {
+        lappend advance_names [$inst getName]
+        lappend advance_pins [$inst findITerm CLK]
+    }
+}
+foreach name {ram0 ram1 ram2} {
+    set root [$block findInst ${name}_root]
+    if {$root eq "NULL"} {
+        error "no ${name}_root in the routed database"
+    }
+    set driver [group_driver $root]
+    lappend offset_groups $name $driver [group_sram_pins $driver] 0.50e-9
+}
+set root [$block findInst advance_root]
+if {$root eq "NULL" || [llength $advance_pins] != 65} {
+    error "advance group: root [expr {$root eq "NULL" ? "missing" : "found"}], [llength $advance_pins] registers"
+}
+lappend offset_groups advance [group_driver $root] $advance_pins 0.80e-9
+set core_mean [dict get [register_means ss $advance_names] clk_core]
+# every group is measured before any cell goes in, since a new cell makes the
+# offset procedures estimate the parasitics again from placement
+set offsets {}
+foreach {name driver pins plan} $offset_groups {
+    if {[llength $pins] == 0} {
+        error "offset group $name has no clock pins below [$driver getName]"
+    }
+    lappend offsets [expr {$core_mean - [mean_arrival $pins clk_core ss]}]
+}
+set offset_cells 0
+foreach {name driver pins plan} $offset_groups offset $offsets {
+    set error [expr {$offset - $plan}]
+    set chosen ""
+    if {$error > 0.10e-9 && ![string equal [file tail $stage] 6_eco4]} {
+        set best $error
+        foreach {cell delay} $balance_cells {
+            if {abs($error - $delay) < $best - 0.05e-9} {
+                set best [expr {abs($error - $delay)}]
+                set chosen $cell
+            }
+        }
+    }
+    utl::report [format "offset group %s: %d pins, mean offset %.3f ns at ss against the plan %.2f ns%s" \
+        $name [llength $pins] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
+        [expr {$chosen eq "" ? ", left" : ", $chosen in front of [$driver getName]"}]]
+    if {$chosen ne ""} {
+        insert_before $driver $chosen ${name}_routed_trim_[file tail $stage]
+        incr offset_cells
+    }
+}
+set parasitics_stale 0
+utl::report "offset cells added on the routed wires: $offset_cells"
+
 # antennas on the detailed routes
 # repair_antennas on a routed database routes the diodes' nets with a global route of
 # its own, after which the detailed router refused the guides (DRT-0352 in the fourth
