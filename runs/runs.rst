@@ -46,4 +46,8 @@ clocks.
    region bias trial   tree        n/a        n/a         n/a         n/a       n/a  n/a           ninth-pass.rst
    tenth pass          sign-off    -0.09      -0.09       0.03 (ff)   0         0    2.89 mm2 49%  tenth-pass.rst
    one ram bias        final       -0.04      -0.04       0.04 (ff)   0         0    n/a           tenth-pass.rst
+   advance clusters    tree        n/a        n/a         n/a         n/a       n/a  n/a           eleventh-pass.rst
+   eleventh pass       sign-off    +0.08      0.00        0.03 (ff)   0         0    2.84 mm2 48%  eleventh-pass.rst
+   routed offset trim  eco round   n/a        n/a         n/a         n/a       n/a  n/a           eleventh-pass.rst
+   twelfth pass        sign-off    +0.09      0.00        0.04 (ff)   0         0    2.84 mm2 48%  twelfth-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

@@ -38,7 +38,7 @@ step scan_shift python3 scripts/scan_shift_sim.py "$flow/6_final/tributary.v" --
 step four_state python3 scripts/four_state_sim.py "$flow/6_final/tributary.v" --work "$out/four_state"
 step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" \
     --floorplan "$flow/2_floorplan/tributary.odb" --report "$out/clock_report.txt" \
-    --extract --offsets "$out/offsets.rst"
+    --extract --offsets "$out/offsets.rst" --run "make signoff${RECORD:+ RECORD=$RECORD}"
 step floorplan_check openroad -no_splash -python scripts/check_floorplan.py "$flow/6_final/tributary.odb" \
     --floorplan "$flow/2_floorplan/tributary.odb"
 step views make --no-print-directory views
