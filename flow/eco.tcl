@@ -329,26 +329,13 @@ foreach {name driver pins plan} $offset_groups {
     }
     lappend offsets [expr {$core_mean - [mean_arrival $pins clk_core ss]}]
 }
-# trim cells and the delay each added at ss in front of the north-west region's
-# root (a clkinv_16) on the twelfth pass's final database, with that database's
-# extraction and the placement estimate of the new cell's short net; the balance
-# table's figures are for a smaller input and rounded up, and a clkbuf_2 that the
-# table puts at 0.30 ns moved the north row by 0.20 ns on the routed wires
-set trim_cells {
-    sky130_fd_sc_hd__buf_8 0.10e-9
-    sky130_fd_sc_hd__clkbuf_16 0.14e-9
-    sky130_fd_sc_hd__clkbuf_8 0.16e-9
-    sky130_fd_sc_hd__buf_4 0.185e-9
-    sky130_fd_sc_hd__clkbuf_4 0.225e-9
-    sky130_fd_sc_hd__clkbuf_2 0.28e-9
-}
-set trims {}
+set offset_cells 0
 foreach {name driver pins plan} $offset_groups offset $offsets {
     set error [expr {$offset - $plan}]
     set chosen ""
     if {$error > 0.10e-9 && ![string equal [file tail $stage] 6_eco4]} {
         set best $error
-        foreach {cell delay} $trim_cells {
+        foreach {cell delay} $balance_cells {
             if {abs($error - $delay) < $best - 0.05e-9} {
                 set best [expr {abs($error - $delay)}]
                 set chosen $cell
@@ -359,95 +346,12 @@ foreach {name driver pins plan} $offset_groups offset $offsets {
         $name [llength $pins] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
         [expr {$chosen eq "" ? ", left" : ", $chosen in front of [$driver getName]"}]]
     if {$chosen ne ""} {
-        lappend trims $driver $chosen ${name}_routed_trim_[file tail $stage]
+        insert_before $driver $chosen ${name}_routed_trim_[file tail $stage]
+        incr offset_cells
     }
-}
-
-# skew on the routed wires
-# the tree stage balances the four clk_core regions within 0.35 ns on placement
-# estimates; on the detailed route of the eleventh and twelfth passes the
-# south-west region, behind three wire buffers on its 2 mm trunk, arrived at a
-# mean of 3.40 ns at ss and the north-west and south-east regions at 3.05 and
-# 3.01 ns, which spread the registers without an offset from 2.867 to 3.491 ns,
-# 0.624 ns against the 0.6 ns target. In the first round, a region whose earliest
-# register is more than 0.55 ns before the latest register of clk_core and clk_cfg
-# gets the smallest trim cell that brings its earliest register within 0.48 ns of
-# that latest one without making its own latest register the new latest, in front
-# of the region's root. This moves the clk_core mean, which the offset groups are
-# measured against, so it is done in the first round only and the later rounds
-# measure the groups again
-proc tree_clock_pins {inst} {
-    set pins {}
-    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend pins "[$load getName]/CLK"
-        } elseif {[$load findITerm A] ne "NULL" && [$load getFirstOutput] ne "NULL"} {
-            lappend pins {*}[tree_clock_pins $load]
-        }
-    }
-    return $pins
-}
-set skew_cells 0
-if {[file tail $stage] eq "6_eco"} {
-    set arrivals {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        if {$clock ni {clk_core clk_cfg}} {
-            continue
-        }
-        dict for {pin corners} $pins {
-            set inst [[sta::sta_to_db_inst [$pin instance]] getName]
-            if {$inst ni $advance_names} {
-                dict set arrivals $inst/[lindex [split [get_full_name $pin] /] end] [dict get $corners ss]
-            }
-        }
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    foreach region {north_west north_east south_west south_east} {
-        set root [$block findInst clkbuf_0_clk_core_$region]
-        if {$root eq "NULL"} {
-            error "no root clkbuf_0_clk_core_$region in the routed database"
-        }
-        set times {}
-        foreach pin [tree_clock_pins $root] {
-            if {[dict exists $arrivals $pin]} {
-                lappend times [dict get $arrivals $pin]
-            }
-        }
-        if {[llength $times] == 0} {
-            error "region $region: no register below [$root getName]"
-        }
-        set early [tcl::mathfunc::min {*}$times]
-        set late [tcl::mathfunc::max {*}$times]
-        set chosen ""
-        if {$latest - $early > 0.55e-9} {
-            set need [expr {$latest - 0.48e-9 - $early}]
-            set room [expr {$latest - $late}]
-            foreach {cell delay} $trim_cells {
-                if {$delay >= $need && $delay < $room && $chosen eq ""} {
-                    set chosen $cell
-                }
-            }
-        }
-        utl::report [format "region %s: %d registers, %.3f to %.3f ns at ss, latest register %.3f ns%s" \
-            $region [llength $times] [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {$latest * 1e9}] \
-            [expr {$chosen eq "" ? ", left" : ", $chosen in front of [$root getName]"}]]
-        if {$chosen ne ""} {
-            lappend trims $root $chosen ${region}_routed_skew
-            incr skew_cells
-        }
-    }
-}
-set offset_cells 0
-foreach {driver cell name} $trims {
-    insert_before $driver $cell $name
-    incr offset_cells
 }
 set parasitics_stale 0
-utl::report "offset and skew cells added on the routed wires: $offset_cells (skew $skew_cells)"
+utl::report "offset cells added on the routed wires: $offset_cells"
 
 # antennas on the detailed routes
 # repair_antennas on a routed database routes the diodes' nets with a global route of
