@@ -549,15 +549,8 @@ showed against the estimate.
 The routes still move each row by its own amount, so each of the first
 three rounds of repair on the routed database measures every row's and the
 advance group's mean offset at ss on its own extraction, and a group more
-than 0.1 ns earlier than its plan gets the trim cell whose delay brings it
-nearest the plan, in front of the group's first branching driver; the trim
-cells' delays (buf_8 0.10 ns to clkbuf_2 0.28 ns at ss) were measured in
-front of a region root on a routed database.
-In the first round, a clk_core region whose earliest register is more than
-0.55 ns before the latest register of clk_core and clk_cfg gets the
-smallest trim cell that brings it within 0.48 ns without passing that
-latest register, in front of the region's root; the later rounds measure
-the offset groups against the moved register mean.
+than 0.1 ns earlier than its plan gets the balance cell whose delay brings it
+nearest the plan, in front of the group's first branching driver.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 

@@ -88,3 +88,32 @@ target at ss by 0.024 ns, so the closure work is not done.
 .. image:: twelfth-pass.png
    :width: 600
    :alt: final layout of the twelfth pass
+
+Skew trim on the routed database (attempt, reverted)
+-----------------------------------------------------
+
+Commit 6ad3d1e added, to the first round of routed repair, a cell in front
+of the root of each clk_core region whose earliest register lay more than
+0.55 ns before the latest register of clk_core and clk_cfg, the smallest
+that would bring it within 0.48 ns, and replaced the balance table with
+delays measured in front of the north-west region root on this pass's final
+database (buf_8 0.10, clkbuf_16 0.14, clkbuf_8 0.16, buf_4 0.185, clkbuf_4
+0.225, clkbuf_2 0.28 ns at ss; the new cell's net estimated from placement,
+the rest from the extraction). It ran as a copy of this pass's build from
+detailed routing, eight threads, and was stopped in its third round:
+
+.. code-block:: text
+
+   (round 1) region north_west: 1515 registers, 2.868 to 3.221 ns at ss, latest register 3.536 ns, sky130_fd_sc_hd__clkbuf_4 in front of clkbuf_0_clk_core_north_west
+   (round 1) region south_east: 1011 registers, 2.869 to 3.126 ns at ss, latest register 3.536 ns, sky130_fd_sc_hd__clkbuf_4 in front of clkbuf_0_clk_core_south_east
+   (round 2 input, extracted) north-west 3.489 to 3.842 ns, south-east 3.157 to 3.410 ns,
+       clk_core mean 3.338 ns, latest register 3.842 ns, spread 0.863 ns; setup at ss -0.36 ns, TNS -3.31 ns
+
+The north-west region moved 0.62 ns and the south-east 0.29 ns for a cell
+measured at 0.225 ns, which passed the insertion limit and moved every
+offset group (ram1 1.05 ns at ss in round 2). The measurement is the likely
+fault: the region root's input is the end of the clock_trunk net, whose
+extracted parasitics still named the root's pin after the cell took it, so
+the measurement did not see the trunk's wire into the new cell's input; this
+was not checked further. The change was reverted (commit 7ce852b), so the
+flow is that of this pass.

@@ -74,9 +74,11 @@ Open:
 - Skew at ss, 0.624 ns: on the routed wires the south-west region arrives
   about 0.35 ns after the north-west and south-east regions, behind three
   wire buffers on its trunk; the tree stage's estimate balanced it within
-  0.43 ns. Commit 6ad3d1e adds a skew trim to the first round of routed
-  repair (a clkbuf_4 in front of the north-west and south-east region roots
-  on this route); no full pass has run it.
+  0.43 ns. A skew trim in the first round of routed repair (commit 6ad3d1e,
+  a clkbuf_4 in front of the north-west and south-east region roots) moved
+  the north-west region by 0.62 ns where 0.225 ns had been measured for that
+  cell, took the insertion delay to 3.84 ns, and was reverted (run record
+  "Twelfth pass").
 - Release 1.0 from an empty build folder.
 
 The RTL is frozen at commit 60893a0 with the outline of the second pass
