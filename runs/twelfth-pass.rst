@@ -114,6 +114,12 @@ measured at 0.225 ns, which passed the insertion limit and moved every
 offset group (ram1 1.05 ns at ss in round 2). The measurement is the likely
 fault: the region root's input is the end of the clock_trunk net, whose
 extracted parasitics still named the root's pin after the cell took it, so
-the measurement did not see the trunk's wire into the new cell's input; this
-was not checked further. The change was reverted (commit 7ce852b), so the
+the measurement timed the new cell with the trunk's wire missing. On the
+first round's database the north-west cell sits at the end of 2,494 um of
+clock_trunk wire driven by one clkinv_16, so its input edge is the trunk's
+slow end, which a clkinv_16 with its larger drive took better than a
+clkbuf_4 does; the slews were not read out. A trim for the regions would go
+behind the root, where the edge is sharp, and the ram rows would need finer
+cells than the balance table's, since the register mean moves with the
+regions. The change was reverted (commit 7ce852b), so the
 flow is that of this pass.
