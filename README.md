@@ -28,12 +28,13 @@ Run records are in [runs/](runs/runs.rst).
 Status
 ------
 
-The sign-off command signs the block off: the twelfth pass ended with
-SIGNOFF PASS at ``tributary`` in both modes (29 checks passed, among them
+The twelfth pass ended with SIGNOFF PASS from the sign-off command at
+``tributary`` in both modes (29 checks passed, among them
 slack, clocks, electrical, antenna, routing, lvs, drc, parasitics, power,
 IR drop, gate-level simulation and equivalence;
 [runs/twelfth-pass.rst](runs/twelfth-pass.rst)).
-The closure work is not finished: the project's own clock report misses
+The closure work is not finished, and the block is not handed off as
+released: the project's own clock report misses
 one target, the skew among the clk_core and clk_cfg registers without an
 offset at ss, 0.624 ns against 0.6 ns (0.387 ns at tt and 0.287 ns at ff
 are within it), which stays listed in signoff/pending with its cause.
@@ -86,6 +87,9 @@ The RTL is frozen at commit 60893a0 with the outline of the second pass
 specification's section "RTL freeze" gives the changes made since, each
 with the report lines that asked for it.
 
+The commits after 812c0e3 add run records and documents, and a skew trim
+that was reverted; the flow, constraints and RTL at the head are those of
+0c7d748.
 The figures below come from the twelfth pass (commits 0c7d748 and 812c0e3)
 where the run column says so, and from the eighth pass (commit 102a28b)
 otherwise; the RTL checks that name the eighth pass ran again on the twelfth
