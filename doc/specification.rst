@@ -549,15 +549,8 @@ showed against the estimate.
 The routes still move each row by its own amount, so each of the first
 three rounds of repair on the routed database measures every row's and the
 advance group's mean offset at ss on its own extraction, and a group more
-than 0.1 ns earlier than its plan gets a cell at the group's first branching
-driver: more than 0.25 ns early, the balance cell whose delay brings it
-nearest the plan, in front of the driver; less, a clkbuf_16 behind the
-driver, which takes over its loads and adds about 0.12 ns.
-In the first round, a clk_core region whose earliest register is more than
-0.55 ns before the latest register of clk_core and clk_cfg, and whose own
-latest register is more than 0.2 ns before it, gets a clkbuf_16 behind its
-root; the later rounds measure the offset groups against the register mean
-that this moves.
+than 0.1 ns earlier than its plan gets the balance cell whose delay brings it
+nearest the plan, in front of the group's first branching driver.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 

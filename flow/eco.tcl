@@ -329,141 +329,29 @@ foreach {name driver pins plan} $offset_groups {
     }
     lappend offsets [expr {$core_mean - [mean_arrival $pins clk_core ss]}]
 }
-# a clkbuf_16 behind a driver takes over all its loads, and the driver then
-# drives only that cell's input, so the step adds about 0.12 ns at ss and leaves
-# the edge into the loads as it was; a cell in front of a driver at the end of a
-# long trunk takes the trunk's slow edge, and a clkbuf_4 put there moved the
-# north-west region 0.62 ns where 0.225 ns had been measured without the trunk
-proc insert_behind {driver name} {
-    set block [ord::get_db_block]
-    set out [[$driver getFirstOutput] getNet]
-    set loads {}
-    foreach iterm [$out getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$inst findITerm A] connect $out
-    [$inst findITerm X] connect $net
-    lassign [$driver getLocation] x y
-    place_at $inst [expr {$x + 8000}] $y
-    return $inst
-}
-# a group more than 0.25 ns early gets the balance cell nearest its shortfall in
-# front of its driver (the north row's 0.34 ns, where a clkbuf_2 moved it 0.20 ns
-# on the twelfth pass), and one between 0.1 and 0.25 ns early a clkbuf_16 behind it
-set trims {}
+set offset_cells 0
 foreach {name driver pins plan} $offset_groups offset $offsets {
     set error [expr {$offset - $plan}]
     set chosen ""
     if {$error > 0.10e-9 && ![string equal [file tail $stage] 6_eco4]} {
-        if {$error > 0.25e-9} {
-            set best $error
-            foreach {cell delay} $balance_cells {
-                if {abs($error - $delay) < $best - 0.05e-9} {
-                    set best [expr {abs($error - $delay)}]
-                    set chosen $cell
-                }
+        set best $error
+        foreach {cell delay} $balance_cells {
+            if {abs($error - $delay) < $best - 0.05e-9} {
+                set best [expr {abs($error - $delay)}]
+                set chosen $cell
             }
-        } else {
-            set chosen behind
         }
     }
     utl::report [format "offset group %s: %d pins, mean offset %.3f ns at ss against the plan %.2f ns%s" \
         $name [llength $pins] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
-        [expr {$chosen eq "" ? ", left" : ($chosen eq "behind" ? ", a clkbuf_16 behind [$driver getName]" : ", $chosen in front of [$driver getName]")}]]
+        [expr {$chosen eq "" ? ", left" : ", $chosen in front of [$driver getName]"}]]
     if {$chosen ne ""} {
-        lappend trims $driver $chosen ${name}_routed_trim_[file tail $stage]
+        insert_before $driver $chosen ${name}_routed_trim_[file tail $stage]
+        incr offset_cells
     }
-}
-
-# skew on the routed wires
-# the tree stage balances the four clk_core regions within 0.35 ns on placement
-# estimates; on the detailed route of the eleventh and twelfth passes the
-# south-west region, behind three wire buffers on its 2 mm trunk, arrived at a
-# mean of 3.40 ns at ss and the north-west and south-east regions at 3.05 and
-# 3.01 ns, which spread the registers without an offset from 2.867 to 3.491 ns,
-# 0.624 ns against the 0.6 ns target. In the first round, a region whose earliest
-# register is more than 0.55 ns before the latest register of clk_core and clk_cfg
-# gets a clkbuf_16 behind its root. One round of this from the twelfth pass's
-# detailed route (six threads) put the north-west and south-east regions behind
-# such cells and the extraction of its result read a spread of 0.502 ns at ss and
-# a clk_core mean 0.078 ns later; the mean moves the offset groups, so this is
-# done in the first round only and the later rounds measure the groups again
-proc tree_clock_pins {inst} {
-    set pins {}
-    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend pins "[$load getName]/CLK"
-        } elseif {[$load findITerm A] ne "NULL" && [$load getFirstOutput] ne "NULL"} {
-            lappend pins {*}[tree_clock_pins $load]
-        }
-    }
-    return $pins
-}
-set skew_cells 0
-if {[file tail $stage] eq "6_eco"} {
-    set arrivals {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        if {$clock ni {clk_core clk_cfg}} {
-            continue
-        }
-        dict for {pin corners} $pins {
-            set inst [[sta::sta_to_db_inst [$pin instance]] getName]
-            if {$inst ni $advance_names} {
-                dict set arrivals $inst/[lindex [split [get_full_name $pin] /] end] [dict get $corners ss]
-            }
-        }
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    foreach region {north_west north_east south_west south_east} {
-        set root [$block findInst clkbuf_0_clk_core_$region]
-        if {$root eq "NULL"} {
-            error "no root clkbuf_0_clk_core_$region in the routed database"
-        }
-        set times {}
-        foreach pin [tree_clock_pins $root] {
-            if {[dict exists $arrivals $pin]} {
-                lappend times [dict get $arrivals $pin]
-            }
-        }
-        if {[llength $times] == 0} {
-            error "region $region: no register below [$root getName]"
-        }
-        set early [tcl::mathfunc::min {*}$times]
-        set late [tcl::mathfunc::max {*}$times]
-        set behind [expr {$latest - $early > 0.55e-9 && $latest - $late > 0.20e-9}]
-        utl::report [format "region %s: %d registers, %.3f to %.3f ns at ss, latest register %.3f ns%s" \
-            $region [llength $times] [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {$latest * 1e9}] \
-            [expr {$behind ? ", a clkbuf_16 behind [$root getName]" : ", left"}]]
-        if {$behind} {
-            lappend trims $root behind ${region}_routed_skew
-            incr skew_cells
-        }
-    }
-}
-set offset_cells 0
-foreach {driver cell name} $trims {
-    if {$cell eq "behind"} {
-        insert_behind $driver $name
-    } else {
-        insert_before $driver $cell $name
-    }
-    incr offset_cells
 }
 set parasitics_stale 0
-utl::report "offset and skew cells added on the routed wires: $offset_cells (skew $skew_cells)"
+utl::report "offset cells added on the routed wires: $offset_cells"
 
 # antennas on the detailed routes
 # repair_antennas on a routed database routes the diodes' nets with a global route of
