@@ -123,3 +123,37 @@ behind the root, where the edge is sharp, and the ram rows would need finer
 cells than the balance table's, since the register mean moves with the
 regions. The change was reverted (commit 7ce852b), so the
 flow is that of this pass.
+
+Region and group cells behind their drivers (attempt, reverted)
+----------------------------------------------------------------
+
+Commit d048222 put, in the first round of routed repair, a clkbuf_16
+behind the root of each clk_core region more than 0.55 ns early against the
+latest register (it takes over the root's loads), and gave an offset group
+0.1 to 0.25 ns early a clkbuf_16 behind its first branching driver (the
+balance cell in front only for a larger shortfall). A single first round of
+the region cells alone from this pass's detailed route (six threads) had
+read a skew of 0.502 ns at ss. The pass: ``make signoff RECORD=1`` in a
+clean clone of d048222, eight threads, with this pass's stages up to
+detailed routing copied in; it was stopped during its sign-off step, after
+the project's clock report:
+
+.. code-block:: text
+
+   (round 1) clkbuf_16 behind clkbuf_0_clk_core_north_west and clkbuf_0_clk_core_south_east; ram0 clkbuf_2 in front, ram1 clkbuf_16 behind
+   (round 2) ram0 0.707, ram1 0.505, ram2 0.649, advance 0.930 ns at ss: clkbuf_16 behind ram0, ram2 and the advance root
+   (round 3) ram0 0.154, ram1 0.505, ram2 0.356, advance 0.732 ns at ss; setup at ss +0.06 ns
+   clk_core  7009       3.490        <= 3.5  ok      mapper.table_flops.entry[588]_reg/CLK
+   clk_core and clk_cfg  7062       2.990          3.490        0.500        <= 0.6  ok
+   ram      14       0.50       0.130       0.559      0.370        +/- 0.2, <= 1.5  MISS    adaptation.u_cap_tx0.u_macro/clk1
+   advance  65       0.80       0.642       0.760      0.158        +/- 0.2, <= 1.5  ok      farrow.acc[21]_reg
+   (tt) skew 0.322, ram 0.044 to 0.351 MISS; (ff) skew 0.229, ram 0.028 to 0.234 MISS
+
+The region cells closed the skew at every corner (0.500 / 0.322 / 0.229 ns)
+with the insertion delay at 3.490 ns. The clkbuf_16 behind a row driver
+added about 0.3 ns (ram2 0.649 to 0.356 ns), not the 0.12 ns assumed, and
+round 2's antenna repair again put a buffer in front of the north row's
+clkbuf_2 (as on this pass), so the north row ended 0.13 to 0.16 ns at ss
+against its 0.50 ns plan. The change was reverted (commit a718ba6). The next
+attempt keeps the region cells and trims the groups with a step measured for
+a row driver's load, with the antenna repair kept off the trim cells' inputs.

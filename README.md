@@ -78,8 +78,12 @@ Open:
   0.43 ns. A skew trim in the first round of routed repair (commit 6ad3d1e,
   a clkbuf_4 in front of the north-west and south-east region roots) moved
   the north-west region by 0.62 ns where 0.225 ns had been measured for that
-  cell, took the insertion delay to 3.84 ns, and was reverted (run record
-  "Twelfth pass").
+  cell, took the insertion delay to 3.84 ns, and was reverted. A clkbuf_16
+  behind the north-west and south-east region roots instead (commit
+  d048222) met the skew at every corner (0.500 ns at ss, insertion
+  3.490 ns), but its clkbuf_16 trims behind the SRAM row drivers added
+  about 0.3 ns where 0.12 ns was assumed and left the ram offsets at 0.130
+  to 0.559 ns at ss, so it was reverted too (run record "Twelfth pass").
 - Release 1.0 from an empty build folder.
 
 The RTL is frozen at commit 60893a0 with the outline of the second pass
@@ -87,8 +91,8 @@ The RTL is frozen at commit 60893a0 with the outline of the second pass
 specification's section "RTL freeze" gives the changes made since, each
 with the report lines that asked for it.
 
-The commits after 812c0e3 add run records and documents, and a skew trim
-that was reverted; the flow, constraints and RTL at the head are those of
+The commits after 812c0e3 add run records and documents, and two skew
+trims that were reverted; the flow, constraints and RTL at the head are those of
 0c7d748.
 The figures below come from the twelfth pass (commits 0c7d748 and 812c0e3)
 where the run column says so, and from the eighth pass (commit 102a28b)
