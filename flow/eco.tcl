@@ -252,14 +252,17 @@ global_route -start_incremental
 # the clk_core register mean (plan 0.50 ns), cap_obs1's pins 0.60 and 0.68 ns and
 # the gain row's 0.50 to 0.65 ns, each row early by a different amount, while
 # the tree stage's estimate had them within 0.08 ns of their targets. Here each
-# group's mean offset at ss is measured on this round's extraction; a group more
-# than 0.1 ns earlier than its plan gets the cell from the balance table whose
-# delay brings it nearest the plan, in front of the group's first branching
-# driver, where it moves every pin of the group alike. The table's delays are
-# rounded up, so a cell falls short rather than past the plan, and the next
-# round's extraction measures the group again. A group later than its plan is
-# reported and left, since this stage removes no cell. The last round adds no
-# cell, as no later round would measure it
+# group's mean offset at ss is measured on this round's extraction, and a group
+# more than 0.1 ns from its plan gets a trim cell between the clock entry net and
+# the group's root, or has the trim cell of an earlier round sized to another
+# cell of the table; the next round's extraction measures the group again.
+# The trim goes in front of the root, where the entry net is 20 by 43 um and its
+# edge 0.27 ns at ss, so that the cell's delay is the table's and its input adds
+# no antenna: the twelfth pass put a clkbuf_2 in front of the north row's first
+# branching driver at the end of its 435 um trunk, whose wire was then too long
+# for the clkbuf_2's small input, and the next round's antenna repair put a
+# buf_6 in front of it, which moved the row 0.41 ns where 0.20 ns was meant.
+# The last round adds or sizes no cell, as no later round would measure it
 source $::env(FLOW_DIR)/clock_offsets.tcl
 set parasitics_stale 0
 proc group_driver {root} {
@@ -297,6 +300,31 @@ proc group_sram_pins {inst} {
     }
     return $pins
 }
+# delay at ss of a trim cell between the clock entry net and a group root, by
+# the root's cell: measured on the extraction of the eleventh pass's detailed
+# route, one cell at a time in front of ram1_root (clkinv_16) and advance_root
+# (buf_16), with the extracted parasitics on every old net and the placement
+# estimate on the new one; the clk_core register mean moved by under 1 ps
+set entry_trim_cells {
+    sky130_fd_sc_hd__clkinv_16 {
+        sky130_fd_sc_hd__buf_16 0.195e-9
+        sky130_fd_sc_hd__buf_8 0.227e-9
+        sky130_fd_sc_hd__clkbuf_16 0.255e-9
+        sky130_fd_sc_hd__clkbuf_8 0.301e-9
+        sky130_fd_sc_hd__buf_4 0.350e-9
+        sky130_fd_sc_hd__buf_2 0.485e-9
+        sky130_fd_sc_hd__dlymetal6s2s_1 0.800e-9
+    }
+    sky130_fd_sc_hd__buf_16 {
+        sky130_fd_sc_hd__buf_16 0.148e-9
+        sky130_fd_sc_hd__buf_8 0.153e-9
+        sky130_fd_sc_hd__clkbuf_16 0.204e-9
+        sky130_fd_sc_hd__clkbuf_8 0.219e-9
+        sky130_fd_sc_hd__buf_4 0.219e-9
+        sky130_fd_sc_hd__buf_2 0.255e-9
+        sky130_fd_sc_hd__dlymetal6s2s_1 0.353e-9
+    }
+}
 set offset_groups {}
 set advance_names {}
 set advance_pins {}
@@ -312,46 +340,178 @@ foreach name {ram0 ram1 ram2} {
         error "no ${name}_root in the routed database"
     }
     set driver [group_driver $root]
-    lappend offset_groups $name $driver [group_sram_pins $driver] 0.50e-9
+    lappend offset_groups $name $root [group_sram_pins $driver] 0.50e-9
 }
 set root [$block findInst advance_root]
 if {$root eq "NULL" || [llength $advance_pins] != 65} {
     error "advance group: root [expr {$root eq "NULL" ? "missing" : "found"}], [llength $advance_pins] registers"
 }
-lappend offset_groups advance [group_driver $root] $advance_pins 0.80e-9
+lappend offset_groups advance $root $advance_pins 0.80e-9
 set core_mean [dict get [register_means ss $advance_names] clk_core]
 # every group is measured before any cell goes in, since a new cell makes the
 # offset procedures estimate the parasitics again from placement
 set offsets {}
-foreach {name driver pins plan} $offset_groups {
+foreach {name root pins plan} $offset_groups {
     if {[llength $pins] == 0} {
-        error "offset group $name has no clock pins below [$driver getName]"
+        error "offset group $name has no clock pins below [$root getName]"
     }
     lappend offsets [expr {$core_mean - [mean_arrival $pins clk_core ss]}]
 }
-set offset_cells 0
-foreach {name driver pins plan} $offset_groups offset $offsets {
-    set error [expr {$offset - $plan}]
-    set chosen ""
-    if {$error > 0.10e-9 && ![string equal [file tail $stage] 6_eco4]} {
-        set best $error
-        foreach {cell delay} $balance_cells {
-            if {abs($error - $delay) < $best - 0.05e-9} {
-                set best [expr {abs($error - $delay)}]
-                set chosen $cell
+
+# skew on the routed wires
+# the tree stage balances the four clk_core regions within 0.35 ns on placement
+# estimates; on the detailed route of the eleventh and twelfth passes the
+# south-west region, behind three wire buffers on its 2 mm trunk, arrived at a
+# mean of 3.40 ns at ss and the north-west and south-east regions at 3.05 and
+# 3.01 ns, which spread the registers without an offset from 2.867 to 3.491 ns,
+# 0.624 ns against the 0.6 ns target. In the first round, a region whose earliest
+# register is more than 0.55 ns before the latest register of clk_core and clk_cfg,
+# and whose latest register is more than 0.2 ns before that, gets a clkbuf_16
+# behind its root: the root then drives only that cell's input, and the new cell
+# drives the region's trunk with the edge that the root gave it. A cell in front
+# of a region root, at the end of its 2.5 mm trunk, took the trunk's slow edge
+# and moved the north-west region 0.62 ns where 0.225 ns had been measured
+# without the trunk. One round of the cells behind the roots from the twelfth
+# pass's detailed route read a spread of 0.502 ns at ss on the extraction of its
+# result and a clk_core mean 0.078 ns later; the mean moves every offset group,
+# so a round that adds region cells trims no group, and the next round measures
+# the groups against the new mean
+proc tree_clock_pins {inst} {
+    set pins {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins "[$load getName]/CLK"
+        } elseif {[$load findITerm A] ne "NULL" && [$load getFirstOutput] ne "NULL"} {
+            lappend pins {*}[tree_clock_pins $load]
+        }
+    }
+    return $pins
+}
+proc insert_behind {driver name} {
+    set block [ord::get_db_block]
+    set out [[$driver getFirstOutput] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $out
+    [$inst findITerm X] connect $net
+    lassign [$driver getLocation] x y
+    place_at $inst [expr {$x + 8000}] $y
+    set ::parasitics_stale 1
+    return $inst
+}
+set region_cells {}
+if {[file tail $stage] eq "6_eco"} {
+    set arrivals {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$clock ni {clk_core clk_cfg}} {
+            continue
+        }
+        dict for {pin corners} $pins {
+            set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+            if {$inst ni $advance_names} {
+                dict set arrivals $inst/[lindex [split [get_full_name $pin] /] end] [dict get $corners ss]
             }
         }
     }
-    utl::report [format "offset group %s: %d pins, mean offset %.3f ns at ss against the plan %.2f ns%s" \
-        $name [llength $pins] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
-        [expr {$chosen eq "" ? ", left" : ", $chosen in front of [$driver getName]"}]]
-    if {$chosen ne ""} {
-        insert_before $driver $chosen ${name}_routed_trim_[file tail $stage]
-        incr offset_cells
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    foreach region {north_west north_east south_west south_east} {
+        set region_root [$block findInst clkbuf_0_clk_core_$region]
+        if {$region_root eq "NULL"} {
+            error "no root clkbuf_0_clk_core_$region in the routed database"
+        }
+        set times {}
+        foreach pin [tree_clock_pins $region_root] {
+            if {[dict exists $arrivals $pin]} {
+                lappend times [dict get $arrivals $pin]
+            }
+        }
+        if {[llength $times] == 0} {
+            error "region $region: no register below [$region_root getName]"
+        }
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        set behind [expr {$latest - $early > 0.55e-9 && $latest - $late > 0.20e-9}]
+        utl::report [format "region %s: %d registers, %.3f to %.3f ns at ss, latest register %.3f ns%s" \
+            $region [llength $times] [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {$latest * 1e9}] \
+            [expr {$behind ? ", a clkbuf_16 behind [$region_root getName]" : ", left"}]]
+        if {$behind} {
+            lappend region_cells $region_root ${region}_routed_skew
+        }
     }
 }
+
+# offset trims, decided on this round's measurement
+set trims {}
+foreach {name root pins plan} $offset_groups offset $offsets {
+    set error [expr {$offset - $plan}]
+    set root_cell [[$root getMaster] getName]
+    if {![dict exists $entry_trim_cells $root_cell]} {
+        error "offset group $name: no trim delays for a root of $root_cell"
+    }
+    set table [dict get $entry_trim_cells $root_cell]
+    set trim [$block findInst ${name}_entry_trim]
+    set present ""
+    set present_delay 0.0
+    if {$trim ne "NULL"} {
+        set present [[$trim getMaster] getName]
+        if {![dict exists $table $present]} {
+            error "offset group $name: trim cell [$trim getName] is a $present, which the table does not list"
+        }
+        set present_delay [dict get $table $present]
+    }
+    set action "left"
+    if {abs($error) > 0.10e-9 && [file tail $stage] ne "6_eco4" && ![llength $region_cells]} {
+        set need [expr {$present_delay + $error}]
+        set chosen $present
+        set best [expr {abs($error)}]
+        foreach {cell delay} $table {
+            if {abs($need - $delay) < $best - 0.05e-9} {
+                set best [expr {abs($need - $delay)}]
+                set chosen $cell
+            }
+        }
+        if {$chosen ne $present} {
+            lappend trims $name $root $chosen
+            set action [expr {$present eq "" ? "$chosen in front of [$root getName]" : "${name}_entry_trim sized from $present to $chosen"}]
+        }
+    } elseif {abs($error) > 0.10e-9 && [llength $region_cells]} {
+        set action "left for the next round, which measures it after the region cells"
+    }
+    utl::report [format "offset group %s: %d pins, mean offset %.3f ns at ss against the plan %.2f ns, trim %s, %s" \
+        $name [llength $pins] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
+        [expr {$present eq "" ? "none" : $present}] $action]
+}
+set offset_cells 0
+foreach {name root cell} $trims {
+    set trim [$block findInst ${name}_entry_trim]
+    if {$trim eq "NULL"} {
+        insert_before $root $cell ${name}_entry_trim
+    } else {
+        $trim swapMaster [[ord::get_db] findMaster $cell]
+        set parasitics_stale 1
+    }
+    incr offset_cells
+}
+foreach {region_root name} $region_cells {
+    insert_behind $region_root $name
+}
 set parasitics_stale 0
-utl::report "offset cells added on the routed wires: $offset_cells"
+utl::report "offset trims added or sized on the routed wires: $offset_cells, region cells: [expr {[llength $region_cells] / 2}]"
 
 # antennas on the detailed routes
 # repair_antennas on a routed database routes the diodes' nets with a global route of
