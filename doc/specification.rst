@@ -548,9 +548,23 @@ aim at the plan plus 0.19 ns and the advance group at the plan plus
 showed against the estimate.
 The routes still move each row by its own amount, so each of the first
 three rounds of repair on the routed database measures every row's and the
-advance group's mean offset at ss on its own extraction, and a group more
-than 0.1 ns earlier than its plan gets the balance cell whose delay brings it
-nearest the plan, in front of the group's first branching driver.
+advance group's mean offset at ss on its own extraction.
+A group more than 0.1 ns from its plan gets a trim cell between the clock
+entry net and the group's root, or has the trim cell of an earlier round
+sized to another cell, chosen from a table of delays measured at that point
+on the extraction of the eleventh pass's detailed route (0.15 to 0.35 ns in
+front of the advance root's buf_16, 0.20 to 0.80 ns in front of an SRAM
+row's clkinv_16).
+The entry net is short and its edge fast, so the cell's delay is the
+table's, and the trunk that the root drives keeps the root's large input
+at its end: a trim cell in front of the north row's first branching
+driver, at the end of its trunk, drew an antenna buffer in the twelfth pass
+and moved the row twice as far as meant.
+In the first round, a clk_core region whose earliest register is more than
+0.55 ns before the latest register of clk_core and clk_cfg, and whose own
+latest register is more than 0.2 ns before it, gets a clkbuf_16 behind its
+root; that round trims no group, and the next one measures the groups
+against the register mean that the region cells move.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 
