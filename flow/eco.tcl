@@ -712,7 +712,18 @@ hold_test_controls
 # recovery check at farrow.acc[11]_reg); the new routes of the nets that a round
 # changes cost up to about 0.05 ns against their estimate, so each round repairs
 # to 0.08 ns
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.08
+# the third and fourth rounds only size cells and swap pins: in a trial from the
+# eleventh pass's detailed route with the entry trims, the third round's
+# rebuffering stopped on RSZ-0074 at farrow.step[0], whose global route in the
+# incremental session reached one of its four pins, after its offset trims had
+# left 11 endpoints up to 0.042 ns short of the 0.08 ns margin; the buffers of
+# the first two rounds (12 and 3 in the twelfth pass) are where rebuffering is
+# needed
+set setup_moves {}
+if {[file tail $stage] in {6_eco3 6_eco4}} {
+    set setup_moves {-sequence sizeup,swap}
+}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.08 {*}$setup_moves
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 
 # legalize only what repair added or resized
