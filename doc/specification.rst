@@ -560,11 +560,15 @@ table's, and the trunk that the root drives keeps the root's large input
 at its end: a trim cell in front of the north row's first branching
 driver, at the end of its trunk, drew an antenna buffer in the twelfth pass
 and moved the row twice as far as meant.
-In the first round, a clk_core region whose earliest register is more than
-0.55 ns before the latest register of clk_core and clk_cfg, and whose own
-latest register is more than 0.2 ns before it, gets a clkbuf_16 behind its
-root; that round trims no group, and the next one measures the groups
-against the register mean that the region cells move.
+In each round but the last, on the same extraction, a clk_core region
+whose earliest register is more than 0.55 ns before the latest register of
+clk_core and clk_cfg, and whose own latest register is more than 0.2 ns
+before it, gets a clkbuf_16 behind its root, once.
+The north-east and south-east branches hang on the entry net beside the
+group roots, and a trim takes a root's large input off that net and makes
+its edge faster, which moved the north-east region 0.15 ns earlier in a
+trial; the next round's region check sees that move, and the next round's
+offset check sees the register mean that the region cells move.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 

@@ -364,18 +364,26 @@ foreach {name root pins plan} $offset_groups {
 # south-west region, behind three wire buffers on its 2 mm trunk, arrived at a
 # mean of 3.40 ns at ss and the north-west and south-east regions at 3.05 and
 # 3.01 ns, which spread the registers without an offset from 2.867 to 3.491 ns,
-# 0.624 ns against the 0.6 ns target. In the first round, a region whose earliest
-# register is more than 0.55 ns before the latest register of clk_core and clk_cfg,
-# and whose latest register is more than 0.2 ns before that, gets a clkbuf_16
-# behind its root: the root then drives only that cell's input, and the new cell
-# drives the region's trunk with the edge that the root gave it. A cell in front
-# of a region root, at the end of its 2.5 mm trunk, took the trunk's slow edge
-# and moved the north-west region 0.62 ns where 0.225 ns had been measured
-# without the trunk. One round of the cells behind the roots from the twelfth
-# pass's detailed route read a spread of 0.502 ns at ss on the extraction of its
-# result and a clk_core mean 0.078 ns later; the mean moves every offset group,
-# so a round that adds region cells trims no group, and the next round measures
-# the groups against the new mean
+# 0.624 ns against the 0.6 ns target. In each round but the last, a region whose
+# earliest register is more than 0.55 ns before the latest register of clk_core
+# and clk_cfg, and whose latest register is more than 0.2 ns before that, gets a
+# clkbuf_16 behind its root, once: the root then drives only that cell's input,
+# and the new cell drives the region's trunk with the edge that the root gave
+# it. A cell in front of a region root, at the end of its 2.5 mm trunk, took the
+# trunk's slow edge and moved the north-west region 0.62 ns where 0.225 ns had
+# been measured without the trunk. One round of the cells behind the roots from
+# the twelfth pass's detailed route read a spread of 0.502 ns at ss on the
+# extraction of its result and a clk_core mean 0.078 ns later, which the next
+# round's offset trims follow.
+# The regions and the offset groups are judged on the same extraction at the
+# start of each round, so a trim is judged with the region cells of the rounds
+# before. The north-east and south-east branches hang on the clock entry net
+# beside the group roots, and a trim there takes a root's large input off that
+# net: in a trial from the eleventh pass's detailed route, with the region cells
+# of the first round only, four trims made the entry net's edge 0.14 ns where it
+# had been 0.27 ns at ss, and the north-east region's clkbuf_2 balance cell on it
+# moved 0.15 ns earlier, to a spread of 0.632 ns; a later round's region check
+# sees that move and gives the region its cell
 proc tree_clock_pins {inst} {
     set pins {}
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
@@ -415,7 +423,7 @@ proc insert_behind {driver name} {
     return $inst
 }
 set region_cells {}
-if {[file tail $stage] eq "6_eco"} {
+if {[file tail $stage] ne "6_eco4"} {
     set arrivals {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         if {$clock ni {clk_core clk_cfg}} {
@@ -446,9 +454,13 @@ if {[file tail $stage] eq "6_eco"} {
         set early [tcl::mathfunc::min {*}$times]
         set late [tcl::mathfunc::max {*}$times]
         set behind [expr {$latest - $early > 0.55e-9 && $latest - $late > 0.20e-9}]
+        set placed [expr {[$block findInst ${region}_routed_skew] ne "NULL"}]
         utl::report [format "region %s: %d registers, %.3f to %.3f ns at ss, latest register %.3f ns%s" \
             $region [llength $times] [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {$latest * 1e9}] \
-            [expr {$behind ? ", a clkbuf_16 behind [$region_root getName]" : ", left"}]]
+            [expr {$placed ? ", has its cell" : ($behind ? ", a clkbuf_16 behind [$region_root getName]" : ", left")}]]
+        if {$placed} {
+            continue
+        }
         if {$behind} {
             lappend region_cells $region_root ${region}_routed_skew
         }
@@ -475,7 +487,7 @@ foreach {name root pins plan} $offset_groups offset $offsets {
         set present_delay [dict get $table $present]
     }
     set action "left"
-    if {abs($error) > 0.10e-9 && [file tail $stage] ne "6_eco4" && ![llength $region_cells]} {
+    if {abs($error) > 0.10e-9 && [file tail $stage] ne "6_eco4"} {
         set need [expr {$present_delay + $error}]
         set chosen $present
         set best [expr {abs($error)}]
@@ -489,8 +501,6 @@ foreach {name root pins plan} $offset_groups offset $offsets {
             lappend trims $name $root $chosen
             set action [expr {$present eq "" ? "$chosen in front of [$root getName]" : "${name}_entry_trim sized from $present to $chosen"}]
         }
-    } elseif {abs($error) > 0.10e-9 && [llength $region_cells]} {
-        set action "left for the next round, which measures it after the region cells"
     }
     utl::report [format "offset group %s: %d pins, mean offset %.3f ns at ss against the plan %.2f ns, trim %s, %s" \
         $name [llength $pins] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
