@@ -71,7 +71,7 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - One planned figure per offset cannot hold at every corner within 0.2 ns, because buffer delays scale.
      - Each offset is planned at ss, tt and ff and checked at each.
-     - clock report at ss, tt and ff (second pass, extracted at ss and ff): the advance offset meets its plan at tt only and the ram offset at no corner; on the final layout of the sixth pass, extracted at each corner, the advance offset meets its plan at ss, tt and ff and the ram offset at ff only (gain0's clk0 at ss and tt); on that of the eighth pass the advance offset meets its plan at every corner and the ram offset at tt and ff and at ss for 13 of 14 pins (cap_obs1's clk1 0.285 ns against at least 0.30 ns), which was listed in signoff/pending; on that of the twelfth pass, after the routed offset trim, both offsets meet their plans at ss, tt and ff (ram 0.410 to 0.673 ns at ss, advance 0.764 to 0.884 ns)
+     - clock report at ss, tt and ff (second pass, extracted at ss and ff): the advance offset meets its plan at tt only and the ram offset at no corner; on the final layout of the sixth pass, extracted at each corner, the advance offset meets its plan at ss, tt and ff and the ram offset at ff only (gain0's clk0 at ss and tt); on that of the eighth pass the advance offset meets its plan at every corner and the ram offset at tt and ff and at ss for 13 of 14 pins (cap_obs1's clk1 0.285 ns against at least 0.30 ns), which was listed in signoff/pending; on that of the twelfth pass, after the routed offset trim, both offsets meet their plans at ss, tt and ff (ram 0.410 to 0.673 ns at ss, advance 0.764 to 0.884 ns); on that of the fourteenth pass (release 1.0, commit bc98595), with the routed entry trims between the clock entry net and each group root, both meet their plans at ss, tt and ff (ram 0.459 to 0.669 / 0.283 to 0.375 / 0.202 to 0.262 ns, advance 0.786 to 0.905 / 0.464 to 0.530 / 0.331 to 0.371 ns)
    * - R12
      - medium
      - A core sized on the synthesized netlist starts near 46 to 47%, because taps and scan flip-flops are left out.

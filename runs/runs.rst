@@ -50,4 +50,7 @@ clocks.
    eleventh pass       sign-off    +0.08      0.00        0.03 (ff)   0         0    2.84 mm2 48%  eleventh-pass.rst
    routed offset trim  eco round   n/a        n/a         n/a         n/a       n/a  n/a           eleventh-pass.rst
    twelfth pass        sign-off    +0.09      0.00        0.04 (ff)   0         0    2.84 mm2 48%  twelfth-pass.rst
+   entry trim trial    final       n/a        n/a         n/a         0         n/a  n/a           thirteenth-pass.rst
+   thirteenth pass     final       n/a        n/a         n/a         0         n/a  n/a           thirteenth-pass.rst
+   fourteenth pass     sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  fourteenth-pass.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================
