@@ -148,9 +148,10 @@ database.
 `.ci/run` calls it.
 A run of `.ci/run` with an empty HOME on a clean clone of commit bc98595
 took 20.2 minutes on this machine, at a lower priority while the fourteenth
-pass shared it (16.9 minutes alone on commit 102a28b): 2.0 of them in global
-placement, which places by wirelength only
-([runs/global-placement.rst](runs/global-placement.rst)), and 12.9 in
+pass shared it.
+On a clean clone of commit 1363e2f it took 18.8 minutes alone: 1.7 of them in
+global placement, which places by wirelength only
+([runs/global-placement.rst](runs/global-placement.rst)), and 12.0 in
 placement, whose repair sees the calibrated wire estimate and inserts about
 14,600 slew buffers.
 Its placed timing with ideal clocks was WNS -0.30 ns at ss.
