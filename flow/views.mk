@@ -27,10 +27,23 @@ $(VIEWS)/tributary.gds $(VIEWS)/tributary.v $(VIEWS)/tributary_supplies.v: $(VIE
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/tributary.lef: $(FINAL)/tributary.odb flow/views.tcl
+# the abstract leaves the pll keep-out open and each pin reachable, and its check
+# holds every shape of the database under an obstruction or pin of its layer
+$(VIEWS)/tributary.lef: $(FINAL)/tributary.odb flow/abstract.py scripts/check_abstract.py
 	@mkdir -p $(@D) $(VIEWS_WORK)
-	VIEW=abstract DATABASE=$< VIEWS_DIR=$(@D) $(call views_timed,abstract) \
-		$(OPENROAD) -log $(VIEWS_WORK)/abstract.log flow/views.tcl
+	DATABASE=$< VIEWS_DIR=$(@D) $(call views_timed,abstract) \
+		$(OPENROAD_PYTHON) flow/abstract.py > $(VIEWS_WORK)/abstract.log 2>&1
+	$(call views_timed,abstract check) $(OPENROAD_PYTHON) scripts/check_abstract.py $@ $< \
+		> $(VIEWS_WORK)/abstract_check.log 2>&1 || { cat $(VIEWS_WORK)/abstract_check.log; rm -f $@; exit 1; }
+	grep -v "^\[" $(VIEWS_WORK)/abstract_check.log
+
+# the abstract in a chip of its own, routed to the block and a stand-in for the pll;
+# not part of the sign-off
+.PHONY: abstract-trial
+abstract-trial: $(VIEWS)/tributary.lef scripts/abstract_trial.tcl tests/cases/pll_standin.lef tests/cases/abstract_trial_chip.v
+	@mkdir -p build/abstract_trial
+	TECH_LEF=$(TECH_LEF) ABSTRACT=$< OUT=build/abstract_trial \
+		$(OPENROAD) -log build/abstract_trial/trial.log scripts/abstract_trial.tcl
 
 $(VIEWS)/pins.rst: $(FINAL)/tributary.odb scripts/pin_table.py
 	@mkdir -p $(@D)

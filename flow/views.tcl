@@ -1,11 +1,6 @@
 read_db $::env(DATABASE)
 set views $::env(VIEWS_DIR)
 
-# abstract
-if {$::env(VIEW) eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $views/tributary.lef
-}
-
 # timing model and parasitics of one corner
 # a session holds one corner only, because with several loaded the fast model takes the
 # slow clock-to-output and hides hold misses at the chip

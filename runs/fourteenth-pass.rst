@@ -53,10 +53,12 @@ Verdict
   ``farrow.rail[0].cube[5]_reg``, 5.7 ps). The twelfth pass had +0.089 ns
   here. The region cells and trims moved the clk_core registers' arrivals,
   and the fourth round's repair ended with that much left. Setup is
-  +2.56 ns at tt and +3.56 ns at ff. Hold is +0.285 ns at ss, +0.103 ns at
-  tt and +0.031 ns at ff (``predistorter.tap[1].partial_ii[6]`` to a scan
-  input of the same tap). Recovery is +6.41 ns at ss, removal +0.080 ns at
-  ff. Shift mode: setup +4.32 ns at ss.
+  +2.56 ns at tt and +3.56 ns at ff. Hold in func is +0.265 ns at ss,
+  +0.103 ns at tt and +0.031 ns at ff (``predistorter.tap[1].partial_ii[6]``
+  to a scan input of the same tap). Recovery is +6.41 ns at ss, removal
+  +0.080 ns at ff. Shift mode: setup +4.32 / +8.11 / +9.91 ns and hold
+  +0.285 / +0.103 / +0.031 ns at ss / tt / ff. An earlier text of this record
+  gave the shift mode's +0.285 ns as the hold figure at ss.
 - Routing: 0 of 105,210 signal nets open, 0 router violations, nothing
   above met4. Antenna: no net.
 - lvs compared 429,455 instances, 105,291 nets and 201 ports, with the

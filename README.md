@@ -103,8 +103,8 @@ Targets against results
 | final netlist against the RTL | every register's next state | 7 of 7 items; 448 of 24,836 compare points rest on 20,000 random cycles, not a full proof | met | fourteenth pass |
 | clock-domain crossings | every crossing synchronized or qualified | 12 of 12 items | met | fourteenth pass |
 | placed setup at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | WNS no worse than -0.61 ns at placement | WNS -0.30 ns with ideal clocks | met | eighth pass |
-| setup, extracted | WNS 0 at every corner | +0.006 ns at ss (farrow.mu[11] to farrow.rail[0].cube[5]), +2.56 ns at tt, +3.56 ns at ff; shift mode +4.32 ns at ss | met | fourteenth pass |
-| hold, extracted | WNS 0 at every corner | +0.285 ns at ss, +0.103 ns at tt, +0.031 ns at ff | met | fourteenth pass |
+| setup, extracted | WNS 0 at every corner | func +0.006 ns at ss (farrow.mu[11] to farrow.rail[0].cube[5]), +2.56 ns at tt, +3.56 ns at ff; shift +4.32 / +8.11 / +9.91 ns | met | fourteenth pass |
+| hold, extracted | WNS 0 at every corner | func +0.265 ns at ss, +0.103 ns at tt, +0.031 ns at ff; shift +0.285 / +0.103 / +0.031 ns | met | fourteenth pass |
 | recovery and removal | WNS 0 | met (6.41 ns of recovery slack at ss, removal +0.080 ns at ff) | met | fourteenth pass |
 | starting utilization | reported since the outline was frozen (45% planned) | 45.02% | met | fourteenth pass |
 | outline | frozen at 3029.88 x 2019.92 um (3:2) | die 3029.88 x 2019.92 um, core 2992.76 x 1982.88 um, from the floorplan stage as given | met | fourteenth pass |
@@ -180,7 +180,7 @@ build/views/, none of which is committed:
 | view | file | made by |
 |---|---|---|
 | layout | tributary.gds | copy of the final stage's stream-out |
-| abstract | tributary.lef | OpenROAD write_abstract_lef |
+| abstract | tributary.lef | flow/abstract.py: obstructions over the die less the PLL keep-out, clear beside each pin, checked by scripts/check_abstract.py |
 | timing models, func mode | tributary_ss.lib, tributary_tt.lib, tributary_ff.lib | OpenROAD write_timing_model, one session a corner |
 | parasitics | tributary_ss.spef, tributary_tt.spef, tributary_ff.spef | OpenRCX with the kit's max, nom and min rules |
 | netlists | tributary.v, tributary_supplies.v | the final stage |
@@ -195,7 +195,8 @@ run and commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make views`, `make clock-report`,
-`make early`, `make check-floorplan`, `make four-state`, `make vectors`
+`make early`, `make check-floorplan`, `make four-state`, `make vectors`, `make abstract-trial`
+(the abstract routed in a small chip with a stand-in for the PLL, outside CI)
 (regenerates tests/cases from the model), `make model-check`.
 Each flow stage saves a database under build/flow/ and is redone only when
 the content of its inputs changes.
