@@ -107,3 +107,53 @@ Bench runs are named by their ``+test`` argument.
      - The SRAM output-hold check used a typical 1 ns window at every corner, which leaves 0.1 ns at ff.
      - The window is scaled by corner and reduced by derates, hold uncertainty and flip-flop hold, about 0.45 ns at ff.
      - clock report at ss, tt and ff (clock tree 1: margin 0.21 ns at ff; second pass: 0.40 ns at ff)
+
+
+Release 1.1
+-----------
+
+The text of the DAC word format select (CONTROL.OFFSET_BINARY) was reviewed
+before its RTL patch by working cases through it cycle by cycle.
+E is the retimed epoch, the epoch-load copy is taken at E+2 and, at 3:4
+with START_PHASE = 0, the first marked sample at E+28.
+Bench runs are those of the patched bench (``eco/bench.patch``).
+
+.. list-table:: Review findings, release 1.1
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - With offset binary in use, rst_core_n clears the bit and the port goes to 0x0000, which an offset-binary DAC reads as negative full scale, and the first epoch after release can come before software writes CONTROL again.
+     - None in the block: the bit must reset to 0 so that a reset block behaves as release 1.0, and a format copy that kept its value through rst_core_n would need a flip-flop without reset, which the four-state reset check forbids. STATUS.FORMAT (F6) shows the format in use, and the integration notes require the DAC output to be held disabled from rst_core_n until STATUS.FORMAT reads 1.
+     - bench ``reset_core``: offset binary in use, rst_core_n in traffic, 0x0000 during and after reset, two's complement until the first marked sample after CONTROL is written again
+   * - F2
+     - medium
+     - The first text said the port holds 0x0000 after a core reset until an offset-binary epoch, which contradicts the unmute at the next epoch in two's complement when the bit is never written again.
+     - The text says that the port carries two's complement words (0x0000 while muted) until then.
+     - bench ``reset_core`` (same sequence)
+   * - F3
+     - medium
+     - The bench's latency measurement takes the first non-zero port word, which is the muted 0x2000 in offset binary, so it measures about 0 after a fault or 28 after a core reset.
+     - The latency is defined on the sample's value, with bit 13 inverted back for offset-binary words, and the bench decodes the port word by the format in use.
+     - ``FIGURE epoch_latency_cycles`` 30 in ``reset_chip`` and ``reset_core`` with offset binary in use
+   * - F4
+     - low
+     - Epoch loads can come 8 cycles apart, so a later load changes the copy before the earlier epoch's marked sample reaches the port, 26 cycles after its load.
+     - The text states that with epochs less than 28 cycles apart the later load decides the earlier epoch's format too; epochs are a code period apart in use.
+     - bench ``reset_chip``: a second flagged chip three chips after the first (epochs 24 cycles apart), the second load taking the bit; the port stays offset binary through the first epoch's marked sample and STATUS.FORMAT reads 1 between the marks
+   * - F5
+     - low
+     - A chip FIFO fault that mutes the port at the marked edge left open whether the copy is taken at that edge.
+     - The copy is taken at every edge that loads a marked sample, muted or not.
+     - bench ``reset_chip``: rst_chip_n timed so that the mute starts exactly at the marked edge of an epoch that switched to offset binary; 0x2000 from that edge and STATUS.FORMAT 1 during the mute
+   * - F6
+     - low
+     - No register shows the format in use, so software cannot tell when the port switches, and CONTROL reads the written value an epoch early.
+     - STATUS bit 14 FORMAT reads the output stage's copy and changes at the same edge as the port.
+     - bench: STATUS.FORMAT compared wherever STATUS is read, and read before and after each switch in ``start_phase``, ``reset_chip`` and ``reset_core`` (0 after rst_core_n, unchanged by the other resets in ``reset_cfg``, ``reset_obs`` and ``reset_chip``)

@@ -100,7 +100,7 @@ Registers
    address      name            access  reset         function
    ===========  ==============  ======  ============  ===============================================================
    0x0000       ID              RO      0x54524942    block identifier
-   0x0004       CONTROL         RW      0x00000000    bit 0 DPD_ENABLE, bit 1 BANK; both take effect at the next epoch
+   0x0004       CONTROL         RW      0x00000000    bit 0 DPD_ENABLE, bit 1 BANK, bit 2 OFFSET_BINARY (release 1.1); each takes effect at the next epoch
    0x0008       STATUS          W1C/RO  0x00000000    sticky faults and state, see below
    0x000C       RATIO           RW      0xC0000000    accumulator step (0.32), takes effect at the next epoch
    0x0010       START_PHASE     RW      0x00000000    accumulator value loaded at each epoch
@@ -133,6 +133,7 @@ Registers
    11   LMS_BUSY        RO      1 during a pass
    12   CAPTURE_DONE    W1C     a capture completed
    13   LMS_DONE        W1C     a pass completed
+   14   FORMAT          RO      1 while the DAC port carries offset-binary words (release 1.1)
    ===  ==============  ======  ==========================================================
 
 A sticky bit that is set in the same cycle as its clearing write stays set.
@@ -140,6 +141,44 @@ After rst_core_n every sticky bit reads 0 until an event after the release
 sets it; an event that the reset interrupts is not reported.
 The phase table resets to 0 in both banks.
 The SRAMs keep their contents through every reset.
+
+
+DAC word format
+---------------
+
+From release 1.1, CONTROL.OFFSET_BINARY selects the format of the words on
+dac_i and dac_q.
+At reset, and while the format in use is 0, both ports carry 14-bit two's
+complement words as in release 1.0.
+While it is 1, they carry offset-binary words, which are the two's complement
+words with bit 13 inverted, so a muted port and a numerically zero sample
+read 0x2000 (mid-scale).
+The captures (CAP_TX and CAP_OBS) and the adaptation keep their two's
+complement samples in either format.
+
+Like DPD_ENABLE and BANK, the bit takes effect at the next epoch.
+The epoch load copies it, and the output stage takes that copy at every
+edge that loads a DAC sample carrying the epoch mark, muted or not.
+A format change is therefore seen first on the first marked sample of the
+epoch whose load took the new value, 28 cycles after the retimed epoch at
+3:4 with START_PHASE = 0, and every sample of an epoch has one format.
+STATUS.FORMAT changes at the same edge.
+A write of the bit in mid-traffic changes nothing at the port until then.
+With two epochs less than 28 cycles apart, the later load also decides the
+format of the earlier epoch's samples.
+The epoch latency (30 cycles) and the throughput (one sample per cycle) are
+the same in both formats, the latency being counted on the sample's value.
+
+rst_core_n clears CONTROL, the epoch-load copy and the output stage's copy.
+While clk_core logic is in reset the port holds 0x0000, and after release
+it carries two's complement words (0x0000 while muted) until the first
+marked sample of an epoch whose load took OFFSET_BINARY = 1.
+An offset-binary DAC reads 0x0000 as negative full scale, so the chip must
+keep the DAC output disabled from the assertion of rst_core_n until
+STATUS.FORMAT reads 1 again (integration notes).
+rst_cfg_n, rst_chip_n and rst_obs_n leave the bit and both copies unchanged.
+With the bit and both copies at 0, every port and register behaves exactly
+as in release 1.0.
 
 
 Concurrency
@@ -173,7 +212,7 @@ Resets
    reset       effect
    ==========  ========================================================================================================
    rst_core_n  Settings, phase table, status, crossing read sides, LMS and capture return to their reset state.
-               The DAC port holds zero, the SRAM chip selects go inactive at the next clk_core edge and the SRAM
+               The DAC port holds zero (0x0000, also with offset binary in use before the reset), the SRAM chip selects go inactive at the next clk_core edge and the SRAM
                contents are kept. AXI accesses complete with SLVERR. Both FIFOs are cleared. After release the
                mapper waits for an epoch.
    rst_cfg_n   The AXI slave drops its ready signals and any pending response within two clk_cfg edges and holds

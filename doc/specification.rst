@@ -360,6 +360,15 @@ pipeline within 36 advance steps.
 If an epoch follows a fault by fewer cycles than that, samples from before
 the fault can follow the first marked sample.
 
+From release 1.1 the output stage also holds the format in use.
+The epoch load copies CONTROL.OFFSET_BINARY beside DPD_ENABLE and BANK, and
+the output stage takes that copy at every edge at which y_mark is 1, whether
+the port is muted at that edge or not.
+The DAC register loads the muxed word with bit 13 inverted by the format's
+next value, so the first marked sample already carries the new format, and
+STATUS.FORMAT reads the output stage's copy.
+All three flip-flops are reset by rst_core_n.
+
 
 Latency
 -------

@@ -204,5 +204,64 @@ The content of each view is given in the integration notes (section
 A missing input fails its target, as does an OpenROAD session that stops
 or a timing model written without its SPEF, and the step then fails in
 ``make signoff``.
-The views are not checked against anything else, since the sign-off judges
-the database that they are written from.
+The abstract is checked when it is written (``scripts/check_abstract.py``):
+no obstruction or pin in the PLL keep-out, no pin under an obstruction,
+every pin at the die edge and every pin shape of the database in the
+abstract, and every cell, wire, via and supply shape of the final database
+under an obstruction or pin of its layer (cells by their outlines, on the
+layers of their masters and, for core cells, the wells).
+It failed on the abstract of release 1.0 (the keep-out obstructed on all
+eight layers and all 693 pin shapes under obstructions) and passed on the
+new one, both from the final database of release 1.0 (run record "Release
+1.0.1").
+The other views are not checked against anything else, since the sign-off
+judges the database that they are written from.
+
+
+Release 1.1 bench
+-----------------
+
+The change of release 1.1 is tested by the patched bench (``eco/bench.patch``)
+on the patched RTL, in the same twelve runs, with the sign-off configuration
+``signoff/tributary_eco.toml``; ``make ci`` runs it.
+The bench keeps its own copy of CONTROL.OFFSET_BINARY, taken from each
+write answered with OKAY, copies it at each epoch it drives and expects it at
+the port from that epoch's first marked sample.
+Every DAC comparison, the mute words and the latency measurement decode the
+port word by the format expected, and every STATUS read checks FORMAT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it adds
+     - review findings
+   * - axi
+     - CONTROL read-back of bits 2 to 0 with and without byte strobe 0, bits 31:3 read 0
+     -
+   * - start_phase
+     - switches in both directions in mid-traffic, written well before a load and just after one, STATUS.FORMAT read before and after each marked edge
+     - F6
+   * - phase_a
+     - the ratio and chip-gap faults with offset binary in use, 0x2000 while muted
+     - F3
+   * - reset_chip
+     - rst_chip_n with offset binary in use, a mute that starts exactly at a switching marked edge, and two epochs 24 cycles apart whose later load sets the bit
+     - F3, F4, F5, F6
+   * - reset_cfg, reset_obs
+     - CONTROL as the first access after the reset, unchanged, and the DAC stream unchanged in offset binary
+     - F6
+   * - reset_core
+     - rst_core_n with offset binary in use: 0x0000 during reset, two's complement after it, offset binary again from the first marked sample after CONTROL is written again
+     - F1, F2, F6
+   * - workload
+     - a capture with offset binary in use whose transmit slots still equal the model's two's complement samples
+     -
+
+Each of these checks failed on the released RTL, and each of the following
+copies of the patched RTL failed at least one of them: the format applied at
+the write, the epoch-load copy applied at once, FORMAT not wired to STATUS,
+STATUS showing the epoch-load copy, the copy taken only when the port is not
+muted, the copy not cleared by rst_core_n, the copy cleared by a chip fault,
+the format delayed with the epoch mark, and a capture of the port word.
