@@ -6,9 +6,10 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include eco/flow.mk
 
 # checks
-.PHONY: ci model-check prove-table-read vectors function-signoff four-state signoff clock-report
+.PHONY: ci model-check prove-table-read vectors function-signoff eco-function four-state signoff clock-report eco-views
 
 model-check:
 	python3 model/test_model.py
@@ -23,14 +24,27 @@ vectors:
 function-signoff:
 	signoff run signoff/tributary.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
+# the bench of release 1.1 on the patched sources
+eco-function: eco-sources
+	cd $(ECO)/src && python3 model/test_model.py
+	signoff run signoff/tributary_eco.toml --only lock,design,bench --out build/signoff/eco-function
+
 four-state: $(FLOW)/1_synth/tributary.v
 	python3 scripts/four_state_sim.py $<
 
-ci: model-check prove-table-read function-signoff place four-state check-floorplan early
+ci: model-check prove-table-read function-signoff eco-function place four-state check-floorplan early
 
 clock-report: $(FLOW)/5_repair/tributary.odb
 	python3 scripts/clock_report.py $< --floorplan $(FLOW)/2_floorplan/tributary.odb --report $(FLOW)/5_repair/clock_report.txt
 
-# the whole sign-off on the final layout, with the project's own checks
-signoff: final
-	RECORD=$(RECORD) scripts/run_signoff.sh $(FLOW) build/signoff/steps
+# hand-off views of the ECO's final layout
+eco-views:
+	$(MAKE) --no-print-directory views FINAL=$(ECO)/final VIEWS=$(ECO)/views VIEWS_WORK=$(ECO)/7_views
+
+# the whole sign-off on the final layouts of release 1.0.1 and of the ECO of
+# release 1.1, each with the project's own checks; one after the other, since
+# both runs write runs/signoff.csv with RECORD=1
+signoff: final eco-final
+	RECORD=$(RECORD) scripts/run_signoff.sh $(FLOW) build/signoff/steps; release_status=$$?; \
+	RECORD=$(RECORD) eco/run_signoff.sh $(FLOW) $(ECO) build/signoff/eco-steps; eco_status=$$?; \
+	test $$release_status -eq 0 -a $$eco_status -eq 0
