@@ -140,3 +140,8 @@ $(ECO)/final/tributary.gds: $(ECO)/final/gds.sha
 		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
 	$(call timed,gds.py) python3 flow/gds.py $@ $(@D)/tributary.def $(TECH_LEF)
+
+# layout picture with the ECO's cells marked (for the run record, not part of the sign-off)
+.PHONY: eco-image
+eco-image: $(ECO)/final/tributary.odb eco/image.py
+	STAGE_DIR=$(ECO)/final START=$(ECO_START) $(OPENROAD_PYTHON) eco/image.py

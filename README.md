@@ -28,7 +28,23 @@ Run records are in [runs/](runs/runs.rst).
 Status
 ------
 
-Closed: the block is signed off.
+Closed: release 1.0 and release 1.0.1 are signed off.
+Release 1.0.1 (commit b64ec13) changes only the hand-off views and notes of
+release 1.0: the abstract leaves the PLL keep-out open and each pin
+reachable, the pin table and the keep-out clearances come from its own
+database, and hold figures are named by mode.
+Its build, `make signoff RECORD=1` from an empty build folder in a clean
+clone of b64ec13, reproduced release 1.0's database, netlists, SDC and
+figures, and ended with SIGNOFF PASS and every project check passing; the
+release run on it gave SIGNOFF PASS (section "Release 1.0.1" below).
+
+Open: release 1.1, the DAC word format select (CONTROL bit 2,
+OFFSET_BINARY), made as an ECO on the routed database of release 1.0.1.
+Its patches, bench, review findings F1 to F6, scripts and sign-off
+configuration are in eco/ and signoff/tributary_eco.toml, and its bench
+passes in CI (section "Release 1.1" below); its layout is not yet signed
+off.
+
 The fourteenth pass, `make signoff RECORD=1` from an empty build folder in a
 clean clone of commit bc98595 with eight threads, ended with SIGNOFF PASS
 from the sign-off command at ``tributary`` in both modes (29 checks passed,
@@ -38,7 +54,6 @@ every project check on its final layout passed: the clock report with
 its offset table, scan shift, four-state reset, floorplan and scan, and the
 hand-off views ([runs/fourteenth-pass.rst](runs/fourteenth-pass.rst)).
 signoff/pending is empty.
-The release run on the same build passed (section "Release 1.0" below).
 
 What closed the last miss, the skew among the clk_core and clk_cfg
 registers without an offset at ss (0.624 ns on the twelfth pass, now
@@ -88,6 +103,50 @@ Every figure in this README that names the fourteenth pass, and the offset
 table, comes from that run.
 The figures named for the eighth pass and the first synthesis come from
 earlier runs; the table says which.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit b64ec13. It changes the abstract
+(flow/abstract.py, checked by scripts/check_abstract.py in the views step,
+and seen to fail on the abstract of release 1.0), the pin table in
+[doc/pins.rst](doc/pins.rst), the integration notes' section on the PLL
+keep-out and the hold figures by mode; no input of the flow changes.
+Its build was `make signoff RECORD=1` in a clean clone of b64ec13 with an
+empty build folder and eight threads: SIGNOFF PASS with 28 checks passed
+(lock not applicable in the clone's folder) and every project check
+passing, with the final database, DEF, netlists and SDC byte for byte
+those of release 1.0.
+`signoff run signoff/tributary.toml --release` on that build gave SIGNOFF
+PASS, 30 checks passed, lock and record among them
+([runs/release-1.0.1.rst](runs/release-1.0.1.rst)).
+`make abstract-trial` routes the abstract in a small chip with a stand-in
+for the PLL: 7 nets, 0 violations, where the abstract of release 1.0 stops
+in global routing (GRT-0116).
+
+Release 1.1
+-----------
+
+Release 1.1 adds CONTROL bit 2, OFFSET_BINARY: while it is 1, dac_i and
+dac_q carry offset-binary words (bit 13 inverted), and STATUS bit 14,
+FORMAT, shows the format in use ([doc/interface.rst](doc/interface.rst),
+section "DAC word format").
+It is made as an ECO on the routed database of release 1.0.1, so that the
+frozen design is unchanged and `make` still builds release 1.0.1:
+
+- eco/rtl.patch, eco/model.patch and eco/bench.patch change a copy of the
+  sources in build/eco/src/;
+- eco/flow.mk synthesizes the patched RTL, copies the changed registers'
+  fan-in cones into the 1.0.1 final database and removes what is left dead
+  (eco/compare.py, eco/patch.py), places only the new cells with every
+  released cell locked (eco/place.tcl), routes incrementally
+  (eco/route.tcl) and repairs on extracted parasitics (eco/repair.tcl);
+- signoff/tributary_eco.toml is its sign-off configuration, with a
+  `[frozen]` table on the 1.0.1 final database and goals on the cells
+  added, removed, resized and moved and the nets rerouted.
+
+State: the patched bench passes (18 of 18 items in CI); the ECO's layout
+has not yet been signed off from a clean clone.
 
 Targets against results
 -----------------------
@@ -139,7 +198,9 @@ Test command
 
 It runs the reference model's checks, the induction proof of the phase-table
 read exception (`make prove-table-read`), `signoff run signoff/tributary.toml
---only lock,design,bench,mutants,coverage`, the flow through placement (synthesis,
+--only lock,design,bench,mutants,coverage`, the patched sources of release
+1.1 with their model checks and `signoff run signoff/tributary_eco.toml
+--only lock,design,bench` (`make eco-function`), the flow through placement (synthesis,
 floorplan, power grid, global placement, scan stitching,
 reset trees, repair and legalization), the four-state reset simulation of the
 synthesized netlist, the floorplan and scan check
@@ -167,6 +228,10 @@ beside the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the clock report with its
 offset table, the floorplan check and the hand-off views
 (`scripts/run_signoff.sh`).
+It then builds the ECO of release 1.1 on that database (`make eco-final`)
+and runs `signoff run signoff/tributary_eco.toml` with the same project
+checks on the ECO's final layout and its views in build/eco/views/
+(`eco/run_signoff.sh`).
 The fourteenth pass took 115 minutes with eight threads in the flow to GDS
 from an empty build folder, 42 of them in routed repair, and 34 minutes in
 the sign-off step, whose drc check is the longest.
@@ -195,9 +260,9 @@ run and commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make views`, `make clock-report`,
-`make early`, `make check-floorplan`, `make four-state`, `make vectors`, `make abstract-trial`
-(the abstract routed in a small chip with a stand-in for the PLL, outside CI)
-(regenerates tests/cases from the model), `make model-check`.
+`make early`, `make check-floorplan`, `make four-state`, `make vectors`
+(regenerates tests/cases from the model), `make model-check`, `make abstract-trial`
+(the abstract routed in a small chip with a stand-in for the PLL, outside CI).
 Each flow stage saves a database under build/flow/ and is redone only when
 the content of its inputs changes.
 
@@ -215,4 +280,5 @@ The project needs these tools on the build machine:
 | Verilator | testbench and the sign-off's simulations |
 | Icarus Verilog | four-state reset simulation and scan shift simulation of netlists |
 | Python 3.11 with NumPy | reference model, vectors, checks |
+| GNU patch | applies the patches of release 1.1 to a copy of the sources |
 | sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros | cells and SRAM views |
