@@ -216,6 +216,11 @@ global placement, which places by wirelength only
 placement, whose repair sees the calibrated wire estimate and inserts about
 14,600 slew buffers.
 Its placed timing with ideal clocks was WNS -0.30 ns at ss.
+On a clean clone of commit 395db29, which adds `make eco-function` (the
+patched bench took 115 s of it), `.ci/run` passed in 40.8 minutes while the
+release 1.1 build shared the machine, 23.7 of them in placement, which took
+as long in the build beside it; its time alone on this machine was not
+measured.
 
 The full sign-off is a separate target, because it routes the whole block:
 
