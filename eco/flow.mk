@@ -4,7 +4,7 @@ ECO_RELEASED := $(FLOW)/1_synth/tributary.v
 ECO_PATCH_DIR ?= eco
 ECO_PATCHES := $(wildcard $(addprefix $(ECO_PATCH_DIR)/,rtl.patch model.patch bench.patch))
 
-.PHONY: eco-sources eco-synth eco-patch eco-place eco-route eco-repair eco-final
+.PHONY: eco-sources eco-synth eco-patch eco-place eco-route eco-repair eco-antenna eco-final
 
 eco-sources: $(ECO)/src/patched
 eco-synth: $(ECO)/1_synth/tributary.v
@@ -12,6 +12,7 @@ eco-patch: $(ECO)/2_patch/tributary.odb
 eco-place: $(ECO)/3_place/tributary.odb
 eco-route: $(ECO)/4_route/tributary.odb
 eco-repair: $(ECO)/5_repair/tributary.odb
+eco-antenna: $(ECO)/5_antenna/tributary.odb
 eco-final: $(ECO)/final/tributary.odb $(ECO)/final/tributary.gds
 
 # patched sources
@@ -111,8 +112,32 @@ $(ECO)/5_repair/tributary.odb: $(ECO)/5_repair/inputs.sha
 	$(call eco_route,$(@D)/shift.odb,$(@D)/changed_nets.txt)
 	cat $(@D)/drc.rpt
 
+# antennas on the repair's routes: diodes where check_antennas reports a pin, and their
+# nets routed again, at most three rounds; a clean repaired database passes unchanged
+ECO_ANTENNA_INPUTS := $(ECO)/5_repair/tributary.odb $(SRAM_LIB) flow/common.tcl eco/antenna.tcl eco/route.tcl
+
+$(ECO)/5_antenna/inputs.sha: FORCE $(ECO_ANTENNA_INPUTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_ANTENNA_INPUTS)
+
+$(ECO)/5_antenna/tributary.odb: $(ECO)/5_antenna/inputs.sha
+	rm -f $(@D)/time.txt $(@D)/drc.rpt $(@D)/antenna_*.odb $(@D)/changed_nets_*.txt
+	previous=$(ECO)/5_repair/tributary.odb; round=1; \
+	while true; do \
+		STAGE_DIR=$(@D) PREVIOUS=$$previous ROUND=$$round $(call timed,antenna.tcl $$round) \
+			$(OPENROAD) -log $(@D)/antenna_$$round.log eco/antenna.tcl || exit 1; \
+		if [ ! -s $(@D)/changed_nets_$$round.txt ]; then \
+			[ "$$previous" = $@ ] || cp $$previous $@; echo "antenna round $$round: none"; break; \
+		fi; \
+		[ $$round -le 3 ] || { echo "antennas remain after three rounds"; exit 1; }; \
+		{ $(call eco_route,$(@D)/antenna_$$round.odb,$(@D)/changed_nets_$$round.txt); } || exit 1; \
+		cat $(@D)/drc.rpt; \
+		previous=$@; round=$$((round + 1)); \
+	done
+	grep -q "^router violations \(0\|not run\)$$" $(@D)/drc.rpt 2>/dev/null || [ ! -f $(@D)/drc.rpt ]
+
 # final views, as for the release
-ECO_FINAL_INPUTS := $(ECO)/5_repair/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
+ECO_FINAL_INPUTS := $(ECO)/5_antenna/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
 
 $(ECO)/final/inputs.sha: FORCE $(ECO_FINAL_INPUTS)
 	@mkdir -p $(@D)
@@ -120,7 +145,7 @@ $(ECO)/final/inputs.sha: FORCE $(ECO_FINAL_INPUTS)
 
 $(ECO)/final/tributary.odb: $(ECO)/final/inputs.sha
 	rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) PREVIOUS=$(ECO)/5_repair/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) PREVIOUS=$(ECO)/5_antenna/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	cp $(SDC) $(@D)/tributary.sdc
 	STAGE_DIR=$(@D) $(call timed,route_image.py) $(OPENROAD_PYTHON) flow/route_image.py
 
