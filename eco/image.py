@@ -16,6 +16,7 @@ CONE = (200, 0, 200)
 REPAIR = (0, 120, 255)
 RESIZED = (255, 140, 0)
 REMOVED = (90, 90, 90)
+ANTENNA = (0, 170, 170)
 
 stage = os.environ["STAGE_DIR"]
 out = os.environ.get("OUT", f"{stage}/eco_cells.png")
@@ -90,7 +91,7 @@ def dot(x, y, radius, color):
     image[max(row - radius, 0):row + radius + 1, max(column - radius, 0):column + radius + 1] = color
 
 
-counts = {"flop": 0, "cone": 0, "repair": 0, "resized": 0, "removed": 0}
+counts = {"flop": 0, "cone": 0, "repair": 0, "antenna": 0, "resized": 0, "removed": 0}
 skip = ("sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap", "sky130_fd_sc_hd__tap")
 for name, (master, x, y) in start.items():
     if name not in final and not master.startswith(skip):
@@ -104,6 +105,9 @@ for name, (master, x, y) in final.items():
             ring(x, y, 14, FLOP, 3)
             dot(x, y, 3, FLOP)
             counts["flop"] += 1
+        elif "diode" in master or name.startswith("eco_antenna"):
+            ring(x, y, 8, ANTENNA)
+            counts["antenna"] += 1
         elif name.startswith("eco_"):
             ring(x, y, 8, CONE)
             counts["cone"] += 1
@@ -116,5 +120,5 @@ for name, (master, x, y) in final.items():
 
 write_png(out, image)
 print(f"{out}: new flip-flops {counts['flop']} (red), cone cells {counts['cone']} (magenta), "
-      f"repair cells {counts['repair']} (blue), released cells resized {counts['resized']} (orange), "
+      f"repair cells {counts['repair']} (blue), antenna cells {counts['antenna']} (cyan), released cells resized {counts['resized']} (orange), "
       f"cells removed {counts['removed']} (grey)")

@@ -54,4 +54,5 @@ clocks.
    thirteenth pass     final       n/a        n/a         n/a         0         n/a  n/a           thirteenth-pass.rst
    fourteenth pass     sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  fourteenth-pass.rst
    release 1.0.1       sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  release-1.0.1.rst
+   release 1.1 (ECO)   sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  release-1.1.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

@@ -17,3 +17,21 @@ tributary,setup_slack_ns,0.005657
 tributary,synth_cells,87189
 tributary,timed_endpoints,37292
 tributary,wire_length_um,4.22538e+06
+tributary-eco,bench_dac_samples_per_cycle,1
+tributary-eco,bench_epoch_latency_cycles,30
+tributary-eco,cell_area_um2,847258
+tributary-eco,core_area_um2,5.93428e+06
+tributary-eco,die_area_um2,6.12012e+06
+tributary-eco,die_aspect_ratio,1.5
+tributary-eco,epoch_latency_spread_cycles,0
+tributary-eco,excepted_endpoints,455
+tributary-eco,exceptions,14
+tributary-eco,hold_slack_ns,0.031355
+tributary-eco,max_delays_ns,12.218
+tributary-eco,multicycles,3
+tributary-eco,period_ns,12.218
+tributary-eco,power_mw,152.951
+tributary-eco,setup_slack_ns,0.005835
+tributary-eco,synth_cells,87079
+tributary-eco,timed_endpoints,37307
+tributary-eco,wire_length_um,4.23549e+06

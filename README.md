@@ -39,11 +39,16 @@ figures, and ended with SIGNOFF PASS and every project check passing; the
 release run on it gave SIGNOFF PASS (section "Release 1.0.1" below).
 
 Open: release 1.1, the DAC word format select (CONTROL bit 2,
-OFFSET_BINARY), made as an ECO on the routed database of release 1.0.1.
-Its patches, bench, review findings F1 to F6, scripts and sign-off
+OFFSET_BINARY), made as an ECO on the routed database of release 1.0.1, is
+not signed off.
+Its patches, bench, review findings F1 to F6, ECO stages and sign-off
 configuration are in eco/ and signoff/tributary_eco.toml, and its bench
-passes in CI (section "Release 1.1" below); its layout is not yet signed
-off.
+passes in CI.
+Its layout was built from a clean clone (commit 395db29, with the antenna
+stage of a884501 added to the same build), and the checks that ran on it
+passed: every check of the ECO configuration passed, drc in a run of its
+own, but no single run gave SIGNOFF PASS and no release run was made (section "Release 1.1" below, run record
+[runs/release-1.1.rst](runs/release-1.1.rst)).
 
 The fourteenth pass, `make signoff RECORD=1` from an empty build folder in a
 clean clone of commit bc98595 with eight threads, ended with SIGNOFF PASS
@@ -140,13 +145,33 @@ frozen design is unchanged and `make` still builds release 1.0.1:
   fan-in cones into the 1.0.1 final database and removes what is left dead
   (eco/compare.py, eco/patch.py), places only the new cells with every
   released cell locked (eco/place.tcl), routes incrementally
-  (eco/route.tcl) and repairs on extracted parasitics (eco/repair.tcl);
+  (eco/route.tcl), repairs on extracted parasitics (eco/repair.tcl) and
+  mends the antennas of the repair's own routes (eco/antenna.tcl);
 - signoff/tributary_eco.toml is its sign-off configuration, with a
   `[frozen]` table on the 1.0.1 final database and goals on the cells
   added, removed, resized and moved and the nets rerouted.
 
-State: the patched bench passes (18 of 18 items in CI); the ECO's layout
-has not yet been signed off from a clean clone.
+State (run record "Release 1.1"): the build of commit 395db29 with the
+antenna stage of a884501 gave an ECO of 36 cone cells, 46 removed cells,
+51 repair buffers and 5 antenna diodes, with every released cell at its
+place (frozen 6 of 6 passed) and setup at ss still +0.01 ns on clk_core in
+the flow's final report.
+Frozen figures: 87 cells added, 46 removed, 2 resized, 0 moved, 372 nets
+rerouted, within every goal; setup at ss +0.005835 ns (release 1.0.1
++0.005657 ns), hold +0.031355 ns at ff, clock report 0 misses (skew
+0.565 / 0.366 / 0.272 ns, insertion 3.489 ns).
+On that layout, scan shift (9 chains, 7,459 flip-flops), the four-state
+reset check, the clock report, the floorplan check and the views with the
+abstract check passed.
+The ECO configuration passed every check in two runs, all but drc with
+`--record` and drc alone (4,281 s); the clean clone's own sign-off of
+both configurations had been cut off with the session's processes, the
+1.0.1 configuration during drc, after every other check had passed.
+The release run of the 1.0.1 configuration on the same build passed
+(SIGNOFF PASS, 30 passed, record 20 of 20).
+Open: one run of the ECO configuration with SIGNOFF PASS, its release run
+(`--release`), and a `make signoff RECORD=1` of one commit from a clean
+clone that runs to its end.
 
 Targets against results
 -----------------------
