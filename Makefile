@@ -42,9 +42,21 @@ eco-views:
 	$(MAKE) --no-print-directory views FINAL=$(ECO)/final VIEWS=$(ECO)/views VIEWS_WORK=$(ECO)/7_views
 
 # the whole sign-off on the final layouts of release 1.0.1 and of the ECO of
-# release 1.1, each with the project's own checks; one after the other, since
-# both runs write runs/signoff.csv with RECORD=1
-signoff: final eco-final
-	RECORD=$(RECORD) scripts/run_signoff.sh $(FLOW) build/signoff/steps; release_status=$$?; \
-	RECORD=$(RECORD) eco/run_signoff.sh $(FLOW) $(ECO) build/signoff/eco-steps; eco_status=$$?; \
-	test $$release_status -eq 0 -a $$eco_status -eq 0
+# release 1.1, each with the project's own checks. Release 1.0.1's sign-off
+# starts once its final layout exists and runs beside the ECO's build, whose
+# sign-off follows; both go on when the other fails (make -k), and the target
+# fails if either does. With RECORD=1 each run writes its own rows of
+# runs/signoff.csv at its end; the ECO's run starts an ECO build (over an hour)
+# after the other, and the last step checks that the file holds each run's
+# figures as the run printed them.
+.PHONY: signoff-release signoff-eco
+signoff: final
+	$(MAKE) --no-print-directory -j2 -k signoff-release signoff-eco
+	if [ "$(RECORD)" = 1 ]; then python3 scripts/check_record.py runs/signoff.csv \
+		tributary=build/signoff/steps/signoff.log tributary-eco=build/signoff/eco-steps/signoff.log; fi
+
+signoff-release: final
+	RECORD=$(RECORD) scripts/run_signoff.sh $(FLOW) build/signoff/steps
+
+signoff-eco: eco-final
+	RECORD=$(RECORD) eco/run_signoff.sh $(FLOW) $(ECO) build/signoff/eco-steps

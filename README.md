@@ -258,16 +258,21 @@ beside the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the clock report with its
 offset table, the floorplan check and the hand-off views
 (`scripts/run_signoff.sh`).
-It then builds the ECO of release 1.1 on that database (`make eco-final`)
-and runs `signoff run signoff/tributary_eco.toml` with the same project
-checks on the ECO's final layout and its views in build/eco/views/
-(`eco/run_signoff.sh`).
+Beside that sign-off it builds the ECO of release 1.1 on the same database
+(`make eco-final`), and then runs `signoff run signoff/tributary_eco.toml`
+with the same project checks on the ECO's final layout and its views in
+build/eco/views/ (`eco/run_signoff.sh`).
+The two sign-offs go side by side (`make -j2 -k` on the targets
+`signoff-release` and `signoff-eco`), each runs to its end when the other
+fails, and `make signoff` fails if either does.
 The fourteenth pass took 115 minutes with eight threads in the flow to GDS
 from an empty build folder, 42 of them in routed repair, and 34 minutes in
 the sign-off step, whose drc check is the longest.
 `make signoff RECORD=1` also writes the run's main figures to
 runs/signoff.csv, which the sign-off's record check compares later runs
-with.
+with; since both runs write that file at their ends, the last step
+(`scripts/check_record.py`) checks that it holds each run's figures as the
+run printed them, and fails on a row that is missing or differs.
 
 `make views` writes the hand-off views from the final database into
 build/views/, none of which is committed:
