@@ -8,43 +8,33 @@ It is made as an ECO on the routed database of release 1.0.1: the frozen
 design is unchanged, ``eco/`` holds the RTL, model and bench patches, and
 ``eco/flow.mk`` turns the 1.0.1 final database into the ECO's.
 
-This record is of an unfinished release run: release 1.1 is not signed
-off.
-The run was ``make signoff RECORD=1`` in a clean clone of commit 395db29,
-eight threads, from an empty build folder, started at 00:32.
-It built release 1.0.1's database (flow to GDS 00:32 to 04:21) and the ECO
-(04:21 to 05:19), whose final layout had one antenna violation (below),
-and its recipe started the 1.0.1 sign-off script at 05:19.
-The recipe's shell was then held stopped so that it would not start the
-ECO's sign-off on that layout.
-The antenna stage came in commit a884501, which the clone took with
-``git pull``; ``make eco-final`` then ran the new stage and the final stage
-on the same build (05:38 to 06:00).
-No stage before it was redone: their inputs' content had not changed.
-The recipe's second command,
-``RECORD=1 eco/run_signoff.sh build/flow build/eco build/signoff/eco-steps``,
-was started by hand at 06:00 beside the 1.0.1 sign-off.
-Started outside make, it lacked make's exported variables, and its clock
-report step failed at once on them (``MISS SRAM_LIB is not set``, ``MISS
-SDC is not set``, ``MISS FLOW_DIR is not set``, no Liberty file for ss and
-ff).
+The release run is ``make signoff RECORD=1`` in a clean clone of commit
+7e6ca23 with an empty build folder and eight threads, started at 09:37 on
+the machine described below.
+It built release 1.0.1's database (09:37 to 13:25), ran release 1.0.1's
+sign-off with the project's checks (13:25 to 14:34) beside the ECO's build
+(13:25 to 14:19), and then the ECO's sign-off with the project's checks
+(from 14:19).
+Both configurations gave SIGNOFF PASS and every project check on both
+final layouts passed; the run ended at 15:57 with exit status 0, and the
+runs/signoff.csv that it wrote equals the committed one.
 
-At 06:51 every process of the session's shell was ended, among them the
-1.0.1 sign-off in its drc check, the ECO's sign-off, a record run of the
-ECO configuration and the clock report started again under make.
-What had finished by then is given below as it stands; what had not is
-listed as not run.
-After that, the ECO configuration was run again on the same build from a
-checkout of a884501 beside the lock, split in two: every check but drc
-with ``--record``, and drc alone; and the ECO's clock report and views were
-made under make in the clone.
+The release runs, ``signoff run signoff/tributary.toml --release`` and
+``signoff run signoff/tributary_eco.toml --release``, ran from a checkout
+of 7e6ca23 beside the lock, on the build of an earlier clean clone (of
+395db29, with the antenna stage of a884501 run on the same build; its
+history is in "Earlier build" below), while the release run was going on.
+Both gave SIGNOFF PASS.
+That build's final databases, DEFs, netlists and SDCs are byte for byte
+those of the release run, for release 1.0.1 and for the ECO, and so is the
+ECO's synthesized netlist; the two GDS files differ only in the dates of
+their library and structure headers (a hash of each with those dates
+zeroed is the same for both builds).
 
-The machine of this run was a new one (Debian 13, OpenROAD 26Q2, Yosys
-0.69, KLayout 0.30.8), and its stages ran about 1.5 to 2 times longer
-than on the machine of release 1.0.1 (placement 1,427 s, detailed routing
-2,539 s); the layout picture of the 1.0.1 build is byte for byte that of
-the fourteenth pass, and the figures of the release run on it equal
-runs/signoff.csv.
+The machine is the one of release 1.0.1's second build (Debian 13,
+OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8), on which stages run about 1.5
+to 2 times longer than on the machine of release 1.0 (placement 1,456 s,
+detailed routing 2,212 s in the release run).
 
 
 The change
@@ -88,18 +78,18 @@ scan chain where it adds the least wire:
 Stages
 ------
 
-.. table:: ECO stages (clean clone, eight threads)
+.. table:: ECO stages (release run, eight threads)
 
    ==========  =======  ==============================================================================
    stage       time     result
    ==========  =======  ==============================================================================
-   synthesis   192 s    87,086 cells
-   patch       308 s    4 registers changed, 3 added; 36 cells added, 46 removed, 121 nets changed
-   placement   88 s     36 cells placed with every other cell locked; 3,402 decap and fill cells out
-   route       794 s    121 nets and the 10 clock trunks routed again; 0 router, 4 antenna violations
-   repair      1,727 s  4 diodes; 51 buffers in 34 nets, 24 cells resized, 2 released cells sized back
-   antenna     855 s    1 diode (net18024), its net and the trunks routed again; 0 router, 0 antenna
-   final       298 s    extraction, reports, layout picture and GDS
+   synthesis   160 s    87,086 cells
+   patch       191 s    4 registers changed, 3 added; 36 cells added, 46 removed, 121 nets changed
+   placement   61 s     36 cells placed with every other cell locked; 3,402 decap and fill cells out
+   route       603 s    121 nets and the 10 clock trunks routed again; 0 router, 4 antenna violations
+   repair      1,226 s  4 diodes; 51 buffers in 34 nets, 24 cells resized, 2 released cells sized back
+   antenna     698 s    1 diode (net18024), its net and the trunks routed again; 0 router, 0 antenna
+   final       285 s    extraction, reports, layout picture and GDS
    ==========  =======  ==============================================================================
 
 Routed, before repair, the new cones missed setup at ss by up to 2.11 ns
@@ -135,7 +125,8 @@ registers and the output stage are.
 What failed on the way
 ----------------------
 
-In this run, the ECO's final layout of commit 395db29 broke the antenna
+In the earlier build (below), the ECO's final layout of commit 395db29
+broke the antenna
 rule on one net, which the repair stage's buffers had made and its last
 incremental route had routed.
 The flow's check after that route counted it (``antenna violations 1``),
@@ -187,90 +178,157 @@ The figures of the final layout are in the table of the sign-off section.
 Sign-off
 --------
 
-The ECO configuration was run on the final layout from a checkout of
-a884501 beside the lock, with every check but drc and ``--record`` in one
-run and drc alone in another (started 06:52).
+Release 1.0.1's configuration in the release run (``make signoff
+RECORD=1``, step ``signoff`` of ``scripts/run_signoff.sh``), 13:25 to
+14:34:
 
 .. code-block:: text
 
-   PASS  lock         1 of 1 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  bench        18 of 18 items passed, 116 s
-   PASS  structure    7 of 7 items passed, 118 s
-   PASS  mutants      2 of 2 items passed, 302 s
-   PASS  grid         7 of 7 items passed, 345 s
-   PASS  equiv        6 of 6 items passed, 359 s
-   PASS  coverage     3 of 3 items passed, 364 s
-   PASS  macros       7 of 7 items passed, 426 s
-   PASS  antenna      1 of 1 items passed, 467 s
-   PASS  parasitics   3 of 3 items passed, 480 s
-   PASS  crossings    12 of 12 items passed, 481 s
-   PASS  electrical   19 of 19 items passed, 483 s
-   PASS  slack        48 of 48 items passed, 492 s
-   PASS  corners      12 of 12 items passed, 535 s
-   PASS  placement    4 of 4 items passed, 711 s
-   PASS  frozen       6 of 6 items passed, 724 s
-   PASS  clocks       28 of 28 items passed, 725 s
-   PASS  constrained  19 of 19 items passed, 725 s
-   PASS  exceptions   3 of 3 items passed, 725 s
-   PASS  sdc          25 of 25 items passed, 727 s
-   PASS  gatesim      24 of 24 items passed, 765 s
-   PASS  routing      6 of 6 items passed, 912 s
-   PASS  power        6 of 6 items passed, 965 s
-   PASS  ir           2 of 2 items passed, 1268 s
-   PASS  rtl          7 of 7 items passed, 1471 s
-   PASS  lvs          10 of 10 items passed, 2218 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        12 of 12 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 70 s
+   PASS  crossings    12 of 12 items passed, 158 s
+   PASS  antenna      1 of 1 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  slack        48 of 48 items passed, 387 s
+   PASS  gatesim      24 of 24 items passed, 605 s
+   PASS  clocks       28 of 28 items passed, 611 s
+   PASS  routing      6 of 6 items passed, 741 s
+   PASS  ir           2 of 2 items passed, 999 s
+   PASS  rtl          7 of 7 items passed, 1133 s
+   PASS  lvs          10 of 10 items passed, 1636 s
+   PASS  drc          3 of 3 items passed, 4082 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PARTIAL tributary-eco (not signed off): 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc
-   (drc, run alone)
-   PASS  drc          3 of 3 items passed, 4281 s
-   SIGNOFF PARTIAL tributary-eco (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tributary: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   (lines of the other passing checks left out: size, structure, mutants,
+   coverage, parasitics, electrical, grid, placement, macros, corners,
+   constrained, exceptions, sdc, power, goals)
 
-Between the two runs every check of the ECO configuration passed, drc in
-4,281 s, but no single run gave SIGNOFF PASS and no ``--release`` run of
-the ECO configuration was made, so release 1.1 is not signed off.
-The figures that the first run wrote with ``--record`` are the
-tributary-eco rows of runs/signoff.csv.
-
-The project's checks on the ECO's final layout, in the clean clone:
+The project's checks on release 1.0.1's final layout in the same run:
 
 .. code-block:: text
 
-   scan shift check: PASS, 9 chains of 7459 flip-flops shift 2470 cycles without a wrong bit (146 s)
-   four-state reset check: PASS, 10 outputs known for 400 clk_core cycles after reset (45 s)
+   scan shift check: PASS, 9 chains of 7456 flip-flops shift 2466 cycles without a wrong bit (80 s)
+   four-state reset check: PASS, 10 outputs known for 400 clk_core cycles after reset (26 s)
    clock report: PASS, 0 misses
    floorplan check: 0 misses
-   abstract check passed (views step, exit 0)
+   abstract check passed (views step)
+   every sign-off step passed
 
-The clock report is the one started again under make (the first one, of
-the hand-started script, failed on the missing variables as said above).
+Its offset table equals doc/offsets.rst but for the header lines that name
+the run.
+
+The ECO configuration in the same run (step ``signoff`` of
+``eco/run_signoff.sh``), 14:22 to 15:57:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  antenna      1 of 1 items passed, 475 s
+   PASS  slack        48 of 48 items passed, 608 s
+   PASS  frozen       6 of 6 items passed, 890 s
+   PASS  clocks       28 of 28 items passed, 900 s
+   PASS  routing      6 of 6 items passed, 1079 s
+   PASS  lvs          10 of 10 items passed, 2934 s
+   PASS  drc          3 of 3 items passed, 5890 s
+   PASS  goals        12 of 12 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tributary-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   (lines of the other passing checks left out)
+
+Its rtl check rested on random simulation for 671 of 24,845 compare points
+in this run, against 450 in the earlier build's run of the same layout;
+the check's proofs are bounded in time, and the run shared the machine
+with the ECO's views.
+
+The project's checks on the ECO's final layout, and the record check:
+
+.. code-block:: text
+
+   scan shift check: PASS, 9 chains of 7459 flip-flops shift 2470 cycles without a wrong bit (111 s)
+   four-state reset check: PASS, 10 outputs known for 400 clk_core cycles after reset (37 s)
+   clock report: PASS, 0 misses
+   floorplan check: 0 misses
+   abstract check passed (views step)
+   every ECO sign-off step passed
+   record check: tributary: the file holds the run's 18 figures
+   record check: tributary-eco: the file holds the run's 18 figures
+
 The ECO's views (build/eco/views) have the same pin table as release
-1.0.1's, and its abstract check measured on every layer the same
-clearance from the keep-out to the nearest block shape as the integration
-notes give for release 1.0.1.
+1.0.1's.
 
-For release 1.0.1's configuration on the same build, the clean clone's
-sign-off passed every check but drc, which was running when it was ended,
-and the project's checks all passed (scan shift 9 chains of 7,456
-flip-flops in 2,466 cycles, four-state reset, clock report 0 misses with
-the offset table equal to doc/offsets.rst but for the commit, floorplan
-check, views with the abstract check).
-``signoff run signoff/tributary.toml --release`` from a checkout of 395db29
-on the same build passed: SIGNOFF PASS, 30 passed, lock 2 of 2 and record
-20 of 20 among them; drc took 5,638 s and lvs 2,323 s beside the other runs.
+Release runs
+------------
+
+From a checkout of 7e6ca23 beside the lock, on the earlier build (whose
+databases equal the release run's, as said above):
+
+.. code-block:: text
+
+   signoff run signoff/tributary_eco.toml --release   (09:37 to 11:03)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 894 s
+   PASS  lvs          10 of 10 items passed, 2433 s
+   PASS  drc          3 of 3 items passed, 5130 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tributary-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/tributary.toml --release       (11:04 to 12:22)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          10 of 10 items passed, 2190 s
+   PASS  drc          3 of 3 items passed, 4683 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tributary: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+(every other check of each run passed; the lines are left out here.)
+The ECO configuration's figures in its release run were synth_cells 87079,
+cell_area_um2 8.4726e+05, wire_length_um 4.2355e+06, power_mw 152.95,
+setup_slack_ns 0.005835, hold_slack_ns 0.031355, timed_endpoints 37307,
+equal to its rows of runs/signoff.csv (record 20 of 20).
+
+
+Earlier build
+-------------
+
+The ECO's stages were first run in ``make signoff RECORD=1`` in a clean
+clone of commit 395db29 from an empty build folder, started at 00:32.
+It built release 1.0.1's database (00:32 to 04:21) and the ECO (04:21 to
+05:19), whose final layout had the antenna violation above, and its
+recipe started the 1.0.1 sign-off script at 05:19.
+The recipe's shell was then held stopped so that it would not start the
+ECO's sign-off on that layout.
+The antenna stage came in commit a884501, which the clone took with ``git
+pull``; ``make eco-final`` then ran the new stage and the final stage on
+the same build (05:38 to 06:00); no stage before it was redone, since
+their inputs' content had not changed.
+The ECO's sign-off script was started by hand at 06:00 beside the 1.0.1
+sign-off; started outside make, it lacked make's exported variables, and
+its clock report step failed at once on them (``MISS SRAM_LIB is not
+set``, ``MISS SDC is not set``, ``MISS FLOW_DIR is not set``, no Liberty
+file for ss and ff).
+At 06:51 every process of that session's shell was ended, among them the
+1.0.1 sign-off in its drc check (every other check had passed) and the
+ECO's sign-off.
+On that build the ECO configuration then passed every check in two runs
+from a checkout of a884501 (all but drc with ``--record``, 29 passed, and
+drc alone, 4,281 s), and ``signoff run signoff/tributary.toml --release``
+from a checkout of 395db29 gave SIGNOFF PASS (30 passed).
+The tributary-eco rows of runs/signoff.csv come from that ``--record``
+run; the release run wrote the same figures.
+``make signoff`` ran the two configurations one after the other then;
+from 7e6ca23 it runs release 1.0.1's sign-off beside the ECO's build, which
+is what let the release run fit in a session.
 
 
 Against release 1.0.1
 ---------------------
 
-The figures of the ECO's sign-off run (every check but drc) against those
-of release 1.0.1 (runs/signoff.csv, release run of this build), and the
-flow's final report and the clock report on each layout:
+The figures of the ECO configuration's release run against those of
+release 1.0.1 (its rows of runs/signoff.csv, which its release run
+matched), and the flow's final report and the clock report on each layout
+in the release run:
 
 .. table:: Release 1.1 (ECO) against release 1.0.1
 
@@ -284,12 +342,12 @@ flow's final report and the clock report on each layout:
    synthesized cells                               87,189                   87,079
    cell area                                       846,783 um2              847,258 um2
    wire length (router, met1 to met4)              4,224,829 um             4,234,935 um
-   power (tt, workload)                            152.914 mW               152.95058943837998 mW
+   power (tt, workload)                            152.914 mW               152.951 mW
    clk_core insertion at ss                        3.490 ns                 3.489 ns
    skew without offsets at ss / tt / ff            0.565 / 0.367 / 0.272    0.565 / 0.366 / 0.272
    advance offset at ss                            0.786 to 0.905 ns        0.786 to 0.906 ns
    scan flip-flops                                 7,456                    7,459
-   bench latency, throughput                       30, 1                    30.0, 1.0
+   bench latency, throughput                       30, 1                    30, 1      
    cells added / removed / resized / moved         n/a                      87 / 46 / 2 / 0
    nets rerouted                                   n/a                      372
    ==============================================  =======================  =======================

@@ -38,17 +38,17 @@ clone of b64ec13, reproduced release 1.0's database, netlists, SDC and
 figures, and ended with SIGNOFF PASS and every project check passing; the
 release run on it gave SIGNOFF PASS (section "Release 1.0.1" below).
 
-Open: release 1.1, the DAC word format select (CONTROL bit 2,
-OFFSET_BINARY), made as an ECO on the routed database of release 1.0.1, is
-not signed off.
-Its patches, bench, review findings F1 to F6, ECO stages and sign-off
-configuration are in eco/ and signoff/tributary_eco.toml, and its bench
-passes in CI.
-Its layout was built from a clean clone (commit 395db29, with the antenna
-stage of a884501 added to the same build), and the checks that ran on it
-passed: every check of the ECO configuration passed, drc in a run of its
-own, but no single run gave SIGNOFF PASS and no release run was made (section "Release 1.1" below, run record
-[runs/release-1.1.rst](runs/release-1.1.rst)).
+Closed: release 1.1 (commit 7e6ca23) is signed off. It adds the DAC
+word format select (CONTROL bit 2, OFFSET_BINARY) as an ECO on the routed
+database of release 1.0.1, with its patches, bench, review findings F1 to
+F6, ECO stages and sign-off configuration in eco/ and
+signoff/tributary_eco.toml. `make signoff RECORD=1` in a clean clone of
+7e6ca23 gave SIGNOFF PASS for both configurations with every project
+check passing, and `--release` of each gave SIGNOFF PASS (section
+"Release 1.1" below). Open on it: the release runs read an earlier clean
+clone's build, byte for byte equal to the release run's but for the GDS
+header dates; the bound on cells added stands two below its derivation;
+on this machine CI misses its 20-minute aim.
 
 The fourteenth pass, `make signoff RECORD=1` from an empty build folder in a
 clean clone of commit bc98595 with eight threads, ended with SIGNOFF PASS
@@ -151,27 +151,38 @@ frozen design is unchanged and `make` still builds release 1.0.1:
   `[frozen]` table on the 1.0.1 final database and goals on the cells
   added, removed, resized and moved and the nets rerouted.
 
-State (run record "Release 1.1"): the build of commit 395db29 with the
-antenna stage of a884501 gave an ECO of 36 cone cells, 46 removed cells,
+Release 1.1 is commit 7e6ca23 (run record "Release 1.1",
+[runs/release-1.1.rst](runs/release-1.1.rst)).
+Its release run, `make signoff RECORD=1` in a clean clone of 7e6ca23 with
+an empty build folder and eight threads, built release 1.0.1's database,
+the ECO and their sign-offs: release 1.0.1's configuration gave SIGNOFF
+PASS (28 passed, lock not applicable in the clone's folder) and every
+project check on its layout passed; the ECO's configuration gave SIGNOFF PASS (29 passed, frozen and goals
+among them) and every project check on the ECO's layout passed (scan
+shift through 9 chains of 7,459 flip-flops, four-state reset, clock report
+0 misses, floorplan, views with the abstract check).
+`signoff run --release` of each configuration, from a checkout of 7e6ca23
+beside the lock, gave SIGNOFF PASS: tributary-eco 31 passed (frozen,
+goals, lock and record among them), tributary 30 passed.
+Those two runs read an earlier clean clone's build, whose final
+databases, DEFs, netlists and SDCs are byte for byte the release run's
+(the GDS files differ only in their header dates).
+
+The ECO: 36 cone cells (3 scan flip-flops, 33 gates), 46 removed cells,
 51 repair buffers and 5 antenna diodes, with every released cell at its
-place (frozen 6 of 6 passed) and setup at ss still +0.01 ns on clk_core in
-the flow's final report.
+place.
 Frozen figures: 87 cells added, 46 removed, 2 resized, 0 moved, 372 nets
-rerouted, within every goal; setup at ss +0.005835 ns (release 1.0.1
-+0.005657 ns), hold +0.031355 ns at ff, clock report 0 misses (skew
-0.565 / 0.366 / 0.272 ns, insertion 3.489 ns).
-On that layout, scan shift (9 chains, 7,459 flip-flops), the four-state
-reset check, the clock report, the floorplan check and the views with the
-abstract check passed.
-The ECO configuration passed every check in two runs, all but drc with
-`--record` and drc alone (4,281 s); the clean clone's own sign-off of
-both configurations had been cut off with the session's processes, the
-1.0.1 configuration during drc, after every other check had passed.
-The release run of the 1.0.1 configuration on the same build passed
-(SIGNOFF PASS, 30 passed, record 20 of 20).
-Open: one run of the ECO configuration with SIGNOFF PASS, its release run
-(`--release`), and a `make signoff RECORD=1` of one commit from a clean
-clone that runs to its end.
+rerouted, within every goal (bounds 100, 46, 25, 0 and 400; the bound on
+cells added is two below its own derivation, 102, and stands as written).
+Figures that moved against release 1.0.1: setup at ss +0.005835 ns
+(+0.005657 ns), hold +0.031355 ns at ff (+0.030631 ns), synthesized cells
+87,079 (87,189), cell area 847,258 um2 (846,783), wire length 4,234,935 um
+(4,224,829), power 152.951 mW (152.914), clk_core insertion at ss 3.489 ns
+(3.490), scan flip-flops 7,459 (7,456), skew without offsets at ss / tt /
+ff 0.565 / 0.366 / 0.272 ns (0.565 / 0.367 / 0.272); the clock report has
+0 misses.
+The base layers change, since the 1.0 layout has no spare cells; the
+integration notes say so.
 
 Targets against results
 -----------------------
@@ -233,8 +244,8 @@ synthesized netlist, the floorplan and scan check
 database.
 `.ci/run` calls it.
 A run of `.ci/run` with an empty HOME on a clean clone of commit bc98595
-took 20.2 minutes on this machine, at a lower priority while the fourteenth
-pass shared it.
+took 20.2 minutes on the machine of release 1.0, at a lower priority while
+the fourteenth pass shared it.
 On a clean clone of commit 1363e2f it took 18.8 minutes alone: 1.7 of them in
 global placement, which places by wirelength only
 ([runs/global-placement.rst](runs/global-placement.rst)), and 12.0 in
@@ -246,6 +257,9 @@ patched bench took 115 s of it), `.ci/run` passed in 40.8 minutes while the
 release 1.1 build shared the machine, 23.7 of them in placement, which took
 as long in the build beside it; its time alone on this machine was not
 measured.
+On this machine CI misses the 20-minute aim: the placement step alone
+takes about 24 minutes (place.tcl 1,456 s in the release 1.1 run), and
+the rest of CI is left as it is.
 
 The full sign-off is a separate target, because it routes the whole block:
 
