@@ -15,7 +15,7 @@ from tributary_model import (
     epoch_latency,
     lms_pass,
     pack_complex,
-    pack_dac,
+    port_words,
     saturate,
     to_signed,
 )
@@ -155,7 +155,7 @@ def write_hex(directory, name, values, digits):
 
 
 def write_dac(directory, name, trace):
-    write_hex(directory, name, (pack_dac(int(i), int(q)) for i, q in trace["dac"]), 7)
+    write_hex(directory, name, port_words(trace), 7)
 
 
 def write_complex(directory, name, values):

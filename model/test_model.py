@@ -15,6 +15,8 @@ from tributary_model import (
     Tributary,
     epoch_latency,
     lms_pass,
+    pack_dac,
+    port_words,
     unity_tables,
 )
 
@@ -44,12 +46,12 @@ SPEC_ADVANCES = [2, 4, 5, 6, 8, 9, 10, 12]
 stimulus = {}
 
 
-def short_run(cycles=64, chips=16, **settings):
+def short_run(cycles=64, chips=16, writes=(), **settings):
     origin = settings.pop("origin", {})
     words = generate_cases.chip_stream()[:chips]
     visible = [generate_cases.CHIP_CYCLES * line for line in range(chips)]
     model = Tributary(stimulus["table"], stimulus["gains"], words, visible,
-                      Settings(**{"dpd_enable": 1, **settings}), **origin)
+                      Settings(**{"dpd_enable": 1, **settings}), writes, **origin)
     return model.run(cycles)
 
 
@@ -140,6 +142,34 @@ def check_bank_swap():
     first_bank_1_sample = generate_cases.EPOCH_CYCLES + 2 + 7 + 5 + X_TO_DAC
     assert np.array_equal(workload[:first_bank_1_sample], swap[:first_bank_1_sample])
     assert np.count_nonzero(np.any(workload != swap, axis=1)) > 1000
+
+
+def check_offset_binary():
+    assert pack_dac(0, 0, 1) == 0x8002000
+    assert pack_dac(-8192, 8191, 1) == 0xFFFC000
+    assert pack_dac(8191, -8192, 1) == 0x3FFF
+    assert pack_dac(-5, 77, 0) == pack_dac(-5, 77)
+
+    # the first marked sample is numerically zero and reads mid-scale
+    plain = short_run()
+    offset = short_run(offset_binary=1)
+    words = port_words(offset)
+    assert np.array_equal(plain["dac"], offset["dac"])
+    assert not offset["offset_binary"][:28].any() and offset["offset_binary"][28:].all()
+    assert words[:28] == [0] * 28 and words[28] == 0x8002000
+    assert words[29:] == [word ^ 0x8002000 for word in port_words(plain)[29:]]
+
+    # writes in mid-traffic reach the port at the next epoch's first marked sample
+    epoch = generate_cases.EPOCH_CYCLES
+    cycles = 3 * epoch
+    writes = [(epoch // 2, "offset_binary", 1), (3 * epoch // 2, "offset_binary", 0)]
+    switched = short_run(cycles, 3 * generate_cases.CODE_PERIOD + 1, writes)
+    steady = short_run(cycles, 3 * generate_cases.CODE_PERIOD + 1)
+    expected = np.zeros(cycles, dtype=np.int64)
+    expected[epoch + 28:2 * epoch + 28] = 1
+    assert np.array_equal(switched["offset_binary"], expected)
+    assert np.array_equal(switched["dac"], steady["dac"])
+    assert port_words(switched) == [pack_dac(i, q, f) for (i, q), f in zip(steady["dac"], expected)]
 
 
 def check_lms_unity():

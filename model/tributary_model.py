@@ -7,6 +7,7 @@ UNITY = 16384
 RESET_RATIO = 0xC0000000
 WORD_MASK = 0xFFFFFFFF
 EPOCH_FLAG = 0x10
+DAC_TOP_BITS = (1 << 27) | (1 << 13)
 CAPTURE_LENGTH = 1024
 
 HALFBAND_TAPS = (-27, 93, -218, 428, -755, 1243, -1956, 3002, -4600, 7322, -13273, 41509)
@@ -48,8 +49,9 @@ def unpack_complex(word):
     return to_signed(word, 16), to_signed(word >> 16, 16)
 
 
-def pack_dac(i, q):
-    return ((q & 0x3FFF) << 14) | (i & 0x3FFF)
+def pack_dac(i, q, offset_binary=0):
+    word = ((q & 0x3FFF) << 14) | (i & 0x3FFF)
+    return word ^ DAC_TOP_BITS if offset_binary else word
 
 
 def power_index(x_i, x_q):
@@ -61,14 +63,15 @@ def unity_tables(taps=DPD_TAPS):
 
 
 class Settings:
-    def __init__(self, ratio=RESET_RATIO, start_phase=0, bank=0, dpd_enable=0):
+    def __init__(self, ratio=RESET_RATIO, start_phase=0, bank=0, dpd_enable=0, offset_binary=0):
         self.ratio = ratio
         self.start_phase = start_phase
         self.bank = bank
         self.dpd_enable = dpd_enable
+        self.offset_binary = offset_binary
 
     def copy(self):
-        return Settings(self.ratio, self.start_phase, self.bank, self.dpd_enable)
+        return Settings(self.ratio, self.start_phase, self.bank, self.dpd_enable, self.offset_binary)
 
 
 class PhaseAccumulator:
@@ -326,8 +329,13 @@ class OutputStage:
     def __init__(self):
         self.dac = (0, 0)
         self.muted = True
+        self.offset_binary = 0
 
-    def clock(self, y, y_mark, mute_request):
+    def clock(self, y, y_mark, mute_request, offset_binary):
+        # the format follows every marked sample, muted or not
+        if y_mark:
+            self.offset_binary = offset_binary
+
         if mute_request:
             self.muted = True
             self.dac = (0, 0)
@@ -380,10 +388,10 @@ class Tributary:
         sample, sample_mark = self.halfband.sum, self.halfband.sum_mark
         x, x_mark = self.farrow.x, self.farrow.x_mark
         y, y_mark = self.predistorter.y
-        observed = (adv, x, x_mark, self.output.dac, self.output.muted)
+        observed = (adv, x, x_mark, self.output.dac, self.output.muted, self.output.offset_binary)
 
         # edge t+1
-        self.output.clock(y, y_mark, mute_request)
+        self.output.clock(y, y_mark, mute_request, self.active.offset_binary)
         self.predistorter.clock(x, x_mark, self.active.dpd_enable)
         self.farrow.clock(adv, sample, sample_mark, mu, mu_square)
         self.halfband.clock(adv, pair)
@@ -402,9 +410,14 @@ class Tributary:
         x_mark = np.zeros(cycles, dtype=np.int64)
         dac = np.zeros((cycles, 2), dtype=np.int64)
         muted = np.zeros(cycles, dtype=np.int64)
+        offset_binary = np.zeros(cycles, dtype=np.int64)
         for j in range(cycles):
-            adv[j], x[j], x_mark[j], dac[j], muted[j] = self.cycle()
-        return {"adv": adv, "x": x, "x_mark": x_mark, "dac": dac, "muted": muted}
+            adv[j], x[j], x_mark[j], dac[j], muted[j], offset_binary[j] = self.cycle()
+        return {"adv": adv, "x": x, "x_mark": x_mark, "dac": dac, "muted": muted, "offset_binary": offset_binary}
+
+
+def port_words(trace):
+    return [pack_dac(int(i), int(q), int(f)) for (i, q), f in zip(trace["dac"], trace["offset_binary"])]
 
 
 def epoch_latency(trace):

@@ -16,6 +16,7 @@ module core_registers (
   input  logic        epoch_load,
   output logic        dpd_enable,
   output logic        bank,
+  output logic        offset_binary,
   output logic [31:0] ratio,
   output logic [31:0] start_phase,
   output logic [15:0] capture_delay,
@@ -52,7 +53,8 @@ module core_registers (
   input  logic        capture_busy,
   input  logic        lms_busy,
   input  logic        capture_done,
-  input  logic        lms_done
+  input  logic        lms_done,
+  input  logic        format
 );
 
   localparam logic [3:0] ID = 4'h0;
@@ -80,7 +82,7 @@ module core_registers (
 
   phase_t phase;
 
-  logic [1:0] control;
+  logic [2:0] control;
   logic [7:0] sticky;
 
   // address decode
@@ -117,7 +119,7 @@ module core_registers (
 
   assign sticky_set = {lms_done, capture_done, obs_restart, obs_overflow, obs_underflow,
                        chip_restart, chip_overflow, chip_underflow};
-  assign status_word = {18'b0, sticky[7:6], lms_busy, capture_busy, obs_running, synced,
+  assign status_word = {17'b0, format, sticky[7:6], lms_busy, capture_busy, obs_running, synced,
                         2'b0, sticky[5:0]};
   assign status_write = register_write && index == STATUS;
   assign sticky_clear[5:0] = access_wdata[5:0] & {6{status_write && access_wstrb[0]}};
@@ -129,7 +131,7 @@ module core_registers (
   always_comb begin
     case (index)
       ID: register_rdata = IDENTIFIER;
-      CONTROL: register_rdata = {30'b0, control};
+      CONTROL: register_rdata = {29'b0, control};
       STATUS: register_rdata = status_word;
       RATIO: register_rdata = ratio;
       START_PHASE: register_rdata = start_phase;
@@ -156,7 +158,7 @@ module core_registers (
       case (index)
         CONTROL: begin
           if (access_wstrb[0]) begin
-            control <= access_wdata[1:0];
+            control <= access_wdata[2:0];
           end
         end
         RATIO: begin
@@ -207,9 +209,11 @@ module core_registers (
     if (!rst_n) begin
       dpd_enable <= 1'b0;
       bank <= 1'b0;
+      offset_binary <= 1'b0;
     end else if (epoch_load) begin
       dpd_enable <= control[0];
       bank <= control[1];
+      offset_binary <= control[2];
     end
   end
 

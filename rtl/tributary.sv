@@ -138,6 +138,8 @@ module tributary #(
   // settings and accesses
   logic                      dpd_enable;
   logic                      bank;
+  logic                      offset_binary;
+  logic                      format;
   logic [31:0]               ratio;
   logic [31:0]               start_phase;
   logic [15:0]               capture_delay;
@@ -262,6 +264,7 @@ module tributary #(
     .epoch_load(epoch_load[3]),
     .dpd_enable(dpd_enable),
     .bank(bank),
+    .offset_binary(offset_binary),
     .ratio(ratio),
     .start_phase(start_phase),
     .capture_delay(capture_delay),
@@ -295,7 +298,8 @@ module tributary #(
     .capture_busy(capture_busy),
     .lms_busy(lms_busy),
     .capture_done(capture_done),
-    .lms_done(lms_done)
+    .lms_done(lms_done),
+    .format(format)
   );
 
   // datapath
@@ -416,8 +420,10 @@ module tributary #(
     .y_q(y_q),
     .y_mark(y_mark),
     .mute_req(chip_mute_req),
+    .offset_binary(offset_binary),
     .dac_i(dac_i),
-    .dac_q(dac_q)
+    .dac_q(dac_q),
+    .format(format)
   );
 
 endmodule
