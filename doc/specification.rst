@@ -352,9 +352,21 @@ The output stage has the DAC register and the mute flag.
 At each edge the DAC register loads the predistorter output, or zero while
 muted.
 Mute is set by reset and by each crossing fault of the chip FIFO, and is
-cleared by the edge that loads the first sample carrying an epoch mark.
+cleared by the edge that loads the first sample carrying an epoch mark that
+R1 took after the last fault.
 So after a reset or a fault the port stays at zero until the first sample
 that depends on the next epoch chip.
+A mark that was already in the pipeline when the fault came belongs to
+samples from before it and clears nothing.
+To tell the marks apart, the output stage counts the marks between R1 and the
+DAC register (``mark_set`` as R1 takes one, ``y_mark`` as the DAC register
+loads one), copies the count at each fault, and lets a marked sample clear
+the mute only once the copy has counted down to zero.
+Epoch words come at most once per chip, so marks are about six advance steps
+apart at the least, the 22 mark registers from R1 to the DAC register hold
+no more than six of them, and three bits hold each count.
+A fault at the edge that loads the first marked sample wins, and the port
+stays muted.
 While the read side waits, the mapper produces zeros, which flush the
 pipeline within 36 advance steps.
 If an epoch follows a fault by fewer cycles than that, samples from before
@@ -612,10 +624,25 @@ handed to clk_core is then either complete or absent.
 Each FIFO side clears its pointer when its own reset or the other side's
 synchronized reset is asserted, and resumes only when both are out of reset.
 The flip-flops that drive SRAM inputs have no asynchronous reset, and nor
-have the registers that take each SRAM's read data for AXI reads, whose
-selects come from reset registers.
-The synchronized core reset forces both chip selects inactive at the next
-edge, so a reset never cuts a write short.
+has any register that reaches them through logic.
+Of those, the LMS and capture sequencers, the Farrow's advance register,
+the LMS update stages and the memory request take a synchronous reset.
+The write addresses and data take none (the LMS tap, entry, gain and step
+registers and its rounding flag, the memory request's address, data, byte
+strobes and write flag, and the x and zr registers).
+Only the synchronized core reset itself reaches the SRAM input flip-flops
+between two edges, and it does so through the chip selects, which it forces
+inactive at the next edge.
+That edge therefore loads a whole access or none, so a reset never cuts a
+write short and never writes a partly cleared word or address.
+The registers that take each SRAM's read data for AXI reads have no reset
+either, since their selects come from reset registers.
+The answer of a register interface access (its read data and error flag) has
+no reset, because clk_cfg samples it together with the acknowledge.
+It changes only at the edge that raises the acknowledge, and a core reset
+clears the acknowledge alone.
+``scripts/check_reset_order.py`` checks both rules on the synthesized and
+final netlists.
 
 The modes are ``func`` and ``shift``.
 In shift all four clock ports run at 25 MHz, and scan_en and scan_mode are 1.

@@ -124,6 +124,7 @@ Datapath
    a_i, a_q        out  12     R3, older sample of the pair
    b_i, b_q        out  12     R3, newer sample of the pair
    mark            out  1      R3
+   mark_set        out  1      pulse, R1 takes the epoch mark at this edge
    ==============  ===  =====  =================================================================
 
 .. table:: halfband
@@ -234,5 +235,5 @@ its answer: ``IDLE`` sets the table address (and the write enable of a
 write), ``TABLE`` writes the entry, and ``TABLE_READ`` takes the read data,
 two cycles after the address, which the functional constraints time as a
 two-cycle path (see the specification's "RTL freeze").
-``output_stage`` takes ``y_i``, ``y_q``, ``y_mark`` and ``mute_req`` and drives
-``dac_i`` and ``dac_q``.
+``output_stage`` takes ``y_i``, ``y_q``, ``y_mark``, ``mark_set`` and ``mute_req``
+and drives ``dac_i`` and ``dac_q``.

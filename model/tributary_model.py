@@ -330,16 +330,26 @@ class OutputStage:
         self.dac = (0, 0)
         self.muted = True
         self.offset_binary = 0
+        self.marks_in_flight = 0
+        self.stale_marks = 0
 
-    def clock(self, y, y_mark, mute_request, offset_binary):
+    def clock(self, y, y_mark, mark_set, mute_request, offset_binary):
         # the format follows every marked sample, muted or not
         if y_mark:
             self.offset_binary = offset_binary
 
+        # marks in the pipeline at a fault clear nothing
+        fresh_mark = y_mark and self.stale_marks == 0
+        self.marks_in_flight += int(mark_set) - int(y_mark)
+        if mute_request:
+            self.stale_marks = self.marks_in_flight
+        elif y_mark and self.stale_marks:
+            self.stale_marks -= 1
+
         if mute_request:
             self.muted = True
             self.dac = (0, 0)
-        elif y_mark or not self.muted:
+        elif fresh_mark or not self.muted:
             self.muted = False
             self.dac = y
         else:
@@ -391,7 +401,7 @@ class Tributary:
         observed = (adv, x, x_mark, self.output.dac, self.output.muted, self.output.offset_binary)
 
         # edge t+1
-        self.output.clock(y, y_mark, mute_request, self.active.offset_binary)
+        self.output.clock(y, y_mark, adv and epoch_pop, mute_request, self.active.offset_binary)
         self.predistorter.clock(x, x_mark, self.active.dpd_enable)
         self.farrow.clock(adv, sample, sample_mark, mu, mu_square)
         self.halfband.clock(adv, pair)

@@ -53,7 +53,9 @@ module capture (
   assign last = obs_write && obs_address == 10'd1023;
 
   // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // synchronous reset, because the SRAM port registers sample this state and
+  // must see it change only at an edge
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;

@@ -238,24 +238,54 @@ module core_registers (
   end
 
   // access handler
+  logic        answer;
+  logic        answer_error;
+  logic [31:0] answer_data;
+  logic        memory_request;
+
+  always_comb begin
+    answer = 1'b0;
+    answer_error = 1'b0;
+    answer_data = '0;
+    case (phase)
+      IDLE: begin
+        if (access_req && register_hit) begin
+          answer = 1'b1;
+          answer_error = refused;
+          answer_data = access_write[1] ? '0 : register_rdata;
+        end else if (access_req && !table_hit && !memory_hit) begin
+          answer = 1'b1;
+          answer_error = 1'b1;
+        end
+      end
+      TABLE_READ: begin
+        answer = 1'b1;
+        answer_data = {29'b0, table_rdata};
+      end
+      MEMORY: begin
+        answer = mem_ack;
+        answer_error = mem_err;
+        answer_data = mem_err ? '0 : mem_rdata;
+      end
+      default: ;
+    endcase
+  end
+
+  assign memory_request = phase == IDLE && access_req && !register_hit && !table_hit && memory_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       access_ack <= 1'b0;
       access_busy <= 1'b0;
-      access_error <= 1'b0;
-      access_rdata <= '0;
       table_we <= 1'b0;
       table_addr <= '0;
       table_wdata <= '0;
-      mem_req <= 1'b0;
-      mem_write <= 1'b0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
-      mem_wstrb <= '0;
     end else begin
       table_we <= 1'b0;
-      mem_req <= 1'b0;
+      if (answer) begin
+        access_ack <= 1'b1;
+      end
 
       case (phase)
         IDLE: begin
@@ -263,9 +293,6 @@ module core_registers (
             access_busy <= 1'b1;
             if (register_hit) begin
               phase <= ANSWER;
-              access_ack <= 1'b1;
-              access_error <= refused;
-              access_rdata <= access_write[1] ? '0 : register_rdata;
             end else if (table_hit) begin
               phase <= TABLE;
               table_we <= access_write[1] && access_wstrb[0];
@@ -273,16 +300,8 @@ module core_registers (
               table_wdata <= access_wdata[2:0];
             end else if (memory_hit) begin
               phase <= MEMORY;
-              mem_req <= 1'b1;
-              mem_write <= access_write[1];
-              mem_addr <= {access_addr, 2'b00};
-              mem_wdata <= access_wdata;
-              mem_wstrb <= access_wstrb;
             end else begin
               phase <= ANSWER;
-              access_ack <= 1'b1;
-              access_error <= 1'b1;
-              access_rdata <= '0;
             end
           end
         end
@@ -300,17 +319,11 @@ module core_registers (
 
         TABLE_READ: begin
           phase <= ANSWER;
-          access_ack <= 1'b1;
-          access_error <= 1'b0;
-          access_rdata <= {29'b0, table_rdata};
         end
 
         MEMORY: begin
           if (mem_ack) begin
             phase <= ANSWER;
-            access_ack <= 1'b1;
-            access_error <= mem_err;
-            access_rdata <= mem_err ? '0 : mem_rdata;
           end
         end
 
@@ -335,6 +348,30 @@ module core_registers (
           access_busy <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // clk_cfg samples the answer with the ack, and the SRAM port registers
+  // sample the memory request, so these change only at an edge: the answer
+  // and the request's payload have no reset, and mem_req a synchronous one
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      access_error <= answer_error;
+      access_rdata <= answer_data;
+    end
+    if (memory_request) begin
+      mem_write <= access_write[1];
+      mem_addr <= {access_addr, 2'b00};
+      mem_wdata <= access_wdata;
+      mem_wstrb <= access_wstrb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_req <= 1'b0;
+    end else begin
+      mem_req <= memory_request;
     end
   end
 

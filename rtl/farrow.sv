@@ -43,7 +43,6 @@ module farrow (
     if (!rst_n) begin
       step <= 32'hC000_0000;
       acc <= '0;
-      adv <= 1'b0;
       mu <= '0;
       mu_square <= '0;
       high_square <= '0;
@@ -60,10 +59,16 @@ module farrow (
       acc <= next_phase;
       if (epoch_load[1]) begin
         step <= ratio;
-        adv <= 1'b1;
-      end else begin
-        adv <= next_acc[32];
       end
+    end
+  end
+
+  // adv reaches the capture SRAM's port registers, so it clears at an edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adv <= 1'b0;
+    end else begin
+      adv <= epoch_load[1] || next_acc[32];
     end
   end
 
@@ -265,10 +270,9 @@ module farrow (
                   + (30'(h) <<< 5) + (30'(h) <<< 4) - (30'(h) <<< 2) - 30'(h) + 30'sd32768;
     assign rounded = 14'(scaled >>> 16);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        x[r] <= '0;
-      end else if (h > 20'sd49147) begin
+    // no reset, since x is the capture SRAM's write data
+    always_ff @(posedge clk) begin
+      if (h > 20'sd49147) begin
         x[r] <= 14'sd8191;
       end else if (h < -20'sd49153) begin
         x[r] <= -14'sd8192;

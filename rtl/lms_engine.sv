@@ -157,25 +157,42 @@ module lms_engine #(
   assign new_overflow_mask = 16'hffff << lms_shift;
   assign overflow_mask = {overflow_high, shift_coarse[0], overflow_low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the registers that reach an SRAM port register change only at an edge:
+  // a clear between two edges, unordered against the deselect, could hand the
+  // port a half-cleared access. Control takes a synchronous reset, and the
+  // write payload none
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      done <= 1'b0;
       slot <= '0;
       phase <= '0;
+    end else if (start && !busy) begin
+      busy <= 1'b1;
+      slot <= '0;
+      phase <= '0;
+    end else if (boundary) begin
+      phase <= '0;
+      slot <= slot + 11'd1;
+      if (slot == LAST_SLOT) begin
+        busy <= 1'b0;
+      end
+    end else if (busy) begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
       g_i <= '0;
       g_q <= '0;
       shift_coarse <= '0;
       shift_fine <= '0;
       overflow_low <= '0;
       overflow_high <= '0;
-      rounding <= 1'b0;
     end else begin
-      done <= 1'b0;
+      done <= boundary && slot == LAST_SLOT;
       if (start && !busy) begin
-        busy <= 1'b1;
-        slot <= '0;
-        phase <= '0;
         g_i <= g_obs[15:0];
         g_q <= g_obs[31:16];
         // the shift is held as one-hot selects so that no flip-flop fans out
@@ -184,17 +201,13 @@ module lms_engine #(
         shift_fine <= 4'd1 << lms_shift[1:0];
         overflow_low <= new_overflow_mask[2:0];
         overflow_high <= new_overflow_mask[15:4];
-        rounding <= lms_shift != 5'd0;
-      end else if (boundary) begin
-        phase <= '0;
-        slot <= slot + 11'd1;
-        if (slot == LAST_SLOT) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
-      end else if (busy) begin
-        phase <= phase + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && !busy) begin
+      rounding <= lms_shift != 5'd0;
     end
   end
 
@@ -260,15 +273,22 @@ module lms_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_stage <= '0;
-      update_stage <= '0;
-      tap_stage <= '0;
-      entry_stage <= '0;
     end else begin
       error_stage <= {error_stage[1:0], error_step};
-      update_stage <= {update_stage[2:0], update_step};
-      tap_stage <= {tap_stage[2:0], tap};
-      entry_stage <= {entry_stage[2:0], history_entry};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_stage <= '0;
+    end else begin
+      update_stage <= {update_stage[2:0], update_step};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_stage <= {tap_stage[2:0], tap};
+    entry_stage <= {entry_stage[2:0], history_entry};
   end
 
   complex_multiplier u_multiplier (
@@ -296,18 +316,16 @@ module lms_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_word <= '0;
-      step_i <= '0;
-      step_q <= '0;
-      gain_data <= '0;
-    end else begin
-      if (error_stage[2]) begin
-        error_word <= {error_part(sample_q, product_q), error_part(sample_i, product_i)};
-      end
-      if (update_stage[2]) begin
-        step_i <= doubled_step(product_i, shift_coarse, shift_fine, overflow_mask);
-        step_q <= doubled_step(product_q, shift_coarse, shift_fine, overflow_mask);
-        gain_data <= gain_word;
-      end
+    end else if (error_stage[2]) begin
+      error_word <= {error_part(sample_q, product_q), error_part(sample_i, product_i)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_stage[2]) begin
+      step_i <= doubled_step(product_i, shift_coarse, shift_fine, overflow_mask);
+      step_q <= doubled_step(product_q, shift_coarse, shift_fine, overflow_mask);
+      gain_data <= gain_word;
     end
   end
 

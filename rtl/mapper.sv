@@ -17,7 +17,8 @@ module mapper (
   output logic signed [11:0] a_q,
   output logic signed [11:0] b_i,
   output logic signed [11:0] b_q,
-  output logic               mark
+  output logic               mark,
+  output logic               mark_set
 );
 
   function automatic logic signed [11:0] cosine(input logic [2:0] phase);
@@ -65,6 +66,9 @@ module mapper (
   end
 
   assign pop_req = adv & (k == 3'd0);
+
+  // the epoch step is a forced advance, so R1 takes the mark at this edge
+  assign mark_set = epoch_step;
 
   // R1 chip and phase of the step
   logic [3:0]      chip;

@@ -90,12 +90,15 @@ module obs_crossing (
   // reaches 2, because one more cycle of waiting leaves the writer seeing 7 words
   assign pop = link_up && !empty && (running || fill_seen >= 4'd2);
 
+  // no reset, since zr is the capture SRAM's write data
+  always_ff @(posedge clk) begin
+    {zr_q, zr_i} <= pop ? head_entry : '0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ptr  <= '0;
       running   <= 1'b0;
-      zr_i      <= '0;
-      zr_q      <= '0;
       underflow <= 1'b0;
       overflow  <= 1'b0;
       restart   <= 1'b0;
@@ -106,12 +109,6 @@ module obs_crossing (
       overflow  <= dropped;
       restart   <= link_lost;
       fill      <= link_up ? fill_seen : 4'd0;
-
-      if (pop) begin
-        {zr_q, zr_i} <= head_entry;
-      end else begin
-        {zr_q, zr_i} <= '0;
-      end
 
       if (!link_up) begin
         read_ptr <= '0;

@@ -119,6 +119,7 @@ module tributary #(
   logic [11:0]               pair_b_i;
   logic [11:0]               pair_b_q;
   logic                      pair_mark;
+  logic                      mark_set;
   logic [13:0]               hb_i;
   logic [13:0]               hb_q;
   logic                      hb_mark;
@@ -322,7 +323,8 @@ module tributary #(
     .a_q(pair_a_q),
     .b_i(pair_b_i),
     .b_q(pair_b_q),
-    .mark(pair_mark)
+    .mark(pair_mark),
+    .mark_set(mark_set)
   );
 
   halfband halfband (
@@ -419,6 +421,7 @@ module tributary #(
     .y_i(y_i),
     .y_q(y_q),
     .y_mark(y_mark),
+    .mark_set(mark_set),
     .mute_req(chip_mute_req),
     .offset_binary(offset_binary),
     .dac_i(dac_i),
