@@ -329,6 +329,8 @@ Tap k reads its table G_k on the SRAM's read-only port 1 at address i(n-k).
 When the predistorter is disabled (the reset state), the read data are
 replaced by G_0 = 16384 and G_k = 0 for k > 0, so that y(n) = x(n) with the
 same latency.
+A change of DPD_ENABLE applies to all taps together, from the output sample
+of x@E on.
 
 Stages from x@t: D1 (squares), D2 (index, which is the SRAM address
 register, and its delayed copies for taps 1 and 2), D3 (the SRAM cycle), D4
@@ -483,6 +485,9 @@ and gives each n a slot of four cycles (five with four taps), so a pass of
 1,027 slots lasts 4,108 cycles with three taps.
 Sample n is read from the capture memories in slot n, its error is formed in
 slot n+1 and its gain updates are made in slot n+2, one tap per cycle.
+With four taps, tap 3 is updated in the first cycle of slot n+2, the error
+of sample n+1 is formed in the second, and taps 0 to 2 are updated in the
+last three.
 Each update reads a gain at port 0, registers the data two cycles later and
 loads the write at the next edge.
 A table is read at most once per slot and written three cycles after its
