@@ -154,6 +154,15 @@ Each pointer crosses to the other clock through three flip-flops.
 The reset state of the other side crosses through two, so that a side always
 learns of the other side's reset no later than of the pointer change that the
 reset causes.
+A regular pop changes one bit of the read pointer, but the epoch pop, which
+moves it past the flagged word and drops the older words (see below),
+changes several bits at one edge.
+A capture in clk_chip that mixes old and new bits is then either a position
+between the old and the new one or not a valid Johnson code (when all eight
+bits change, it can be any position but the old one).
+Such a capture never equals the complement of the write pointer, so the
+write side never sees a false full, and the true read pointer has only moved
+ahead.
 
 A word is *visible* in the first clk_core cycle in which the third
 synchronizer stage shows the write pointer that includes it.
@@ -180,6 +189,9 @@ Between epochs the mapper pops one word at the first advance cycle of each
 chip, that is once per six advance cycles.
 The ratio must be programmed to 6 f_chip / f_core (3:4 when both clocks come
 from one reference), because the FIFO absorbs phase wander only.
+With f_core / f_chip = N above 12, START_PHASE must also be below
+2^32 x 12 / N, or the first regular pop after an epoch can find the FIFO
+empty.
 
 Synchronisation state:
 
@@ -192,6 +204,13 @@ Synchronisation state:
   (overflow, reported by the write side through a toggle that crosses to
   clk_core), or the other side's reset puts the read side back into waiting,
   sets the matching sticky status bit and mutes the DAC.
+- SYNCED falls at the edge after the failed pop for an underflow, at the
+  fourth clk_core edge after the clk_chip edge that dropped the word for an
+  overflow, and at the third clk_core edge after rst_chip_n falls.
+  The DAC is muted and the sticky bit set one edge later.
+  Metastability can delay the overflow and reset cases by one more edge.
+- A chip fault that clears SYNCED at edge E+2 or E+3 cancels that epoch, and
+  the mapper waits for the next.
 
 The fill level seen by the read side is readable in FILL.
 
@@ -769,9 +788,10 @@ split over two stages.
    item                                        margin
    ==========================================  ======================================================
    epoch latency at the port                   30 cycles against 32
-   chip FIFO                                   each word waits 2 cycles for its pop at 8:1 clocks, so
-                                               the FIFO holds one word and absorbs phase wander of up
-                                               to about 2 cycles either way between epochs
+   chip FIFO                                   each word waits 2 cycles for its pop at 8:1 clocks, or
+                                               1 cycle with START_PHASE from 0xC0000000 up, and the
+                                               FIFO absorbs late phase wander of up to that wait
+                                               between epochs
    observation FIFO                            the writer sees at most 7 of 8 words and the reader at
                                                least 1, for wander up to 0.45 cycle
    placed setup slack at ss (ideal clocks)     -0.01 ns before the advance offset

@@ -49,7 +49,7 @@ reason = "the writer's reset or clear reaches the read side through two flip-flo
 scheme = "synchroniser"
 from = ["chip_crossing.read_ptr[*]_reg"]
 stages = 3
-reason = "the Johnson-coded read pointer of the chip FIFO changes one bit per pop and crosses to clk_chip through three flip-flops"
+reason = "the Johnson-coded read pointer of the chip FIFO crosses to clk_chip through three flip-flops. A regular pop changes one of its bits, but the epoch pop loads the position after the flagged word and drops the older words, which changes several bits at one edge. A capture that mixes old and new bits is then either a position between the old and the new one or not a valid Johnson code (when all eight bits change, any position but the old one). Such a capture never equals the complemented write pointer, so the write side never sees a false full, and the true read pointer has only moved ahead"
 
 [[crossing]]
 scheme = "synchroniser"
