@@ -77,17 +77,22 @@ Each channel accepts one transfer and then holds its ready signal low until
 the response of that access has been accepted.
 Responses are held until the master accepts them.
 
-When a write and a read are both ready to start in the same clk_cfg cycle,
-the write is performed first, so a read of the same address returns the
-written value.
 Accesses are handed one at a time to clk_core logic, which holds every
-register, and each completes in 4 to 10 clk_cfg cycles.
+register.
+They are performed in the order in which they are accepted, except that a
+write and a read that are both waiting to start go write first, so a read of
+the same address returns the written value.
+Each access completes in 4 to 10 clk_cfg cycles, counted from the edge that
+completes its address handshake (for a write, the later of the AW and W
+handshakes) to the edge that raises BVALID or RVALID, both edges included.
+An access of the other channel that is still in progress adds its own time.
 
-An access to an unmapped address, a write to a memory with fewer than four
-byte strobes, an access to a memory that is busy (see Concurrency) and any
-access while clk_core logic is in reset completes with SLVERR, writes nothing
-and reads 0.
+An access to an unmapped address, a write to a gain table or capture memory
+with fewer than four byte strobes, an access to a memory that is busy (see
+Concurrency) and any access while clk_core logic is in reset completes with
+SLVERR, writes nothing and reads 0.
 Writes to registers apply the byte strobes.
+Reserved bits read 0 and ignore writes.
 Writes to read-only registers are ignored with OKAY.
 
 
@@ -108,9 +113,9 @@ Registers
    0x0018       CAPTURE_DELAY   RW      0x00000000    bits 15:0, cycles from the epoch to the capture start
    0x001C       LOOP_DELAY      RW      0x00000000    bits 7:0, D in cycles
    0x0020       CAPTURE         WO      0x00000000    write bit 0 = 1 to arm a capture, reads 0
-   0x0024       LMS             RW      0x0000000E    bits 4:0 LMS_SHIFT; write bit 8 = 1 to start a pass, reads 0
+   0x0024       LMS             RW      0x0000000E    bits 4:0 LMS_SHIFT, bit 8 written 1 starts a pass and reads 0. A write that starts a pass also writes LMS_SHIFT (byte strobe 0), and the pass uses that value
    0x0028       G_OBS           RW      0x00004000    bits 15:0 I, bits 31:16 Q, Q2.14
-   0x0400       PHASE_TABLE     RW      0             bank b entry n at 0x0400 + 0x200 b + 4 n, bits 2:0
+   0x0400       PHASE_TABLE     RW      0             bank b entry n at 0x0400 + 0x200 b + 4 n, bits 2:0, written with byte strobe 0
    0x1000       GAIN            RW      (SRAM)        tap k entry n at 0x1000 + 0x800 k + 4 n, k < DPD_TAPS
    0x4000       CAP_TX          RW      (SRAM)        sample j at 0x4000 + 4 j, j < 1024
    0x5000       CAP_OBS         RW      (SRAM)        sample j at 0x5000 + 4 j, j < 1024
@@ -131,8 +136,8 @@ Registers
    9    OBS_RUNNING     RO      1 while the observation read side pops every cycle
    10   CAPTURE_BUSY    RO      1 from arming until both capture streams are written
    11   LMS_BUSY        RO      1 during a pass
-   12   CAPTURE_DONE    W1C     a capture completed
-   13   LMS_DONE        W1C     a pass completed
+   12   CAPTURE_DONE    W1C     a capture completed, set one cycle after CAPTURE_BUSY falls, so a read can see both at 0
+   13   LMS_DONE        W1C     a pass completed, set one cycle after LMS_BUSY falls, so a read can see both at 0
    14   FORMAT          RO      1 while the DAC port carries offset-binary words (release 1.1)
    ===  ==============  ======  ==========================================================
 
@@ -198,7 +203,6 @@ Concurrency
    bank swap at the epoch and a table write         order is free: writes address a bank by number, not by role
    RATIO or CONTROL write and the epoch load        a write completed before the load cycle applies at that epoch,
                                                     a later one at the next
-   AXI write and read in the same cycle             the write is performed first
    sticky bit set and cleared in one cycle          the bit stays set
    ===============================================  =================================================================
 
