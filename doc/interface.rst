@@ -218,7 +218,11 @@ Resets
    rst_core_n  Settings, phase table, status, crossing read sides, LMS and capture return to their reset state.
                The DAC port holds zero (0x0000, also with offset binary in use before the reset), the SRAM chip selects go inactive at the next clk_core edge and the SRAM
                contents are kept. AXI accesses complete with SLVERR. Both FIFOs are cleared. After release the
-               mapper waits for an epoch.
+               mapper waits for an epoch. Each write side resumes only after a handshake through the
+               synchronizers, so the chip FIFO can drop the words of up to six clk_chip cycles, an epoch flag
+               among them, and the observation FIFO those of up to twelve clk_obs cycles. A rst_chip_n or
+               rst_obs_n that overlaps rst_core_n or comes in that time may or may not set CHIP_RESTART or
+               OBS_RESTART.
    rst_cfg_n   The AXI slave drops its ready signals and any pending response within two clk_cfg edges and holds
                them low. An access already handed to clk_core completes there, and its response is lost. The
                datapath and every setting are unchanged.
@@ -236,9 +240,9 @@ zero while clk_core logic is in reset.
 clk_cfg logic enters and leaves reset at the second clk_cfg edge after
 rst_cfg_n falls or rises, and the other domains leave reset at the second
 edge of their clock after release.
-In the first cycle after a reset ends, each port behaves as in normal
-operation: an AXI access is accepted, a chip or observation word is written,
-and a core access (register or memory) is performed.
+In the first cycle after the reset of its own domain ends, each port behaves
+as in normal operation: an AXI access is accepted, a chip or observation word
+is written, and a core access (register or memory) is performed.
 
 An access that clk_core has already taken when rst_core_n is asserted can
 complete inside the core while its response reports SLVERR, because the
