@@ -31,7 +31,7 @@ Testbench runs
      - clk_chip phases and a period off by a few hundred ppm, so that epoch words appear one cycle early or late against the advance pattern; faults and resets make new muted epochs, each with its latency; an off-nominal RATIO reaches CHIP_UNDERFLOW, mutes the DAC and recovers at the next epoch
      - R2, R3, C1
    * - reset_chip
-     - rst_chip_n in traffic: CHIP_RESTART, muted DAC, recovery and latency at the next epoch, access in the first cycle after the reset
+     - rst_chip_n in traffic: CHIP_RESTART, muted DAC, recovery and latency at the next epoch, access in the first cycle after the reset; rst_chip_n at each cycle from E-3 to E+31 of a code period, with the port at zero until the marked sample of the first epoch after release, also while the earlier epoch's marked sample is in flight
      - R3
    * - reset_cfg
      - rst_cfg_n in the middle of AXI writes: the DAC stays bit-exact, settings are unchanged, ready signals drop and return

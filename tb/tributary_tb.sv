@@ -20,6 +20,8 @@ module tributary_tb;
   localparam int ADAPT_PASSES = 4;
   localparam int CORE_PULSE_CYCLES = 3;
   localparam int FLUSH_SAMPLES = 16;
+  localparam int CHIP_FAULT_FIRST = -3;
+  localparam int CHIP_FAULT_LAST = 31;
   // first marked sample at the port, at 3:4 with a start phase under 0x40000000
   localparam int MARK_LINE = 28;
   localparam real CORE_START_NS = 5.0;
@@ -241,6 +243,9 @@ module tributary_tb;
   longint dac_checked;
   longint dac_matched;
   int dac_reports;
+  longint mute_breaks;
+  longint mute_break_first;
+  longint mute_break_last;
   int latency_count;
   int latency_first;
 
@@ -824,6 +829,9 @@ module tributary_tb;
     if (core_cycle >= zero_from && core_cycle < zero_until) begin
       if (mask != 0) mid_scale_mutes++;
       if (word !== mask) begin
+        if (mute_breaks == 0) mute_break_first = core_cycle;
+        mute_break_last = core_cycle;
+        mute_breaks++;
         failures++;
         dac_reports++;
         if (dac_reports <= 12) begin
@@ -1661,6 +1669,67 @@ module tributary_tb;
     wait_for_cycle(second + CODE_CYCLES + 40);
     check(expect_until > core_cycle, "rst_chip_n: dac stream left the vectors after the close epochs");
     expect_status(FAULT_BITS | (32'h1 << SYNCED), 32'h1 << SYNCED, "close epochs");
+
+    chip_fault_sweep();
+  endtask
+
+  function automatic string after_epoch(input longint cycle, input longint epoch);
+    return cycle < epoch ? $sformatf("E-%0d", epoch - cycle) : $sformatf("E+%0d", cycle - epoch);
+  endfunction
+
+  // rst_chip_n at each cycle from E-3 to E+31 of a running code period. Up to E+28 the epoch's own marked
+  // sample is still in flight, and it must not lift the mute that the fault set: the port stays at zero
+  // until the marked sample of the first epoch after release.
+  task automatic chip_fault_sweep();
+    longint epoch;
+    longint next;
+    longint asserted;
+    int line;
+
+    // two's complement, so that the mute word is zero
+    wait_clear_of_epoch();
+    write_word(CONTROL, 32'h1);
+    wait_epoch(next, line);
+    wait_for_cycle(next + MARK_LINE + 4);
+    expect_format(0, "ahead of the chip fault sweep");
+
+    for (int offset = CHIP_FAULT_FIRST; offset <= CHIP_FAULT_LAST; offset++) begin
+      epoch = next + CODE_CYCLES;
+      wait_for_cycle(epoch + offset);
+      stop_expecting();
+      #(0.71 * period_ns);
+      rst_chip_n = 0;
+      chip_sampled_valid = 0;
+      stop_chips();
+      asserted = core_cycle;
+      check(asserted == epoch + offset && last_epoch() == epoch,
+            $sformatf("stimulus: rst_chip_n at %s, last epoch at %s", after_epoch(asserted, epoch),
+                      after_epoch(last_epoch(), epoch)));
+      zero_from = asserted + 8;
+      zero_until = NEVER;
+      mute_breaks = 0;
+      #(30.0 * period_ns);
+      rst_chip_n = 1;
+
+      // four filler chips put the next epoch over 80 cycles behind the fault, so the waiting mapper's zeros
+      // have flushed the filters and the vectors hold from that epoch
+      play_from_line_zero(4);
+
+      // muted through the epoch in flight, samples again from the next one
+      wait_epoch(next, line);
+      check(line == 0, $sformatf("stimulus: epoch from chip line %0d after rst_chip_n", line));
+      zero_until = next;
+      expect_stream_from(WORKLOAD_STREAM, next);
+      measure_latency(next);
+      check(mute_breaks == 0,
+            $sformatf("rst_chip_n at %s: %0d words on the muted port from %s to %s, ahead of the next marked sample at %s",
+                      after_epoch(asserted, epoch), mute_breaks, after_epoch(mute_break_first, epoch),
+                      after_epoch(mute_break_last, epoch), after_epoch(next + MARK_LINE, epoch)));
+      expect_status(FAULT_BITS | (32'h1 << SYNCED), (32'h1 << CHIP_RESTART) | (32'h1 << SYNCED), "chip fault sweep");
+      write_word(STATUS, STICKY_BITS);
+    end
+    wait_for_cycle(next + CODE_CYCLES + 40);
+    check(expect_until > core_cycle, "rst_chip_n: dac stream left the vectors after the chip fault sweep");
   endtask
 
   task automatic pulse_cfg_reset(input real cycles, output realtime released);
@@ -2791,6 +2860,9 @@ module tributary_tb;
     dac_checked = 0;
     dac_matched = 0;
     dac_reports = 0;
+    mute_breaks = 0;
+    mute_break_first = 0;
+    mute_break_last = 0;
     latency_count = 0;
     latency_first = 0;
     offset_binary_written = 0;
