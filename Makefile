@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/views.mk
 
 # checks
-.PHONY: ci model-check prove-table-read vectors function-signoff four-state signoff clock-report
+.PHONY: ci model-check prove-table-read vectors function-signoff four-state check-reset-order signoff clock-report
 
 model-check:
 	python3 model/test_model.py
@@ -26,7 +26,11 @@ function-signoff:
 four-state: $(FLOW)/1_synth/tributary.v
 	python3 scripts/four_state_sim.py $<
 
-ci: model-check prove-table-read function-signoff place four-state check-floorplan early
+# SRAM port-0 and AXI answer registers against the core reset's leaves
+check-reset-order: $(FLOW)/1_synth/tributary.v $(SRAM_LIB)
+	python3 scripts/check_reset_order.py $< --liberty $(SLOW_LIB) $(SRAM_LIB)
+
+ci: model-check prove-table-read function-signoff check-reset-order place four-state check-floorplan early
 
 clock-report: $(FLOW)/5_repair/tributary.odb
 	python3 scripts/clock_report.py $< --floorplan $(FLOW)/2_floorplan/tributary.odb --report $(FLOW)/5_repair/clock_report.txt

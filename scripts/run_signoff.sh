@@ -36,6 +36,8 @@ rm -f "$out/signoff.failed"
 signoff_job=$!
 step scan_shift python3 scripts/scan_shift_sim.py "$flow/6_final/tributary.v" --work "$out/scan_shift"
 step four_state python3 scripts/four_state_sim.py "$flow/6_final/tributary.v" --work "$out/four_state"
+step reset_order python3 scripts/check_reset_order.py "$flow/6_final/tributary.v" \
+    --liberty "$SLOW_LIB" "$SRAM_LIB"
 step clock_report python3 scripts/clock_report.py "$flow/6_final/tributary.odb" \
     --floorplan "$flow/2_floorplan/tributary.odb" --report "$out/clock_report.txt" \
     --extract --offsets "$out/offsets.rst" --run "make signoff${RECORD:+ RECORD=$RECORD}"

@@ -236,7 +236,8 @@ It runs the reference model's checks, the induction proof of the phase-table
 read exception (`make prove-table-read`), `signoff run signoff/tributary.toml
 --only lock,design,bench,mutants,coverage`, the patched sources of release
 1.1 with their model checks and `signoff run signoff/tributary_eco.toml
---only lock,design,bench` (`make eco-function`), the flow through placement (synthesis,
+--only lock,design,bench` (`make eco-function`), the reset-order check of the
+synthesized netlist (`make check-reset-order`), the flow through placement (synthesis,
 floorplan, power grid, global placement, scan stitching,
 reset trees, repair and legalization), the four-state reset simulation of the
 synthesized netlist, the floorplan and scan check
@@ -269,7 +270,7 @@ It builds the flow to GDS (clock trees, repair, routing, four repair rounds on
 the routed database with its extracted parasitics, final views and
 stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
 beside the project's own checks on the final layout: the scan shift
-simulation, the four-state reset simulation, the clock report with its
+simulation, the four-state reset simulation, the reset-order check, the clock report with its
 offset table, the floorplan check and the hand-off views
 (`scripts/run_signoff.sh`).
 Beside that sign-off it builds the ECO of release 1.1 on the same database
@@ -309,7 +310,7 @@ run and commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make views`, `make clock-report`,
-`make early`, `make check-floorplan`, `make four-state`, `make vectors`
+`make early`, `make check-floorplan`, `make four-state`, `make check-reset-order`, `make vectors`
 (regenerates tests/cases from the model), `make model-check`, `make abstract-trial`
 (the abstract routed in a small chip with a stand-in for the PLL, outside CI).
 Each flow stage saves a database under build/flow/ and is redone only when
