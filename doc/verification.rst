@@ -79,7 +79,7 @@ Other checks
      - in CI on the synthesized netlist
    * - ``scripts/check_reset_order.py``
      - in a gate-level netlist, no flip-flop with an asynchronous clear or set reaches an SRAM port-0 input register's data input, nor is one, but for the reset synchronizers (the deselect); no clk_core flip-flop that a clk_cfg register samples has one, but for the handshake flags access_ack and access_busy and the core reset synchronizer
-     - in CI on the synthesized netlist and in ``make signoff`` on the final netlist; fails on the RTL of commit de72acc (29 groups of 241 flip-flops before the SRAM inputs, access_rdata and access_error before the AXI answer), passes on that of commit 504413c
+     - in CI on the synthesized netlist and in ``make signoff`` on the final netlist; fails on the RTL of commit de72acc (29 groups of 241 flip-flops before the SRAM inputs, access_rdata and access_error before the AXI answer), with the same lines on netlists written from the placed, clock-tree and repaired databases (scan flip-flops, clock buffers and gates, hold buffers), and passes on the RTL of commit 504413c
    * - ``scripts/check_floorplan.py``
      - the frozen outline (3029.88 x 2019.92 um), keep-out, pin sides, macro orientations and rows, chains, routing layers, and a report of the starting utilization
      - in CI on the placed database; seen to fail on a copy of the placed database with its die 4.6 um wider
