@@ -31,7 +31,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - With no fill policy a slightly high ratio drains the chip FIFO, and after rst_chip_n alone the mapper reads stale words.
      - Pops on empty and pushes on full are blocked, set sticky status, mute the DAC and wait for the next epoch.
-     - bench ``reset_chip`` (rst_chip_n mid-traffic) and the off-nominal ratio check in ``phase_b``
+     - bench ``reset_chip`` (rst_chip_n mid-traffic, and at each cycle from E-3 to E+31 of a code period with the port at zero until the marked sample of the first epoch after release) and the off-nominal ratio check in ``phase_b``
    * - R4
      - high
      - Settings held in clk_cfg flip-flops change the running datapath when rst_cfg_n is pulsed alone.
@@ -50,8 +50,8 @@ Bench runs are named by their ``+test`` argument.
    * - R7
      - medium
      - An asynchronous reset inside the macro's setup window writes a mixed address, and the tables start random.
-     - SRAM input flip-flops have no asynchronous reset, the synchronized reset deselects the macros at the next edge, and the predistorter resets to bypass.
-     - bench ``reset_core`` (reset during an LMS pass, every gain entry checked) and the four-state reset simulation (``scripts/four_state_sim.py``, on the synthesized netlist in CI and the final netlist in ``make signoff``), which checks that no port output is unknown after reset but does not watch the SRAM selects
+     - SRAM input flip-flops have no asynchronous reset, and nor has any register that reaches them through logic, so only the synchronized reset's deselect reaches them between edges; the predistorter resets to bypass.
+     - bench ``reset_core`` (reset during an LMS pass, every gain entry checked), the reset-order check (``scripts/check_reset_order.py``, on the synthesized netlist in CI and the final netlist in ``make signoff``), which fails on any asynchronous clear in the fan-in of an SRAM port-0 register, and the four-state reset simulation (``scripts/four_state_sim.py``), which checks that no port output is unknown after reset but does not watch the SRAM selects
    * - R8
      - medium
      - A registered pop or epoch strobe from a gated unit fires twice through an idle cycle.
