@@ -116,7 +116,7 @@ The text of the DAC word format select (CONTROL.OFFSET_BINARY) was reviewed
 before its RTL patch by working cases through it cycle by cycle.
 E is the retimed epoch, the epoch-load copy is taken at E+2 and, at 3:4
 with START_PHASE = 0, the first marked sample at E+28.
-Bench runs are those of the patched bench (``eco/bench.patch``).
+The runs named are those of the bench, which holds the release 1.1 tests.
 
 .. list-table:: Review findings, release 1.1
    :header-rows: 1

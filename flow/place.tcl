@@ -23,9 +23,13 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # slew buffers, which missed recovery in the second pass, so each net that drives
 # more than 100 asynchronous resets gets a buffer tree first: loads are split in
 # halves across the longer side of their box down to 24 a buffer, then the buffers
-# in groups of 12 a level, each buffer at the centre of its group
-proc split_by_place {pins size} {
-    if {[llength $pins] <= $size} {
+# in groups of 12 a level, each buffer at the centre of its group. A leaf group is
+# also split while its box is longer than 400 um, less than an SRAM's height, so
+# that no leaf net has to cross a macro row: the release 1.2 placement had one
+# with loads below and above the gain row, and global routing stopped on it in
+# the route stage (GRT-0183, heap underflow during 3D maze routing)
+proc split_by_place {pins size {extent 0}} {
+    if {[llength $pins] <= $size && $extent == 0} {
         return [list $pins]
     }
     set xs {}
@@ -39,6 +43,9 @@ proc split_by_place {pins size} {
     set width [expr {[lindex $sorted end] - [lindex $sorted 0]}]
     set sorted_y [lsort -integer $ys]
     set height [expr {[lindex $sorted_y end] - [lindex $sorted_y 0]}]
+    if {[llength $pins] <= $size && max($width, $height) <= $extent} {
+        return [list $pins]
+    }
     set keys [expr {$width >= $height ? $xs : $ys}]
     set order [lsort -integer -indices $keys]
     set half [expr {[llength $pins] / 2}]
@@ -50,7 +57,7 @@ proc split_by_place {pins size} {
     foreach index [lrange $order $half end] {
         lappend upper [lindex $pins $index]
     }
-    return [concat [split_by_place $lower $size] [split_by_place $upper $size]]
+    return [concat [split_by_place $lower $size $extent] [split_by_place $upper $size $extent]]
 }
 
 proc centre {pins} {
@@ -80,15 +87,17 @@ foreach net [get_nets -hierarchical *] {
     }
     set name [get_full_name $net]
     set size 24
+    set extent [expr {400 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set cell sky130_fd_sc_hd__buf_8
     while {[llength $loads] > 12} {
-        foreach group [split_by_place $loads $size] {
+        foreach group [split_by_place $loads $size $extent] {
             insert_buffer -buffer_cell $cell -load_pins $group -location [centre $group] \
                 -buffer_name reset_buffer_$tree_buffers -net_name reset_tree_$tree_buffers
             incr tree_buffers
         }
         set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
         set size 12
+        set extent 0
         set cell sky130_fd_sc_hd__buf_16
     }
     utl::report "reset tree on $name: $resets resets"

@@ -57,11 +57,9 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 free_test_controls
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_controls
+global_route -start_incremental
 detailed_placement
-
-# routed again in full: the incremental route stopped in its maze stage on a
-# reset tree net of the release 1.2 placement (GRT-0183, heap underflow)
-global_route -congestion_report_file $::env(STAGE_DIR)/congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair_design.rpt
 check_placement -verbose
 
 # antennas
