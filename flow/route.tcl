@@ -37,6 +37,24 @@ utl::report "antenna gate area on [expr {[llength $areas] / 3}] pins of [$sram g
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 pin_access
+
+# trunk rules
+# global routing runs with the clock_trunk rule taken off the trunk nets, and the
+# rule is back before antenna repair and detailed routing. With the rule on, the
+# first route of the release 1.2 placement disabled it on one trunk to reduce
+# congestion (GRT-0273), and the route after the slew repair then stopped in its
+# maze stage (GRT-0183, heap underflow), also with the rules taken off between the
+# two routes
+set trunk_rules {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        dict set trunk_rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+}
+utl::report "trunk rules taken off for global routing: [dict size $trunk_rules]"
+
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 utl::teeFileBegin $::env(STAGE_DIR)/global_route_before_repair.rpt
 estimate_parasitics -global_routing
@@ -61,6 +79,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair_design.rpt
 check_placement -verbose
+dict for {name rule} $trunk_rules {
+    [[ord::get_db_block] findNet $name] setNonDefaultRule $rule
+}
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

@@ -184,6 +184,12 @@ ff 0.565 / 0.366 / 0.272 ns (0.565 / 0.367 / 0.272); the clock report has
 The base layers change, since the 1.0 layout has no spare cells; the
 integration notes say so.
 
+From release 1.2 on, the sources hold the release 1.1 change and `make`
+builds one design from them.
+eco/ and signoff/tributary_eco.toml stay in the tree, outside the build and
+CI: they run at commit 7e6ca23, where `make signoff` builds release 1.0.1
+and the ECO and signs off both, and GNU patch applies the patches.
+
 Targets against results
 -----------------------
 
@@ -234,33 +240,21 @@ Test command
 
 It runs the reference model's checks, the induction proof of the phase-table
 read exception (`make prove-table-read`), `signoff run signoff/tributary.toml
---only lock,design,bench,mutants,coverage`, the patched sources of release
-1.1 with their model checks and `signoff run signoff/tributary_eco.toml
---only lock,design,bench` (`make eco-function`), the reset-order check of the
-synthesized netlist (`make check-reset-order`), the flow through placement (synthesis,
-floorplan, power grid, global placement, scan stitching,
-reset trees, repair and legalization), the four-state reset simulation of the
+--only lock,design,bench,mutants,coverage`, the reset-order check of the
+synthesized netlist (`make check-reset-order`), the flow through placement
+(synthesis, floorplan, power grid, global placement, scan stitching, reset
+trees, repair and legalization), the four-state reset simulation of the
 synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit bc98595
-took 20.2 minutes on the machine of release 1.0, at a lower priority while
-the fourteenth pass shared it.
-On a clean clone of commit 1363e2f it took 18.8 minutes alone: 1.7 of them in
-global placement, which places by wirelength only
-([runs/global-placement.rst](runs/global-placement.rst)), and 12.0 in
-placement, whose repair sees the calibrated wire estimate and inserts about
-14,600 slew buffers.
-Its placed timing with ideal clocks was WNS -0.30 ns at ss.
-On a clean clone of commit 395db29, which adds `make eco-function` (the
-patched bench took 115 s of it), `.ci/run` passed in 40.8 minutes while the
-release 1.1 build shared the machine, 23.7 of them in placement, which took
-as long in the build beside it; its time alone on this machine was not
-measured.
-On this machine CI misses the 20-minute aim: the placement step alone
-takes about 24 minutes (place.tcl 1,456 s in the release 1.1 run), and
-the rest of CI is left as it is.
+A run of `.ci/run` with an empty HOME on a clean clone of commit 94627b7
+took 18.3 minutes on the machine of release 1.2, at a lower priority while
+the release 1.2 flow shared the machine for part of it.
+Earlier times: 20.2 minutes on a clean clone of bc98595 and 18.8 minutes on
+one of 1363e2f on the machine of release 1.0, and 40.8 minutes on one of
+395db29, which also ran the patched bench of release 1.1, on the slower
+machine of release 1.1.
 
 The full sign-off is a separate target, because it routes the whole block:
 
@@ -270,24 +264,13 @@ It builds the flow to GDS (clock trees, repair, routing, four repair rounds on
 the routed database with its extracted parasitics, final views and
 stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
 beside the project's own checks on the final layout: the scan shift
-simulation, the four-state reset simulation, the reset-order check, the clock report with its
-offset table, the floorplan check and the hand-off views
-(`scripts/run_signoff.sh`).
-Beside that sign-off it builds the ECO of release 1.1 on the same database
-(`make eco-final`), and then runs `signoff run signoff/tributary_eco.toml`
-with the same project checks on the ECO's final layout and its views in
-build/eco/views/ (`eco/run_signoff.sh`).
-The two sign-offs go side by side (`make -j2 -k` on the targets
-`signoff-release` and `signoff-eco`), each runs to its end when the other
-fails, and `make signoff` fails if either does.
-The fourteenth pass took 115 minutes with eight threads in the flow to GDS
-from an empty build folder, 42 of them in routed repair, and 34 minutes in
-the sign-off step, whose drc check is the longest.
+simulation, the four-state reset simulation, the reset-order check, the
+clock report with its offset table, the floorplan check and the hand-off
+views (`scripts/run_signoff.sh`).
 `make signoff RECORD=1` also writes the run's main figures to
 runs/signoff.csv, which the sign-off's record check compares later runs
-with; since both runs write that file at their ends, the last step
-(`scripts/check_record.py`) checks that it holds each run's figures as the
-run printed them, and fails on a row that is missing or differs.
+with, and its last step (`scripts/check_record.py`) checks that the file
+holds the figures as the run printed them.
 
 `make views` writes the hand-off views from the final database into
 build/views/, none of which is committed:
@@ -309,7 +292,7 @@ script from the parasitics that the pass's clock report extracted, with the
 run and commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make repair`, `make route`, `make eco`, `make final`, `make views`, `make clock-report`,
+`make cts`, `make repair`, `make route`, `make eco` (the routed repair rounds), `make final`, `make views`, `make clock-report`,
 `make early`, `make check-floorplan`, `make four-state`, `make check-reset-order`, `make vectors`
 (regenerates tests/cases from the model), `make model-check`, `make abstract-trial`
 (the abstract routed in a small chip with a stand-in for the PLL, outside CI).
@@ -330,5 +313,4 @@ The project needs these tools on the build machine:
 | Verilator | testbench and the sign-off's simulations |
 | Icarus Verilog | four-state reset simulation and scan shift simulation of netlists |
 | Python 3.11 with NumPy | reference model, vectors, checks |
-| GNU patch | applies the patches of release 1.1 to a copy of the sources |
 | sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros | cells and SRAM views |
