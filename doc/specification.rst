@@ -966,6 +966,22 @@ ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select
 copies in place of the two bits of ``r1_phase``, before the capture change,
 which adds 12 flip-flops (the start flag and the observation offset).
+
+Two releases changed the RTL after the freeze.
+Release 1.1 added the DAC word format select (interface reference, "DAC
+word format").
+Release 1.2 mended three faults, each shown by a test that failed on the
+release 1.1 RTL: the mute after a chip fault (bench ``reset_chip``,
+``BENCH FAIL rst_chip_n at E+1: 33 words on the muted port from E+28 to
+E+61``), and the core reset's order at the SRAM inputs and at the AXI
+answer (``scripts/check_reset_order.py`` on the synthesized netlist,
+``reset order: FAIL, 7 macros, 301 port registers, 37 answer registers;
+port rule 29 groups (241 flip-flops) failing, answer rule 2 groups (33
+flip-flops) failing``).
+Neither changes a cycle count at the ports, except that the port of
+release 1.2 stays muted where a mark from before a chip fault cleared the
+mute before.
+Synthesis of the release 1.2 RTL gives 86,724 cells.
 With the register copies, synthesis gives 86,913 cells with 7,422
 flip-flops, 10 more than the 7,412 before them: two more select copies in
 the predistorter, five more ``epoch_load`` flip-flops and three more write

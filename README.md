@@ -28,27 +28,10 @@ Run records are in [runs/](runs/runs.rst).
 Status
 ------
 
-Closed: release 1.0 and release 1.0.1 are signed off.
-Release 1.0.1 (commit b64ec13) changes only the hand-off views and notes of
-release 1.0: the abstract leaves the PLL keep-out open and each pin
-reachable, the pin table and the keep-out clearances come from its own
-database, and hold figures are named by mode.
-Its build, `make signoff RECORD=1` from an empty build folder in a clean
-clone of b64ec13, reproduced release 1.0's database, netlists, SDC and
-figures, and ended with SIGNOFF PASS and every project check passing; the
-release run on it gave SIGNOFF PASS (section "Release 1.0.1" below).
+Closed: releases 1.0 (commit bc98595), 1.0.1 (b64ec13) and 1.1 (7e6ca23)
+are signed off, each by `make signoff` at its own commit (sections below).
 
-Closed: release 1.1 (commit 7e6ca23) is signed off. It adds the DAC
-word format select (CONTROL bit 2, OFFSET_BINARY) as an ECO on the routed
-database of release 1.0.1, with its patches, bench, review findings F1 to
-F6, ECO stages and sign-off configuration in eco/ and
-signoff/tributary_eco.toml. `make signoff RECORD=1` in a clean clone of
-7e6ca23 gave SIGNOFF PASS for both configurations with every project
-check passing, and `--release` of each gave SIGNOFF PASS (section
-"Release 1.1" below). Open on it: the release runs read an earlier clean
-clone's build, byte for byte equal to the release run's but for the GDS
-header dates; the bound on cells added stands two below its derivation;
-on this machine CI misses its 20-minute aim.
+@@RELEASE12_STATUS@@
 
 The fourteenth pass, `make signoff RECORD=1` from an empty build folder in a
 clean clone of commit bc98595 with eight threads, ended with SIGNOFF PASS
