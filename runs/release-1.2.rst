@@ -23,7 +23,15 @@ of ``eco/`` folded into ``rtl/``, ``model/`` and ``tb/``).
   cleared asynchronously, at the edge that sampled the ack.
   Both have no reset now and change only with the ack.
 
-RUN-SUMMARY
+The run below, ``make final`` and then ``make signoff RECORD=1`` in a clean
+clone of the working commits with eight threads, reached a final layout
+that the sign-off does not pass: setup at ss misses by 0.15 ns, four
+reset-tree buffer inputs are over the slew limit, the clk_core insertion
+delay at ss is 3.695 ns against at most 3.5 ns, and the four-state reset
+check of the final netlist sees scan_out unknown.
+Release 1.2 is not signed off; the causes found and the fixes they point to
+are below, and none of them has been run yet.
+Its figures are not recorded in runs/signoff.csv.
 
 
 Tests that fail before the mend
@@ -69,3 +77,101 @@ of them.)
 On the mended RTL's synthesized netlist it passes (``reset order: PASS``,
 the same 301 port registers and 37 answer registers), and ``make signoff``
 runs it on the final netlist.
+
+
+Run
+---
+
+The RTL, model, bench and documents were fixed first (commits 504413c to
+a942ab1), and the flow ran from a clean clone of each commit that changed
+one of its inputs, reusing the stages whose inputs were unchanged.
+Synthesis gave 86,724 cells, placement took 506 s and the tree stage with
+its offset rounds 736 s.
+
+.. table:: Route stage attempts (eight threads unless named)
+
+   ========  =======  ===============================================================================
+   commit    start    result
+   ========  =======  ===============================================================================
+   504413c   02:40    first global route 0 overflow after about 40 extra iterations, one trunk rule
+                      disabled (GRT-0273, net15612); the incremental route after the slew repair
+                      stopped: ``[ERROR GRT-0183] Net reset_tree_224485: heap underflow during 3D
+                      maze routing.``
+   94627b7   03:34    a full route in place of the incremental one stopped the same way on the same
+                      net
+   8ec6442   04:00    reset tree leaf groups split while longer than 400 um (328 reset buffers, the
+                      net had 21 loads below the gain row and 3 above it); placement again, and the
+                      route stage stopped on a clock trunk instead: ``Disabled NDR (to reduce
+                      congestion) for net: net15627`` then ``Net net15623: heap underflow``
+   trials    04:45    from that repair database at seven threads: ``-allow_congestion`` on the
+                      incremental route, the rules taken off only between the two routes, and the
+                      incremental route kept for a changed repair all stopped on net15623; with
+                      every trunk rule off from the first route, both routes and the antenna repair
+                      ran through
+   e6d37f5   05:12    trunk rules off for global routing and back before antenna repair: route stage
+                      536 s, detailed routing 0 violations (65 antenna violations, repaired in the
+                      rounds), four routed repair rounds, final stage at 06:18
+   ========  =======  ===============================================================================
+
+The leaf split did not cure the stop, which moved to a clock trunk; it
+stays in the flow, since no reset leaf net now has to cross an SRAM row.
+
+The final layout (commit e6d37f5, 06:18):
+
+.. code-block:: text
+
+   setup at ss   clk_core -0.15   (tns max -0.22)
+   hold at ss    clk_core  0.31
+   hold at ff    clk_cfg 0.03, clk_core 0.04
+   reset_buffer_84355/A    0.75    1.25   -0.50 (VIOLATED)
+   reset_buffer_77348/A    0.75    1.21   -0.46 (VIOLATED)
+   reset_buffer_75346/A    0.75    1.21   -0.46 (VIOLATED)
+   reset_buffer_76347/A    0.75    1.16   -0.41 (VIOLATED)
+   ram1_repeater/A         0.75    0.77   -0.02 (VIOLATED)
+   ram1_trim1_delay1/X     0.75    0.77   -0.02 (VIOLATED)
+
+The routed repair rounds measured the latest clk_core register at 3.685,
+3.698, 3.695 and 3.695 ns at ss (fourteenth pass: 3.490 ns).
+
+.. image:: release-1.2-first-run.png
+   :width: 100%
+
+The picture shows the final layout; the met4 wiring is densest in the two
+channels between the gain SRAMs, through which the trunks to the south-west
+and north-west regions run.
+
+SIGNOFF-BLOCK
+
+Causes and next steps
+---------------------
+
+Setup at ss: the worst path runs from cap_obs1, after its falling edge,
+through 13 wire buffers to ``adaptation.u_lms_engine.obs_words[25]_reg``.
+Global placement holds a read-data register beside its SRAM only when at
+most two gates lie between the read data pin and the register.
+In the synthesis of the release 1.2 RTL, 8 of the 64 observation-word
+registers sit behind four gates (the release 1.1 synthesis: none beyond
+three), so they were placed beside the LMS engine.
+The next run looks four gates deep for these registers; a placement trial
+of that change was started at the end of this run and its result is not
+recorded here.
+
+Slew: the four reset buffers are loads of net16032, which a slew buffer of
+the third repair round (``load_slew16041``, above the gain row) drives
+across the gain row to loads below it (460 by 457 um), and which the last
+round does not route again.
+The leaf split does not reach the upper levels of the reset tree.
+
+Insertion delay: the trunk lengths are near their Manhattan lengths except
+net15623 (1,556 um against 1,175 um), and the cause of the 0.2 ns has not
+been found.
+
+Four-state reset: chain 5 ends on ``adaptation.capture_addr0[26]_reg``,
+whose input is the memory request's address when no capture or LMS access
+is selected.
+The address has no reset now and loads only with a memory request, which
+the simulation does not make, so the chain's output stays unknown.
+The synthesized netlist, whose scan outputs are tied to 0, passes the same
+check.
+Either the write payload takes a synchronous reset, or scan stitching ends
+each chain on a flip-flop that is known after reset.

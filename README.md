@@ -31,7 +31,28 @@ Status
 Closed: releases 1.0 (commit bc98595), 1.0.1 (b64ec13) and 1.1 (7e6ca23)
 are signed off, each by `make signoff` at its own commit (sections below).
 
-@@RELEASE12_STATUS@@
+Open: release 1.2 is not signed off.
+It mends three faults of the release 1.1 RTL (section "Release 1.2"): the
+mute after a chip fault, and the core reset's order at the SRAM port-0
+inputs and at the AXI answer.
+The RTL, model, bench, reset-order check and documents of the change are
+in place: the bench passes on the mended RTL (18 of 18) and fails on the
+release 1.1 RTL, and the reset-order check passes on the mended synthesized
+and final netlists and fails on the release 1.1 netlist.
+Its first layout (commit e6d37f5, run record "Release 1.2",
+[runs/release-1.2.rst](runs/release-1.2.rst)) misses setup at ss by
+0.147 ns (cap_obs1 to an observation-word register placed beside the LMS
+engine), has four reset-tree buffer inputs over the slew limit (1.25 ns
+against 0.75), a clk_core insertion delay of 3.695 ns at ss against at most
+3.5 ns, and a scan output that the four-state reset check of the final
+netlist sees unknown.
+The sign-off command failed on slack and electrical there
+(@@SIGNOFF_LINE@@).
+The released design of release 1.1 is unchanged: its layout is built at
+commit 7e6ca23.
+Each miss stands in signoff/pending with its figure until a layout passes.
+Other open points of release 1.2: the third surviving mutant (below), and
+the flow changes of this release, which no passing layout has shown yet.
 
 The fourteenth pass, `make signoff RECORD=1` from an empty build folder in a
 clean clone of commit bc98595 with eight threads, ended with SIGNOFF PASS
@@ -40,8 +61,8 @@ among them slack, clocks, electrical, antenna, routing, lvs, drc,
 parasitics, power, IR drop, gate-level simulation and equivalence), and
 every project check on its final layout passed: the clock report with
 its offset table, scan shift, four-state reset, floorplan and scan, and the
-hand-off views ([runs/fourteenth-pass.rst](runs/fourteenth-pass.rst)).
-signoff/pending is empty.
+hand-off views ([runs/fourteenth-pass.rst](runs/fourteenth-pass.rst)),
+with signoff/pending empty.
 
 What closed the last miss, the skew among the clk_core and clk_cfg
 registers without an offset at ss (0.624 ns on the twelfth pass, now
@@ -53,13 +74,14 @@ table of delays measured there (commits 07909f1, b3cfc0a, a7e6238; run
 record "Thirteenth pass", which also records a trial in which the region
 check ran in the first round only and the skew ended at 0.632 ns).
 
-Open and weak points, none of which fails a target:
+Open and weak points of the released layouts (releases 1.0 to 1.1), none of
+which fails a target:
 
 - Setup at ss is met by 5.7 ps (``farrow.mu[11]_reg`` to
   ``farrow.rail[0].cube[5]_reg``), against 89 ps on the twelfth pass; a
   change that moves the Farrow's placement or clock arrivals can take it
   below zero.
-- Two mutants survive the bench (below).
+- Three mutants survive the bench on the release 1.2 RTL (below).
 - The final netlist's comparison with the RTL rests on random simulation for
   448 of 24,836 compare points.
 - Figures that touch the SRAMs rest on its typical-only timing view and are
@@ -173,6 +195,30 @@ eco/ and signoff/tributary_eco.toml stay in the tree, outside the build and
 CI: they run at commit 7e6ca23, where `make signoff` builds release 1.0.1
 and the ECO and signs off both, and GNU patch applies the patches.
 
+Release 1.2
+-----------
+
+Release 1.2 mends three faults of the release 1.1 RTL, each shown by a test
+that fails on that RTL and passes on the mended one:
+
+| fault | mend | test |
+|---|---|---|
+| a chip fault after the retimed epoch let that epoch's mark, already in the pipeline, clear the mute, and 34 to 56 samples of the old chips reached the port | the output stage counts the marks between R1 and the DAC register and lets only a mark set after the last fault clear the mute | bench `reset_chip`: rst_chip_n at each cycle from E-3 to E+31 of a code period, port at zero until the marked sample of the first epoch after release |
+| the SRAM port-0 input registers sampled registers that the core reset clears asynchronously, unordered against the deselect, so a reset could write a partly cleared word or address | no register that reaches those inputs has an asynchronous clear: sequencers, advance register, update stages and memory request take a synchronous reset, write addresses and data none | `scripts/check_reset_order.py` (`make check-reset-order` in CI, and on the final netlist in `make signoff`) |
+| the AXI slave sampled access_rdata and access_error, which the core reset cleared asynchronously, with the ack | both have no reset and change only with the ack | the same check |
+
+It is a new layout from the RTL, which now holds the release 1.1 change;
+the ECO of release 1.1 stays in eco/ and runs at commit 7e6ca23.
+The flow changes on the way: reset tree leaf groups are split while longer
+than 400 um, and global routing runs with the clock trunks' rule taken off,
+since the route after the slew repair otherwise stopped (GRT-0183, heap
+underflow, after GRT-0273 disabled the rule on one trunk).
+The documents state the mended rules (specification, "Output stage and
+mute" and "Resets and modes") and carry the corrections and additions of
+this release to the interface, specification and integration notes.
+Its first layout is not signed off (section "Status" and the run record);
+no later layout has been run.
+
 Targets against results
 -----------------------
 
@@ -211,10 +257,26 @@ Targets against results
 | four-state reset | no unknown port output after reset | 10 outputs known for 400 cycles on the final netlist | met | fourteenth pass |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed), clock report PASS with 0 misses | met | fourteenth pass |
 
-Two mutants survive the bench, both lost resets of registers that other
-logic clears before any port can see them (halfband delay line, flushed by
-the mapper's zeros; the observation restart pulse, reloaded from a reset
-register during the core reset); tests aimed at each are in the bench.
+The table gives the figures of release 1.0 (fourteenth pass) where its run
+column says so; release 1.2's first layout misses four of them (section
+"Status").
+
+On the release 1.2 RTL the mutants check catches 28 of 30 and 19 of 20 in
+control logic, and coverage is 98.8% of lines and 98.4% of branches
+(`signoff run --only lock,design,bench,mutants,coverage` on commit
+61199f6, and the same in the first layout's sign-off).
+Three mutants survive the bench.
+Two are lost resets of registers that other logic clears before any port
+can see them (halfband delay line, flushed by the mapper's zeros; the
+observation restart pulse, reloaded from a reset register during the core
+reset); tests aimed at each are in the bench.
+The third holds the load enable of access_rdata and access_error at 1, so
+that they take zero in the cycle after the answer.
+By reasoning, not by a run: clk_cfg rises with every other clk_core edge,
+an access is taken at the clk_core edge after a clk_cfg edge, and its answer
+comes 0, 2 or 4 cycles after it, so the next clk_cfg edge always samples the
+answer before the first cycle in which this mutant changes it; no test
+under the specified clocks can see it, and the bench has no run aimed at it.
 
 Test command
 ------------
