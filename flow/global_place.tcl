@@ -149,7 +149,7 @@ foreach macro [$block getInsts] {
         } elseif {[regexp {^dout[01]\[} $pin_name]} {
             foreach other [$net getITerms] {
                 if {[$other isInputSignal]} {
-                    lappend neighbours {*}[read_registers [$other getInst] 2]
+                    lappend neighbours {*}[read_registers [$other getInst] 4]
                 }
             }
         }

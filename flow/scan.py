@@ -103,6 +103,14 @@ def first_stages(flops, domains):
     return stages
 
 
+def has_reset(flop):
+    for name in ("RESET_B", "SET_B"):
+        term = flop.findITerm(name)
+        if term is not None and term.getNet() is not None:
+            return True
+    return False
+
+
 def serpentine(flops, unit):
     band = int(BAND * unit)
 
@@ -158,13 +166,16 @@ def stitch(block):
     for index, chain in enumerate(chains):
         if not chain:
             sys.exit(f"chain {index} on {CHAIN_CLOCKS[index]} is empty")
-        # swap a synchronizer stage away from the chain end
-        for position in range(len(chain) - 1, -1, -1):
-            if chain[position].getName() not in stages:
-                chain.append(chain.pop(position))
-                break
-        else:
+        # swap a synchronizer stage away from the chain end, and a flip-flop
+        # without a reset pin where the chain has one with it: the SRAM address
+        # and write data registers hold no known value after reset, and one at
+        # the end left a scan output unknown in func mode. The clk_cfg chain has
+        # synchronous resets only
+        ends = [position for position in range(len(chain) - 1, -1, -1) if chain[position].getName() not in stages]
+        if not ends:
             sys.exit(f"chain {index} holds synchronizer stages only")
+        ends.sort(key=lambda position: not has_reset(chain[position]))
+        chain.append(chain.pop(ends[0]))
 
         scan_in = block.findBTerm(f"scan_in[{index}]")
         net = scan_in.getNet()
