@@ -673,7 +673,9 @@ In shift all four clock ports run at 25 MHz, and scan_en and scan_mode are 1.
 Every flip-flop is a scan flip-flop, and the chains never mix clock domains.
 There are nine chains: six on clk_core and one each on clk_cfg, clk_chip and
 clk_obs.
-No chain ends on a synchronizer's first stage.
+No chain ends on a synchronizer's first stage, nor on a flip-flop without a
+reset pin where the chain has one with it, so that the scan outputs are
+known after reset in func mode.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the
 test enable driven by scan_en.
 scan_mode forces every reset synchronizer output inactive.
@@ -934,7 +936,7 @@ that asked for it:
   The transmit words stay in one register, since both transmit SRAMs sit in
   the north row beside the LMS engine.
   Placement holds a flip-flop beside its SRAM when read data load it
-  directly, or through up to two gates when it holds the word (its output
+  directly, or through up to four gates when it holds the word (its output
   comes back to the gate in front of it, as a load enable's multiplexer
   does), which takes in these registers but not the AXI read data
   registers.

@@ -41,7 +41,7 @@ global_placement -density 0.5 -pad_left 1 -pad_right 1
 # sram neighbours
 # each register or gate that drives an address, write-mask or select pin of an
 # SRAM, and each flip-flop that its read data loads directly or that holds a read
-# word behind up to two gates (read_registers below), goes just outside the
+# word behind up to four gates (read_registers below), goes just outside the
 # macro edge nearest its pin and is held there while the cells are placed again,
 # which draws the logic on its other side towards the macro too (the placer ignores
 # net weights, so a heavier net does not do this). Successive cells go one row
@@ -77,7 +77,7 @@ proc holds_word {register gate} {
 }
 
 # the registers that a read data pin loads: the cell on the pin itself, or a
-# flip-flop behind up to two gates that each drive at most four cells and that
+# flip-flop behind up to four gates that each drive at most four cells and that
 # holds the word (holds_word: a load enable's multiplexer, with an inverter that
 # synthesis may share with other loads of the pin). The LMS
 # engine's observation words are such registers. The AXI read data registers,
