@@ -27,7 +27,7 @@ The run below, ``make final`` and then ``make signoff RECORD=1`` in a clean
 clone of the working commits with eight threads, reached a final layout
 that the sign-off does not pass: setup at ss misses by 0.15 ns, four
 reset-tree buffer inputs are over the slew limit, the clk_core insertion
-delay at ss is 3.695 ns against at most 3.5 ns, and the four-state reset
+delay at ss is 3.702 ns against at most 3.5 ns, and the four-state reset
 check of the final netlist sees scan_out unknown.
 Release 1.2 is not signed off; the causes found and the fixes they point to
 are below, and none of them has been run yet.
@@ -140,7 +140,76 @@ The picture shows the final layout; the met4 wiring is densest in the two
 channels between the gain SRAMs, through which the trunks to the south-west
 and north-west regions run.
 
-SIGNOFF-BLOCK
+Sign-off
+--------
+
+``make signoff RECORD=1`` in the clean clone (06:20 to 06:52, eight
+threads; its runs/signoff.csv rows are not committed):
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 226 s
+           fail slew/func/ss_100C_1v60: 6 pins over; worst reset_buffer_84355/A 1.25 ns (at most 0.75), reset_buffer_77348/A 1.212 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 4 pins over; worst reset_buffer_84355/A 0.8704 ns (at most 0.75), reset_buffer_77348/A 0.8422 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: 6 pins over; worst reset_buffer_84355/A 1.25 ns (at most 0.75), reset_buffer_77348/A 1.212 ns (at most 0.75)
+           fail slew/shift/tt_025C_1v80: 4 pins over; worst reset_buffer_84355/A 0.8704 ns (at most 0.75), reset_buffer_77348/A 0.8422 ns (at most 0.75)
+   FAIL  slack        47 of 48 items passed, 232 s
+           fail setup/func/ss_100C_1v60: -0.14689 ns (at least 0), adaptation.u_cap_obs1.u_macro/dout0[25] to adaptation.u_lms_engine.obs_words[25]_reg/D; 3 of 15247 endpoints miss, by 0.2166 ns in all
+   PASS  clocks       28 of 28 items passed, 335 s
+   PASS  gatesim      24 of 24 items passed, 365 s
+   PASS  routing      6 of 6 items passed, 430 s
+   PASS  rtl          7 of 7 items passed, 682 s
+   PASS  lvs          10 of 10 items passed, 937 s
+   PASS  drc          3 of 3 items passed, 1903 s
+   figures: bench_epoch_latency_cycles=30 bench_dac_samples_per_cycle=1 synth_cells=86717 die_area_um2=6.1201e+06 core_area_um2=5.9343e+06 cell_area_um2=8.3506e+05 wire_length_um=4.1323e+06 power_mw=152.5 period_ns=12.218 setup_slack_ns=-0.14689 hold_slack_ns=0.026831 timed_endpoints=37011 exceptions=1
+   SIGNOFF FAIL tributary (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(the other 18 checks passed, design, bench, crossings, equiv, mutants and
+coverage among them.)
+The project's checks on the final layout:
+
+.. code-block:: text
+
+   scan shift check: PASS, 9 chains of 7465 flip-flops shift 2468 cycles without a wrong bit (24 s)
+   four-state reset check: FAIL, X or Z on scan_out after reset (12 s)
+   reset order: PASS, 7 macros, 301 port registers, 37 answer registers; port rule 0 groups (0 flip-flops) failing, answer rule 0 groups (0 flip-flops) failing, 0 netlist problems (2.8 s)
+   clock report: FAIL, 2 misses
+     insertion delay clk_core (ns) at ss: 3.702 (<= 3.5)
+     insertion delay clk_cfg (ns) at ss: 3.638 (<= 3.5)
+   floorplan check: 0 misses
+   views: written, pin table 199 signal pins in 38 rows
+
+The clock report's other figures met their targets: skew among the clk_core
+and clk_cfg registers 0.526 / 0.348 / 0.252 ns at ss / tt / ff, ram offsets
+0.330 to 0.588 ns and advance offsets 0.805 to 0.833 ns at ss, SRAM
+output-hold margin 0.437 ns at ss, 137 hold buffers (0.16% of the cell
+area).
+Against release 1.0.1: cell area 835,060 um2 (846,783), wire length
+4,132,300 um (4,224,829), power 152.5 mW (152.914), hold +0.0268 ns
+(+0.0306).
+
+
+Placement trial of the next changes
+-----------------------------------
+
+From the first layout's floorplan, at six threads in a build of its own,
+with read-data registers held up to four gates deep and each scan chain
+ended on a flip-flop with a reset pin (commits 0b2c80b and f80462d), to
+the repair stage:
+
+.. table:: First layout against the trial
+
+   ==================================  ============  =========
+   figure                              first layout  trial
+   ==================================  ============  =========
+   cells held beside the SRAMs         191           232
+   placement WNS at ss, ideal clocks   -0.14 ns      -0.20 ns
+   repair-stage setup at ss            -0.02 ns      +0.01 ns
+   four-state check, repair netlist    FAIL          PASS
+   ==================================  ============  =========
+
+The trial was not routed, so the observation-word path on routed wires
+and the other two misses are still open.
 
 Causes and next steps
 ---------------------
@@ -152,9 +221,7 @@ most two gates lie between the read data pin and the register.
 In the synthesis of the release 1.2 RTL, 8 of the 64 observation-word
 registers sit behind four gates (the release 1.1 synthesis: none beyond
 three), so they were placed beside the LMS engine.
-The next run looks four gates deep for these registers; a placement trial
-of that change was started at the end of this run and its result is not
-recorded here.
+The flow now looks four gates deep for these registers (trial below).
 
 Slew: the four reset buffers are loads of net16032, which a slew buffer of
 the third repair round (``load_slew16041``, above the gain row) drives
@@ -173,5 +240,5 @@ The address has no reset now and loads only with a memory request, which
 the simulation does not make, so the chain's output stays unknown.
 The synthesized netlist, whose scan outputs are tied to 0, passes the same
 check.
-Either the write payload takes a synchronous reset, or scan stitching ends
-each chain on a flip-flop that is known after reset.
+Scan stitching now ends each chain on a flip-flop with a reset pin where
+the chain has one (trial below).

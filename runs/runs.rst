@@ -55,4 +55,7 @@ clocks.
    fourteenth pass     sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  fourteenth-pass.rst
    release 1.0.1       sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  release-1.0.1.rst
    release 1.1 (ECO)   sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  release-1.1.rst
+   release 1.2 route   global rt.  stopped    n/a         n/a         0         n/a  n/a           release-1.2.rst
+   release 1.2 first   sign-off    -0.15      -0.22       0.03 (ff)   0         0    2.83 mm2 48%  release-1.2.rst
+   read hold trial     repair      +0.01      n/a         n/a         n/a       n/a  n/a           release-1.2.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

@@ -43,11 +43,15 @@ Its first layout (commit e6d37f5, run record "Release 1.2",
 [runs/release-1.2.rst](runs/release-1.2.rst)) misses setup at ss by
 0.147 ns (cap_obs1 to an observation-word register placed beside the LMS
 engine), has four reset-tree buffer inputs over the slew limit (1.25 ns
-against 0.75), a clk_core insertion delay of 3.695 ns at ss against at most
+against 0.75), a clk_core insertion delay of 3.702 ns at ss against at most
 3.5 ns, and a scan output that the four-state reset check of the final
 netlist sees unknown.
-The sign-off command failed on slack and electrical there
-(@@SIGNOFF_LINE@@).
+On that layout the sign-off command gave SIGNOFF FAIL (26 passed, slack
+and electrical failed), and of the project's checks scan shift, reset
+order, floorplan and views passed while four-state and the clock report
+failed.
+Two later flow changes (section "Release 1.2") answer the setup and
+four-state misses and have been tried to the repair stage only.
 The released design of release 1.1 is unchanged: its layout is built at
 commit 7e6ca23.
 Each miss stands in signoff/pending with its figure until a layout passes.
@@ -216,8 +220,17 @@ underflow, after GRT-0273 disabled the rule on one trunk).
 The documents state the mended rules (specification, "Output stage and
 mute" and "Resets and modes") and carry the corrections and additions of
 this release to the interface, specification and integration notes.
-Its first layout is not signed off (section "Status" and the run record);
-no later layout has been run.
+Its first layout (commit e6d37f5) is not signed off (section "Status" and
+the run record).
+Two flow changes after it answer two of its misses: global placement holds
+an SRAM read-data register behind up to four gates (eight observation-word
+registers sat four gates deep), and scan stitching ends each chain on a
+flip-flop with a reset pin where the chain has one.
+A trial of both from the first layout's floorplan reached the repair stage
+(setup at ss +0.01 ns there, and the four-state check passes on its
+netlist, which fails on the first layout's netlist of the same stage); no
+layout has been routed with them, and the slew and insertion misses have
+no fix yet.
 
 Targets against results
 -----------------------
