@@ -24,13 +24,14 @@ of ``eco/`` folded into ``rtl/``, ``model/`` and ``tb/``).
   Both have no reset now and change only with the ack.
 
 The run below, ``make final`` and then ``make signoff RECORD=1`` in a clean
-clone of the working commits with eight threads, reached a final layout
+clone of the working commits (the last flow change at e6d37f5) with
+eight threads, reached a final layout
 that the sign-off does not pass: setup at ss misses by 0.15 ns, four
 reset-tree buffer inputs are over the slew limit, the clk_core insertion
 delay at ss is 3.702 ns against at most 3.5 ns, and the four-state reset
 check of the final netlist sees scan_out unknown.
 Release 1.2 is not signed off; the causes found and the fixes they point to
-are below, and none of them has been run yet.
+are below, two of which were tried to the repair stage and none routed.
 Its figures are not recorded in runs/signoff.csv.
 
 
