@@ -306,9 +306,10 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit 94627b7
-took 18.3 minutes on the machine of release 1.2, at a lower priority while
-the release 1.2 flow shared the machine for part of it.
+A run of `.ci/run` with an empty HOME on a clean clone of commit f80462d
+took 13.7 minutes on the machine of release 1.2, beside the drc step of the
+first layout's sign-off (and 18.3 minutes on one of 94627b7, at a lower
+priority beside the release 1.2 flow).
 Earlier times: 20.2 minutes on a clean clone of bc98595 and 18.8 minutes on
 one of 1363e2f on the machine of release 1.0, and 40.8 minutes on one of
 395db29, which also ran the patched bench of release 1.1, on the slower
