@@ -230,9 +230,15 @@ across the gain row to loads below it (460 by 457 um), and which the last
 round does not route again.
 The leaf split does not reach the upper levels of the reset tree.
 
-Insertion delay: the trunk lengths are near their Manhattan lengths except
-net15623 (1,556 um against 1,175 um), and the cause of the 0.2 ns has not
-been found.
+Insertion delay: the latest clk_core register is
+``mapper.r1_chip_low[1]_reg`` behind the mapper's clock gate, and the mean
+arrival of the registers without an offset is 3.436 ns at ss against
+3.218 ns on the fourteenth pass, so the whole tree arrives about 0.2 ns
+later, not one branch.
+The trunk lengths after the first repair round are near their Manhattan
+lengths except net15623 (1,556 um against 1,175 um).
+The cause has not been found; whether the trunks' global routes without
+their rule are part of it was not tried.
 
 Four-state reset: chain 5 ends on ``adaptation.capture_addr0[26]_reg``,
 whose input is the memory request's address when no capture or LMS access
