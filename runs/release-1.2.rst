@@ -209,8 +209,24 @@ the repair stage:
    four-state check, repair netlist    FAIL          PASS
    ==================================  ============  =========
 
-The trial was not routed, so the observation-word path on routed wires
-and the other two misses are still open.
+The same trial, continued at eight threads (global placement again for a
+comment change, the later placement stages reused), was routed and ran its
+first repair round before it was stopped for the end of the run window:
+
+.. code-block:: text
+
+   route stage 591 s, detailed routing 0 router violations, 65 antenna violations
+   round 1, routed, before repair: setup at ss clk_core -1.03 ns, hold at ff -0.01 ns
+   region south_west: 1739 registers, 3.154 to 3.437 ns at ss, latest register 3.437 ns
+   round 1 repair: final WNS -0.838 ns at adaptation.capture_rdata[127]_reg/D, 10 endpoints left
+
+The latest clk_core register is at 3.437 ns there, inside the limit, so the
+first layout's 3.70 ns depends on its placement more than on the trunk
+routing.
+The worst path moved to an AXI read-data register of cap_obs1, which global
+placement leaves to the placer; the 41 more registers now held beside the
+SRAMs may have taken its room, which was not checked.
+Rounds 2 to 4 did not run, so neither layout is a candidate for sign-off.
 
 Causes and next steps
 ---------------------

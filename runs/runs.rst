@@ -57,5 +57,5 @@ clocks.
    release 1.1 (ECO)   sign-off    +0.01      0.00        0.03 (ff)   0         0    2.84 mm2 48%  release-1.1.rst
    release 1.2 route   global rt.  stopped    n/a         n/a         0         n/a  n/a           release-1.2.rst
    release 1.2 first   sign-off    -0.15      -0.22       0.03 (ff)   0         0    2.83 mm2 48%  release-1.2.rst
-   read hold trial     repair      +0.01      n/a         n/a         n/a       n/a  n/a           release-1.2.rst
+   read hold trial     eco round1  -0.84      n/a         n/a         0         0    n/a           release-1.2.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

@@ -226,11 +226,12 @@ Two flow changes after it answer two of its misses: global placement holds
 an SRAM read-data register behind up to four gates (eight observation-word
 registers sat four gates deep), and scan stitching ends each chain on a
 flip-flop with a reset pin where the chain has one.
-A trial of both from the first layout's floorplan reached the repair stage
-(setup at ss +0.01 ns there, and the four-state check passes on its
-netlist, which fails on the first layout's netlist of the same stage); no
-layout has been routed with them, and the slew and insertion misses have
-no fix yet.
+A trial of both from the first layout's floorplan passed the four-state
+check on its repair-stage netlist (which fails on the first layout's
+netlist of the same stage), was routed, and after its first routed repair
+round had the latest clk_core register at 3.437 ns at ss but setup at
+-0.838 ns on an AXI read-data register of cap_obs1; its other rounds did
+not run, and the slew miss has no fix yet.
 
 Targets against results
 -----------------------
