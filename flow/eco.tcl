@@ -166,14 +166,18 @@ proc path_middle {path} {
     return [list $x $y $length]
 }
 
-proc detour_nets {target ratio} {
+proc detour_nets {target ratio limit limit_ratio} {
     set block [ord::get_db_block]
     set nets {}
     foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-        if {[get_property $pin slew_max] > $target} {
+        set slew [get_property $pin slew_max]
+        if {$slew > $target} {
             set net [get_nets -of_objects $pin]
             if {$net ne ""} {
-                dict set nets [get_full_name $net] 1
+                set name [get_full_name $net]
+                if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+                    dict set nets $name $slew
+                }
             }
         }
     }
@@ -207,7 +211,7 @@ proc detour_nets {target ratio} {
         lassign [path_middle $path] mx my length
         utl::report [format "slow net %s: route %.0f um against %.0f um from driver to farthest load" \
             $name [expr {$length / 1000.0}] [expr {$far_d / 1000.0}]]
-        if {$length > $ratio * $far_d} {
+        if {$length > $ratio * $far_d || ([dict get $nets $name] > $limit && $length > $limit_ratio * $far_d)} {
             lappend found [list $net $loads $mx $my]
         }
     }
@@ -506,6 +510,86 @@ foreach {name root pins plan} $offset_groups offset $offsets {
         $name [llength $pins] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
         [expr {$present eq "" ? "none" : $present}] $action]
 }
+# late groups
+# a trim only adds delay in front of a group root, and a group that the routes
+# made late stays late: on the trial of 0b2c80b the cap_obs1 row (ram1) came out
+# at 0.12 ns against its 0.50 ns plan after three rounds, behind four delay cells
+# that the tree stage had put at the far end of its 2 mm trunk. In each round but
+# the last, a group more than 0.10 ns later than its plan whose entry trim is
+# left has the delay cells between its root and its first branching cell swapped
+# for faster cells, one at a time, each swap the one that brings the group
+# nearest its plan, measured on this round's extraction (a swap keeps every net,
+# so the extracted wires stay valid) until the group is within 0.10 ns of its
+# plan or no swap brings it nearer
+set faster_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+}
+proc chain_cells {root} {
+    # the cells from the root's load down to the group's first branching cell
+    set cells {}
+    set inst $root
+    while 1 {
+        set loads {}
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $cells
+        }
+        set next [[lindex $loads 0] getInst]
+        if {[$next findITerm A] eq "NULL" || [$next getFirstOutput] eq "NULL"} {
+            return $cells
+        }
+        lappend cells $next
+        set inst $next
+    }
+}
+set trimmed_groups [lmap {name root cell} $trims {set name}]
+set speed_swaps 0
+foreach {name root pins plan} $offset_groups offset $offsets {
+    if {[file tail $stage] eq "6_eco4" || $offset - $plan >= -0.10e-9 || $name in $trimmed_groups} {
+        continue
+    }
+    set swaps {}
+    for {set step 0} {$step < 12} {incr step} {
+        set error [expr {$offset - $plan}]
+        if {$error >= -0.10e-9} break
+        set best ""
+        set best_error [expr {abs($error)}]
+        foreach inst [chain_cells $root] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $faster_cells $master]} continue
+            $inst swapMaster [[ord::get_db] findMaster [dict get $faster_cells $master]]
+            set trial [expr {$core_mean - [mean_arrival $pins clk_core ss]}]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            if {abs($trial - $plan) < $best_error - 0.01e-9} {
+                set best $inst
+                set best_error [expr {abs($trial - $plan)}]
+                set best_offset $trial
+            }
+        }
+        if {$best eq ""} break
+        set from [[$best getMaster] getName]
+        $best swapMaster [[ord::get_db] findMaster [dict get $faster_cells $from]]
+        lappend swaps "[$best getName] $from to [dict get $faster_cells $from]"
+        set offset $best_offset
+        incr speed_swaps
+    }
+    utl::report [format "late offset group %s: %d swaps, mean offset now %.3f ns at ss against the plan %.2f ns%s" \
+        $name [llength $swaps] [expr {$offset * 1e9}] [expr {$plan * 1e9}] \
+        [expr {[llength $swaps] ? ": [join $swaps {, }]" : ""}]]
+}
+utl::report "delay cells swapped for faster cells in late offset groups: $speed_swaps"
+
 set offset_cells 0
 foreach {name root cell} $trims {
     set trim [$block findInst ${name}_entry_trim]
@@ -625,14 +709,58 @@ foreach {net pins} [slow_clock_pins $clock_limit] {
 }
 utl::report "clock drivers resized for slew: $resized, slow clock nets left: $left"
 
+# clock cell inputs slower than 0.6 ns at ss
+# slow_clock_pins judges register clock pins only; on the final layout of
+# release 1.2's first run a clkbuf_1 offset cell (ram1_trim1_delay1) drove the
+# cap_obs1 row's repeater with 0.77 ns at ss against the 0.75 ns limit. The
+# driver of each clock buffer, inverter or gate input over 0.6 ns at ss is
+# sized up; the next round measures the offset groups again
+set cell_limit 0.6
+set cell_resized 0
+set cell_left 0
+set slow_drivers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match *sdlclkp* [$master getName]])
+            || [$inst getFirstOutput] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $cell_limit} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+    }
+}
+dict for {name driver_inst} $slow_drivers {
+    set master [[$driver_inst getMaster] getName]
+    if {[dict exists $next_size $master]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+        incr cell_resized
+    } else {
+        utl::warn FLW 14 "a clock cell input behind $name ($master) is over $cell_limit ns at ss, and $master has no larger size"
+        incr cell_left
+    }
+}
+utl::report "clock cell drivers resized for slew: $cell_resized, left: $cell_left"
+
 # the slew target is the constraints' 0.75 ns limit less repair's 10% margin. On
 # the global route of a5e63b4, net6969 (wire6979, a buf_12 above tap 1's gain
 # SRAM, to _128188_ below it) ran 1,521 um round the macro against 453 um
 # straight, and the eighth pass's final extraction put 0.78 ns of slew on its
 # load and the 12 diodes that global routing had added; four rounds of repair
-# left it, since the net's estimate runs straight through the macro
+# left it, since the net's estimate runs straight through the macro.
+# A net over the limit itself gets the buffer from a route 1.25 times the
+# distance: on the final layout of release 1.2's first run, net16032 (a slew
+# buffer of the first round above the gain row, driving six reset tree buffers
+# above and below it) ran 1,094 um against 730 um, and three rounds of repair
+# left 1.25 ns of slew at ss on its loads
 set detour_buffers 0
-foreach detour [detour_nets 0.675 2.0] {
+foreach detour [detour_nets 0.675 2.0 0.75 1.25] {
     lassign $detour net loads x y
     set pins {}
     foreach iterm $loads {

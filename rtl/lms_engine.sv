@@ -235,8 +235,15 @@ module lms_engine #(
     end else begin
       if (boundary && fetching) begin
         tx_data <= tx_dout[slot[9]];
-        obs_words[slot[9]] <= obs_dout[slot[9]];
         obs_bank <= slot[9];
+      end
+      // each bank's register is written from its own SRAM only, so that no
+      // path runs from the other bank's SRAM to it
+      if (boundary && fetching && !slot[9]) begin
+        obs_words[0] <= obs_dout[0];
+      end
+      if (boundary && fetching && slot[9]) begin
+        obs_words[1] <= obs_dout[1];
       end
       square <= 31'(32'(square_input) * 32'(square_input));
       if (phase == 3'd1) begin
