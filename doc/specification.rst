@@ -929,10 +929,11 @@ that asked for it:
   ``adaptation.u_cap_obs1.u_macro/clk0 ...
   adaptation.u_lms_engine.obs_data[7]_reg/D ... -0.1970 slack (VIOLATED)``.
   The registers load at the same edge and under the same condition as the
-  single register did, each only when its bank is read, so the selected
-  word equals that register's content in every cycle; the half-cycle read
-  now ends at a register that placement holds beside its macro, and the
-  selected word reaches the multiplier's pre-add register in a full cycle.
+  single register did, each only when its bank is read and each from its
+  own SRAM's read data only, so the selected word equals that register's
+  content in every cycle; the half-cycle read ends at a register that
+  placement holds beside its macro, and the selected word reaches the
+  multiplier's pre-add register in a full cycle.
   The transmit words stay in one register, since both transmit SRAMs sit in
   the north row beside the LMS engine.
   Placement holds a flip-flop beside its SRAM when read data load it
@@ -983,7 +984,17 @@ flip-flops) failing``).
 Neither changes a cycle count at the ports, except that the port of
 release 1.2 stays muted where a mark from before a chip fault cleared the
 mute before.
-Synthesis of the release 1.2 RTL gives 86,724 cells.
+Release 1.2 also writes each observation word register from its own SRAM
+only, for its first layout (run record "Release 1.2"), whose setup misses at
+ss ran from cap_obs1 to registers of the other bank: the release 1.0 RTL
+wrote ``obs_words[slot[9]]`` from ``obs_dout[slot[9]]``, which gave each
+register a multiplexer on both SRAMs' read data and so a half-cycle path
+across the die
+(``adaptation.u_cap_obs1.u_macro/dout0[25] ...
+adaptation.u_lms_engine.obs_words[25]_reg/D ... -0.1469 slack
+(VIOLATED)``).
+The words loaded are the same in every cycle.
+Synthesis of the release 1.2 RTL gives 86,878 cells.
 With the register copies, synthesis gives 86,913 cells with 7,422
 flip-flops, 10 more than the 7,412 before them: two more select copies in
 the predistorter, five more ``epoch_load`` flip-flops and three more write
