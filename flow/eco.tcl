@@ -607,6 +607,67 @@ foreach {region_root name} $region_cells {
 set parasitics_stale 0
 utl::report "offset trims added or sized on the routed wires: $offset_cells, region cells: [expr {[llength $region_cells] / 2}]"
 
+# slow trunks
+# the tree stage leaves each trunk to its root and end cells, since the buf_16
+# stages that long-wire repair put on the mapper gate's and the south-west
+# region's trunks (2 and 3 cells) made those branches 0.4 to 0.55 ns later at
+# ss on the placement of 317850c, and the other branches were balanced to them
+# (latest register 3.807 ns at the tree stage, against the 3.5 ns limit). In
+# each round but the last, a trunk whose far load has more than 0.70 ns of
+# extracted slew at ss gets one buf_16 halfway along its route, and its far half
+# keeps the trunk rule; the next round measures the regions and groups again
+set trunk_buffers 0
+if {[file tail $stage] ne "6_eco4"} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set loads {}
+        set slowest 0.0
+        set far ""
+        set far_d -1
+        lassign [$driver getAvgXY] ok dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+            lappend loads $iterm
+            set slew [get_property [sta_pin $iterm] slew_max]
+            if {$slew > $slowest} {
+                set slowest $slew
+            }
+            lassign [$iterm getAvgXY] ok x y
+            set d [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$d > $far_d} {
+                set far_d $d
+                set far [list $x $y]
+            }
+        }
+        if {$slowest <= 0.70 || ![llength $loads]} continue
+        set path [guide_path $net [list $dx $dy] $far]
+        if {![llength $path]} {
+            utl::warn FLW 15 "trunk [$net getName]: [format %.3f $slowest] ns at ss, but its guides give no path"
+            continue
+        }
+        lassign [path_middle $path] mx my length
+        set name [$net getName]_trunk_buffer
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] $name]
+        set far_net [odb::dbNet_create $block [$net getName]_far]
+        $far_net setSigType CLOCK
+        $far_net setNonDefaultRule $rule
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $far_net
+        place_at $inst $mx $my
+        incr trunk_buffers
+        utl::report [format "slow trunk %s: %.3f ns at ss on a %.0f um route, buf_16 halfway" \
+            [$net getName] $slowest [expr {$length / 1000.0}]]
+    }
+}
+utl::report "trunks given a buffer halfway: $trunk_buffers"
+
 # antennas on the detailed routes
 # repair_antennas on a routed database routes the diodes' nets with a global route of
 # its own, after which the detailed router refused the guides (DRT-0352 in the fourth

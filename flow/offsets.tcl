@@ -37,7 +37,15 @@ set advance_net [start_group advance $advance_sinks $trunk_net]
 clock_tree_synthesis -clk_nets [list [$advance_net getName]] \
     -root_buf sky130_fd_sc_hd__buf_16 \
     -buf_list {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} \
-    -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+    -apply_ndr none -dont_use_dummy_load
+# clock net repair with no length limit: the tree builder's repair of long
+# wires also took the trunks, which run from the roots by the pin since the
+# tree stage, and put buf_16 stages on the mapper gate's and the south-west
+# region's trunks (2 and 3 cells), which made those branches 0.4 to 0.55 ns
+# later at ss on the placement of 317850c; the routed repair rounds give a slow
+# trunk one buffer halfway instead. The repair stays in the script, since
+# insert_buffer below stops on the estimator's state without it (EST-0104)
+repair_clock_nets -max_wire_length 100000
 
 # advance leaves
 # the tree builder's H-tree hung five advance registers on one buf_16 leaf
