@@ -120,6 +120,59 @@ proc read_registers {inst levels {path {}}} {
     return $registers
 }
 
+# a read register that several SRAMs reach (the LMS engine's gain word, loaded
+# from whichever gain SRAM its tap reads) is held beside the one of them whose
+# centre lies nearest the centre of all of them: held beside the first in the
+# database order, tap 0's, the gain word's half-cycle path from tap 2's SRAM ran
+# 1.5 mm through 15 wire buffers on the routed trial of 317850c
+# (predistorter.tap[2].gain.u_macro/dout0[18] ...
+# adaptation.u_lms_engine.gain_data[18]_reg/D, -6.45 ns at ss after a detour of
+# the global route, -2.16 ns after two more rounds)
+set read_sources {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        continue
+    }
+    foreach term [$macro getITerms] {
+        if {[$term getNet] eq "NULL" || ![regexp {^dout[01]\[} [[$term getMTerm] getName]]} {
+            continue
+        }
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                foreach register [read_registers [$other getInst] 4] {
+                    dict set read_sources [$register getName] [$macro getName] $macro
+                }
+            }
+        }
+    }
+}
+set read_home {}
+set shared_registers 0
+dict for {name macros} $read_sources {
+    if {[dict size $macros] == 1} {
+        dict set read_home $name [lindex [dict keys $macros] 0]
+        continue
+    }
+    incr shared_registers
+    set cx 0.0
+    set cy 0.0
+    dict for {macro_name macro} $macros {
+        set box [$macro getBBox]
+        set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0 / [dict size $macros]}]
+        set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0 / [dict size $macros]}]
+    }
+    set best ""
+    dict for {macro_name macro} $macros {
+        set box [$macro getBBox]
+        set d [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $cx) + abs(([$box yMin] + [$box yMax]) / 2.0 - $cy)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $macro_name]
+        }
+    }
+    dict set read_home $name [lindex $best 1]
+}
+utl::report "read registers reached from more than one SRAM: $shared_registers"
+
 set core [$block getCoreArea]
 set gap 2000
 # read data registers go beyond the 12 um strip, over 16 rows: with them in the
@@ -159,6 +212,9 @@ foreach macro [$block getInsts] {
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         foreach neighbour $neighbours {
             if {[$neighbour getPlacementStatus] eq "FIRM"} {
+                continue
+            }
+            if {[regexp {^dout} $pin_name] && [dict get $read_home [$neighbour getName]] ne [$macro getName]} {
                 continue
             }
             set width [[$neighbour getMaster] getWidth]
