@@ -576,6 +576,11 @@ Each round of repair on the routed database takes every trunk net's route
 away and routes it afresh with the rule, since the router, asked to repair an
 old trunk wire around changed cells, left trunks open (DRT-0206 with the rule
 kept, and without a message once the rule was taken off).
+The tree stage puts no buffer on a trunk; in each round but the last, a
+trunk whose far load has more than 0.70 ns of extracted slew at ss gets one
+buf_16 halfway along its route, and its far half keeps the rule.
+In every round the driver of a clock cell input over 0.6 ns at ss is sized
+up where a larger cell exists.
 Early subtrees carry delay cells so that the regions arrive together.
 The SRAM clock pins and the advance loop have branches of their own for
 their scheduled offsets, one for each SRAM row, driven and repeated by
@@ -600,6 +605,10 @@ sized to another cell, chosen from a table of delays measured at that point
 on the extraction of the eleventh pass's detailed route (0.15 to 0.35 ns in
 front of the advance root's buf_16, 0.20 to 0.80 ns in front of an SRAM
 row's clkinv_16).
+A group more than 0.1 ns later than its plan whose trim is left has the
+delay cells between its root and its first branching cell swapped for
+faster cells, one swap at a time, each measured on the round's extraction,
+until it is within 0.1 ns or no swap brings it nearer.
 The entry net is short and its edge fast, so the cell's delay is the
 table's, and the trunk that the root drives keeps the root's large input
 at its end: a trim cell in front of the north row's first branching
@@ -940,7 +949,9 @@ that asked for it:
   directly, or through up to four gates when it holds the word (its output
   comes back to the gate in front of it, as a load enable's multiplexer
   does), which takes in these registers but not the AXI read data
-  registers.
+  registers; a register that several SRAMs reach, such as the LMS gain
+  word, goes beside the one whose centre lies nearest the centre of all
+  of them.
   Synthesis gives 87,275 cells with 7,455 flip-flops, 33 more.
 - The access handler reads the phase table one cycle after it sets the
   table address (phase ``TABLE_READ`` after ``TABLE``), and the functional

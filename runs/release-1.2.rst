@@ -233,12 +233,15 @@ Causes and next steps
 
 Setup at ss: the worst path runs from cap_obs1, after its falling edge,
 through 13 wire buffers to ``adaptation.u_lms_engine.obs_words[25]_reg``.
-Global placement holds a read-data register beside its SRAM only when at
-most two gates lie between the read data pin and the register.
-In the synthesis of the release 1.2 RTL, 8 of the 64 observation-word
-registers sit behind four gates (the release 1.1 synthesis: none beyond
-three), so they were placed beside the LMS engine.
-The flow now looks four gates deep for these registers (trial below).
+This record first gave the cause as the depth of the gates in front of some
+observation-word registers, which global placement then held beside their
+SRAM only up to two gates deep; the flow now looks four gates deep (trial
+below), which did not mend it.
+The cause is in the RTL: ``obs_words[25]`` belongs to cap_obs0's bank,
+and the RTL wrote ``obs_words[slot[9]]`` from ``obs_dout[slot[9]]``, so
+synthesis gave every word register a multiplexer on both SRAMs' read data
+and each register a half-cycle path from the other bank's SRAM across the
+die (second run, below).
 
 Slew: the four reset buffers are loads of net16032, which a slew buffer of
 the third repair round (``load_slew16041``, above the gain row) drives
@@ -265,3 +268,183 @@ The synthesized netlist, whose scan outputs are tied to 0, passes the same
 check.
 Scan stitching now ends each chain on a flip-flop with a reset pin where
 the chain has one (trial below).
+
+
+Second run
+----------
+
+Three changes answer the first layout's misses, each from a report of that
+layout or of a trial:
+
+- RTL (commit 317850c): each observation word register is written from its
+  own SRAM only (specification, "RTL freeze").
+  Synthesis gives 86,878 cells; ``make function-signoff`` passes (bench 18
+  of 18, coverage 3 of 3, mutants 2 of 2).
+  On placement at four threads (ideal clocks, ss) the worst
+  observation-word path has 3.06 ns of slack.
+- Routed repair (317850c): a net over the 0.75 ns limit itself gets a
+  buffer halfway along its route when the route is 1.25 times the distance
+  to its farthest load (net16032 ran 1,094 um against 730 um); the driver
+  of a clock cell input over 0.6 ns at ss is sized up; and an offset group
+  more than 0.10 ns later than its plan has its delay cells swapped for
+  faster ones, each swap measured on the round's extraction (on the trial's
+  second-round database, ram1 went from 0.12 to 0.407 ns against 0.50 ns
+  with two clkbuf_1 to clkbuf_4 swaps).
+- Tree stage (7817a14): the offset stage's tree call repaired long clock
+  wires, which also took the trunks from the roots by the pin and put
+  buf_16 stages on the mapper gate's trunk (2) and the south-west
+  region's (3).
+  Those branches then came 0.4 to 0.55 ns later at ss, and the other
+  branches were balanced to them: on the placement of 317850c the latest
+  clk_core register stood at 3.807 ns at the tree stage, against 3.434 ns
+  as the tree builder left it.
+  The repair now has no length limit, and a routed repair round but the
+  last gives a trunk whose far load has more than 0.70 ns of extracted
+  slew one buf_16 halfway along its route.
+
+A global placement change (3941ab9) holds a read register that several
+SRAMs reach beside the SRAM nearest their common centre: the LMS engine's
+gain word, loaded from the gain SRAM of whichever tap it reads, was held
+beside tap 0's, and its half-cycle path from tap 2's SRAM ran about
+1.5 mm.
+
+.. table:: Runs of the second layout (``make signoff RECORD=1`` in a clean clone)
+
+   =========  =======  =====================================================================================
+   commit     threads  result
+   =========  =======  =====================================================================================
+   317850c    8        tree stage: clk_core mean 3.613 ns at ss, latest register 3.807 ns (mapper gate);
+                       routed round 1: latest register 3.669 ns, setup after repair -0.163 ns
+                       (``adaptation.u_lms_engine.gain_data``); round 2 before repair -6.45 ns at
+                       ``gain_data[18]``, whose o21ai to o22a connection of 120 um the round's
+                       incremental global route had taken on a detour of 151 guides (0.668 pF,
+                       6.97 ns of slew), -1.654 ns after repair; round 3 -2.164 ns after repair;
+                       stopped
+   0ae3743    7        7817a14 at seven threads (9474dc5, 317850c at seven threads, had given the
+                       run above's databases byte for byte to the repair stage); tree stage
+                       clk_core mean 3.241 ns; routed round 1: latest register 3.394 ns, the
+                       south-west trunk 1.224 ns of slew at ss on a 3,133 um route and the mapper
+                       gate's 0.703 ns, each given a buffer halfway; setup after repair -0.023 ns;
+                       round 2: the south-west region 3.352 to 3.663 ns behind its trunk buffer;
+                       the round stopped on an existing instance name (``invalid command name
+                       "NULL"``), mended in 1c6a95e and 8ee406f
+   1c6a95e    7        the same from the first repair round, with the mend: round 2 gave the
+                       south-west trunk's near half (0.726 ns on 1,687 um) a second buffer, and
+                       round 3 measured that region at 3.607 to 3.920 ns; stopped
+   8ee406f    8        3941ab9 with the mend (and signoff/pending emptied): tree stage clk_core mean
+                       3.282 ns; routed round 1: latest register 3.272 ns, the south-west trunk
+                       0.751 ns on a 2,508 um route and given a buffer, setup after repair
+                       +0.058 ns; round 2: latest register 3.284 ns, no region cell, setup after
+                       repair +0.063 ns; rounds 3 and 4: latest register 3.278 ns, setup -0.126 and
+                       -0.141 ns after their sizing repair; final layout below
+   =========  =======  =====================================================================================
+
+The makes of 317850c and 0ae3743 were stopped once while their route
+stage's detailed route ran (a stop meant for another run); the detailed
+route process ran to its end, the stage's last step (the constraint copy)
+was done by hand, and the make went on from the first repair round.
+The run of 8ee406f ran as one make from global placement on: stages 1 to 3
+(synthesis, floorplan, power grid), whose inputs it shares with 9474dc5,
+were copied into its empty build folder from that commit's run at seven
+threads, their stamps matched, and the run of 317850c at eight threads had
+given byte-equal databases to the repair stage.
+
+The trunk buffer moves its region later by what the halves and the buffer
+add: 0.27 ns on the south-west trunk of 0ae3743 (1.224 ns of slew on 3,133
+um), 0.16 ns on that of 8ee406f (0.751 ns on 2,508 um), whose route is
+shorter because the gain word's registers moved to tap 1.
+Without the buffer the latest register is 0.16 to 0.27 ns earlier, but the
+far inverter's input is over the 0.75 ns slew limit.
+
+Final layout of 8ee406f
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   setup at ss   clk_core -0.16   (tns max -0.22)
+   hold at ss    clk_core  0.38
+   hold at ff    clk_cfg 0.03
+   ram2_row_driver/A          0.75    0.89   -0.14 (VIOLATED)
+   antenna_6_eco_62/DIODE     0.75    0.89   -0.14 (VIOLATED)
+   round 4: router violations 0, antenna violations 0
+
+.. image:: release-1.2-second-run.png
+   :width: 100%
+
+The project's checks on it (``scripts/run_signoff.sh``):
+
+.. code-block:: text
+
+   clock report: FAIL, 1 miss
+     ram offset (ns) at tt: 0.138 to 0.371, plan 0.35 (+/- 0.2, <= 1.5)
+   clk_core latest register 3.278 ns at ss (<= 3.5), clk_cfg 3.273 ns; skew among the
+     clk_core and clk_cfg registers 0.500 ns at ss; clk_core mean 3.076 ns; ram offsets
+     0.358 to 0.594 ns and advance offsets 0.781 to 0.957 ns at ss; SRAM output-hold
+     margin 0.492 ns at ss and 0.287 ns at ff; 167 hold buffers (0.21% of the cell area)
+   scan shift check: PASS, 9 chains of 7465 flip-flops shift 2468 cycles without a wrong bit (23 s)
+   four-state reset check: FAIL, X or Z on scan_out after reset (11 s)
+   reset order: PASS, 7 macros, 301 port registers, 37 answer registers; port rule 0 groups (0 flip-flops) failing, answer rule 0 groups (0 flip-flops) failing, 0 netlist problems (2.8 s)
+   floorplan check: 0 misses
+
+``make signoff RECORD=1`` in the clean clone (12:29 to 13:04, eight
+threads; its runs/signoff.csv rows are not committed, and the record check
+after it did not run, since the make stops at the failed steps):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 220 s
+           fail slew/func/ss_100C_1v60: 2 pins over; worst ram2_row_driver/A 0.8885 ns (at most 0.75), antenna_6_eco_62/DIODE 0.8885 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: 2 pins over; worst ram2_row_driver/A 0.8885 ns (at most 0.75), antenna_6_eco_62/DIODE 0.8885 ns (at most 0.75)
+   FAIL  slack        47 of 48 items passed, 222 s
+           fail setup/func/ss_100C_1v60: -0.15758 ns (at least 0), adaptation.u_lms_engine.obs_words[32]_reg/Q to adaptation.u_lms_engine.u_multiplier.quadrature_b[10]_reg/D; 2 of 15248 endpoints miss, by 0.2207 ns in all
+   PASS  rtl          7 of 7 items passed, 641 s
+   PASS  lvs          10 of 10 items passed, 871 s
+   PASS  drc          3 of 3 items passed, 1720 s
+   figures: bench_epoch_latency_cycles=30 bench_dac_samples_per_cycle=1 synth_cells=86871 die_area_um2=6.1201e+06 core_area_um2=5.9343e+06 cell_area_um2=8.405e+05 wire_length_um=4.2001e+06 power_mw=152.54 period_ns=12.218 setup_slack_ns=-0.15758 hold_slack_ns=0.045786 timed_endpoints=37012 ...
+   SIGNOFF FAIL tributary (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+(the other 22 checks passed, antenna, routing, clocks, gatesim, crossings,
+equiv, mutants and coverage among them.)
+Against the first layout: cell area 840,500 um2 (835,060), wire length
+4,200,100 um (4,132,300), power 152.54 mW (152.5), hold +0.0458 ns
+(+0.0268).
+
+Causes of the misses left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at ss: the worst paths run from the observation words of cap_obs1's
+bank, held beside that SRAM in the south-east corner, through 16 wire
+buffers across the die and the bank multiplexer into the multiplier's
+pre-add logic (``adaptation.u_lms_engine.obs_words[32]_reg ...
+adaptation.u_lms_engine.u_multiplier.quadrature_b[10]_reg/D``, -0.149 ns
+on the third round's database with the fourth round's extraction), and the
+launching register's clock arrives 0.45 ns after the capturing one's.
+This full-cycle path is the one the release 1.0 RTL change meant the word
+to cross; with each register now holding its own SRAM's word, the cap_obs1
+words start in the corner.
+A trial stage after the last round that took 62 cells out of 18 serial
+chains of rebuffer cells (one of which, 14 cells and 3.1 ns, lay on the
+third round's worst path, to ``quadrature_b[1]``) ended its repair at
+-0.147 ns on ``quadrature_b[10]``, which has no chain, and was not kept.
+
+Slew at ss: ``ram2_row_driver``, the buffer in the middle of the gain row
+that drives the row's two repeaters, takes the ram2 trunk straight from its
+root by the pin; the tree stage gives a ram trunk a repeater only when the
+trunk ends on a delay cell, and ram2 has none.
+The routed rounds saw its input over 0.6 ns and could not size the root, a
+clkinv_16 (``FLW-0014``), and the trunk buffers of the rounds are given to
+trunks with the trunk rule only.
+The antenna diode on the same net reads the same slew.
+
+Ram offset at tt: tap 0's clk0 arrives 0.138 ns before the register mean
+at tt against a plan of 0.35 ns and a tolerance of 0.2 ns, while the same
+pin is 0.358 ns at ss (plan 0.50 ns); the rounds measure and trim the
+offsets at ss only, and the ram2 group (the gain row) ended 0.09 to 0.12 ns
+late at ss in rounds 2 to 4 with no delay cell to swap.
+
+Four-state reset: chain 3 now ends on ``adaptation.pending_read[0]_reg``,
+which has a reset but loads ``!mem_write`` at every edge, and
+``mem_write`` has no reset in release 1.2, so the chain's output is unknown
+from the first edge after the release until the first memory request; the
+chain-end rule (a flip-flop with a reset pin) is not enough.
+

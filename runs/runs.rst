@@ -58,4 +58,7 @@ clocks.
    release 1.2 route   global rt.  stopped    n/a         n/a         0         n/a  n/a           release-1.2.rst
    release 1.2 first   sign-off    -0.15      -0.22       0.03 (ff)   0         0    2.83 mm2 48%  release-1.2.rst
    read hold trial     eco round1  -0.84      n/a         n/a         0         0    n/a           release-1.2.rst
+   release 1.2 317850  eco round3  -2.16      n/a         n/a         0         0    n/a           release-1.2.rst
+   release 1.2 1c6a95  eco round2  -0.03      n/a         n/a         0         0    n/a           release-1.2.rst
+   release 1.2 second  sign-off    -0.16      -0.22       0.03 (ff)   0         0    2.83 mm2 48%  release-1.2.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

@@ -39,24 +39,37 @@ The RTL, model, bench, reset-order check and documents of the change are
 in place: the bench passes on the mended RTL (18 of 18) and fails on the
 release 1.1 RTL, and the reset-order check passes on the mended synthesized
 and final netlists and fails on the release 1.1 netlist.
-Its first layout (commit e6d37f5, run record "Release 1.2",
-[runs/release-1.2.rst](runs/release-1.2.rst)) misses setup at ss by
-0.147 ns (cap_obs1 to an observation-word register placed beside the LMS
-engine), has four reset-tree buffer inputs over the slew limit (1.25 ns
-against 0.75), a clk_core insertion delay of 3.702 ns at ss against at most
-3.5 ns, and a scan output that the four-state reset check of the final
-netlist sees unknown.
-On that layout the sign-off command gave SIGNOFF FAIL (26 passed, slack
-and electrical failed), and of the project's checks scan shift, reset
-order, floorplan and views passed while four-state and the clock report
-failed.
-Two later flow changes (section "Release 1.2") answer the setup and
-four-state misses and have been tried to the repair stage only.
+Its second layout (commit 8ee406f, `make signoff RECORD=1` in a clean clone
+at eight threads; run record "Release 1.2",
+[runs/release-1.2.rst](runs/release-1.2.rst)) meets the clk_core insertion
+delay (3.278 ns at ss, at most 3.5) and the skew, and passes scan shift,
+reset order and floorplan; the sign-off command gives SIGNOFF FAIL (27
+passed; slack and electrical failed; drc, lvs, antenna, routing, clocks,
+gatesim and rtl pass).
+Four misses stay open, each in signoff/pending with its figure and cause:
+
+- setup at ss, -0.158 ns on 2 endpoints: the observation word of cap_obs1's
+  bank starts beside that SRAM in the south-east corner and crosses the die
+  in one cycle into the LMS multiplier's pre-add logic;
+- slew at ss, 0.889 ns against 0.75 at the input of the gain row's ram
+  clock driver (`ram2_row_driver`), whose trunk from the pin has no
+  repeater;
+- the four-state reset check of the final netlist: scan chain 3 ends on a
+  flip-flop that loads a register without reset at every edge, so
+  scan_out[3] is unknown until the first memory request;
+- the clock report's ram offset at tt: tap 0's clk0 at 0.138 ns against
+  0.35 +/- 0.2 ns (0.358 ns at ss against 0.50 ns; the routed rounds trim
+  the offsets at ss only).
+
+The first layout (commit e6d37f5) missed setup (-0.147 ns), slew (1.25 ns
+on reset-tree buffers), the insertion delay (3.702 ns) and the four-state
+check; the second layout's changes answer the first three of those causes
+(section "Release 1.2").
+The flow, constraints and RTL at the head of the tree are those of
+8ee406f, so `make` builds that layout again.
 The released design of release 1.1 is unchanged: its layout is built at
 commit 7e6ca23.
-Each miss stands in signoff/pending with its figure until a layout passes.
-Other open points of release 1.2: the third surviving mutant (below), and
-the flow changes of this release, which no passing layout has shown yet.
+Other open points of release 1.2: the third surviving mutant (below).
 
 The fourteenth pass, `make signoff RECORD=1` from an empty build folder in a
 clean clone of commit bc98595 with eight threads, ended with SIGNOFF PASS
@@ -222,16 +235,20 @@ mute" and "Resets and modes") and carry the corrections and additions of
 this release to the interface, specification and integration notes.
 Its first layout (commit e6d37f5) is not signed off (section "Status" and
 the run record).
-Two flow changes after it answer two of its misses: global placement holds
-an SRAM read-data register behind up to four gates (eight observation-word
-registers sat four gates deep), and scan stitching ends each chain on a
-flip-flop with a reset pin where the chain has one.
-A trial of both from the first layout's floorplan passed the four-state
-check on its repair-stage netlist (which fails on the first layout's
-netlist of the same stage), was routed, and after its first routed repair
-round had the latest clk_core register at 3.437 ns at ss but setup at
--0.838 ns on an AXI read-data register of cap_obs1; its other rounds did
-not run, and the slew miss has no fix yet.
+The second layout (commit 8ee406f) follows these changes, each from a
+report of the first layout or of a trial:
+
+| change | report that asked for it |
+|---|---|
+| each observation word register is written from its own SRAM only (RTL; specification, "RTL freeze") | first layout, setup at ss: cap_obs1 to a register of cap_obs0's bank through the bank multiplexer, -0.147 ns |
+| global placement holds SRAM read registers behind up to four gates, and a register that several SRAMs reach (the LMS gain word) beside the one nearest their common centre | the gain word held beside tap 0's SRAM, 1.5 mm from tap 2's; -2.16 ns on a routed run of 317850c |
+| scan chains end on a flip-flop with a reset pin where the chain has one | first layout, four-state check: chain 5 ended on a capture address register without reset |
+| the offset stage's clock net repair has no length limit, and a routed repair round but the last gives a trunk over 0.70 ns of slew one buffer halfway | the repair had put 2 and 3 buf_16 stages on the mapper gate's and the south-west region's trunks; latest register 3.807 ns at the tree stage of 317850c |
+| routed repair: a net over the slew limit itself gets a buffer halfway along its route from a 1.25 times detour, the driver of a slow clock cell input is sized up, and a late offset group has its delay cells swapped for faster ones | first layout: net16032 at 1.25 ns (1,094 um route against 730 um), ram1_trim1_delay1 at 0.77 ns; a trial's ram1 group at 0.12 ns against its 0.50 ns plan |
+
+The second layout meets the insertion delay and misses setup, one slew,
+the four-state check and one ram offset at tt (section "Status"); what
+each needs is in the run record.
 
 Targets against results
 -----------------------
@@ -272,7 +289,7 @@ Targets against results
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed), clock report PASS with 0 misses | met | fourteenth pass |
 
 The table gives the figures of release 1.0 (fourteenth pass) where its run
-column says so; release 1.2's first layout misses four of them (section
+column says so; release 1.2's second layout misses four of them (section
 "Status").
 
 On the release 1.2 RTL the mutants check catches 28 of 30 and 19 of 20 in
@@ -307,10 +324,11 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit f80462d
-took 13.7 minutes on the machine of release 1.2, beside the drc step of the
-first layout's sign-off (and 18.3 minutes on one of 94627b7, at a lower
-priority beside the release 1.2 flow).
+A run of `.ci/run` with an empty HOME on a clean clone of commit b0b04bb
+took 17.0 minutes (exit status 0) on the machine of release 1.2, at the
+lowest priority beside two runs of the flow; one of f80462d took 13.7
+minutes beside the drc step of the first layout's sign-off, and one of
+94627b7 18.3 minutes beside the flow.
 Earlier times: 20.2 minutes on a clean clone of bc98595 and 18.8 minutes on
 one of 1363e2f on the machine of release 1.0, and 40.8 minutes on one of
 395db29, which also ran the patched bench of release 1.1, on the slower
