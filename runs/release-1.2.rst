@@ -1,5 +1,5 @@
 Release 1.2: mute after a chip fault, core-reset order at the SRAM inputs and the AXI answer
-=========================================================================================
+============================================================================================
 
 Release 1.2 mends three faults of the release 1.1 RTL and lays the design
 out anew from its RTL, which now holds the release 1.1 change (the patches
