@@ -448,3 +448,17 @@ which has a reset but loads ``!mem_write`` at every edge, and
 from the first edge after the release until the first memory request; the
 chain-end rule (a flip-flop with a reset pin) is not enough.
 
+
+Next steps, none of them tried:
+
+- Setup: hold the observation words of cap_obs1's bank between the SRAM and
+  the LMS engine rather than beside the SRAM, so that the half-cycle read
+  (with the ram offset) and the full-cycle path to the multiplier share the
+  distance, or give the multiplier's operand registers a later clock.
+- Slew: give every ram trunk longer than 800 um a repeater halfway, not only
+  one that ends on a delay cell.
+- Four-state reset: end a scan chain on a flip-flop whose data input does
+  not depend on a flip-flop without reset, or on a reset synchronizer's
+  last stage.
+- Ram offset at tt: measure the offset groups at tt as well as ss in the
+  routed rounds and trim to the worse of the two.
