@@ -458,7 +458,6 @@ Next steps, none of them tried:
 - Slew: give every ram trunk longer than 800 um a repeater halfway, not only
   one that ends on a delay cell.
 - Four-state reset: end a scan chain on a flip-flop whose data input does
-  not depend on a flip-flop without reset, or on a reset synchronizer's
-  last stage.
+  not depend on a flip-flop without reset.
 - Ram offset at tt: measure the offset groups at tt as well as ss in the
   routed rounds and trim to the worse of the two.
