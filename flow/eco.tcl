@@ -649,9 +649,14 @@ if {[file tail $stage] ne "6_eco4"} {
             continue
         }
         lassign [path_middle $path] mx my length
-        set name [$net getName]_trunk_buffer
+        # names carry the round, since a half that is still slow gets a buffer
+        # of its own in a later round
+        set name [$net getName]_trunk_buffer_[file tail $stage]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] $name]
-        set far_net [odb::dbNet_create $block [$net getName]_far]
+        set far_net [odb::dbNet_create $block [$net getName]_far_[file tail $stage]]
+        if {$inst eq "NULL" || $far_net eq "NULL"} {
+            error "trunk [$net getName]: $name or its net exists already"
+        }
         $far_net setSigType CLOCK
         $far_net setNonDefaultRule $rule
         foreach iterm $loads {
