@@ -1,5 +1,5 @@
 FLOW := build/flow
-THREADS := 8
+THREADS := 7
 CLOCK_PERIOD := 12.218
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
