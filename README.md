@@ -330,7 +330,7 @@ other run beside it; one of b0b04bb took 17.0 minutes at the lowest
 priority beside two runs of the flow, one of f80462d 13.7 minutes beside
 the drc step of the first layout's sign-off, and one of 94627b7 18.3
 minutes beside the flow.
-The commits after 6fefd2a change run records only.
+The commits after 6fefd2a change the run record and the README only.
 Earlier times: 20.2 minutes on a clean clone of bc98595 and 18.8 minutes on
 one of 1363e2f on the machine of release 1.0, and 40.8 minutes on one of
 395db29, which also ran the patched bench of release 1.1, on the slower
