@@ -615,12 +615,16 @@ utl::report "offset trims added or sized on the routed wires: $offset_cells, reg
 # (latest register 3.807 ns at the tree stage, against the 3.5 ns limit). In
 # each round but the last, a trunk whose far load has more than 0.70 ns of
 # extracted slew at ss gets one buf_16 halfway along its route, and its far half
-# keeps the trunk rule; the next round measures the regions and groups again
+# keeps the trunk rule; the next round measures the regions and groups again.
+# A clock net without the rule gets the same buffer when its far load is over
+# the 0.75 ns limit, since a driver that the slew rule above cannot size up
+# leaves it there: on 8ee406f, ram2_root (clkinv_16) left 0.889 ns on
+# ram2_row_driver/A through every round
 set trunk_buffers 0
 if {[file tail $stage] ne "6_eco4"} {
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL"} continue
+        if {$rule eq "NULL" && [$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set loads {}
@@ -642,7 +646,7 @@ if {[file tail $stage] ne "6_eco4"} {
                 set far [list $x $y]
             }
         }
-        if {$slowest <= 0.70 || ![llength $loads]} continue
+        if {$slowest <= ($rule eq "NULL" ? 0.75 : 0.70) || ![llength $loads]} continue
         set path [guide_path $net [list $dx $dy] $far]
         if {![llength $path]} {
             utl::warn FLW 15 "trunk [$net getName]: [format %.3f $slowest] ns at ss, but its guides give no path"
@@ -658,7 +662,9 @@ if {[file tail $stage] ne "6_eco4"} {
             error "trunk [$net getName]: $name or its net exists already"
         }
         $far_net setSigType CLOCK
-        $far_net setNonDefaultRule $rule
+        if {$rule ne "NULL"} {
+            $far_net setNonDefaultRule $rule
+        }
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $far_net

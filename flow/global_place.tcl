@@ -173,6 +173,72 @@ dict for {name macros} $read_sources {
 }
 utl::report "read registers reached from more than one SRAM: $shared_registers"
 
+# observation words
+# an observation word register is loaded from its capture SRAM and read by the
+# LMS engine's multiplier in the next cycle. Held beside the SRAM, the word of
+# cap_obs1's bank in the south-east corner crossed the die through 16 wire
+# buffers into the multiplier's pre-add logic and missed setup at ss by
+# 0.158 ns on the second layout of release 1.2, while the words' inputs had
+# 2.70 ns to spare. Each word register goes halfway from its place beside the
+# SRAM to the centre of its loads in the first placement, 30 um clear of every
+# macro, so that the two paths share the distance
+proc halfway_to_loads {register x y} {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$register getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || [$load getInst] eq $register} {
+                continue
+            }
+            lassign [[$load getInst] getLocation] lx ly
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return [list $x $y]
+    }
+    set hx [expr {round(($x + $sx / $count) / 2)}]
+    set hy [expr {round(($y + $sy / $count) / 2)}]
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set clear 30000
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set box [$macro getBBox]
+        set left [expr {[$box xMin] - $clear}]
+        set right [expr {[$box xMax] + $clear}]
+        set bottom [expr {[$box yMin] - $clear}]
+        set top [expr {[$box yMax] + $clear}]
+        if {$hx <= $left || $hx >= $right || $hy <= $bottom || $hy >= $top} {
+            continue
+        }
+        set best ""
+        foreach {nx ny} [list $left $hy $right $hy $hx $bottom $hx $top] {
+            if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} {
+                continue
+            }
+            set d [expr {abs($nx - $hx) + abs($ny - $hy)}]
+            if {$best eq "" || $d < [lindex $best 0]} {
+                set best [list $d $nx $ny]
+            }
+        }
+        if {$best ne ""} {
+            set hx [lindex $best 1]
+            set hy [lindex $best 2]
+        }
+    }
+    return [list $hx $hy]
+}
+set word_registers 0
+
 set core [$block getCoreArea]
 set gap 2000
 # read data registers go beyond the 12 um strip, over 16 rows: with them in the
@@ -240,6 +306,10 @@ foreach macro [$block getInsts] {
                     set best [list $distance $left $bottom]
                 }
             }
+            if {$best ne "" && [regexp {\.obs_words\\?\[[0-9]+\\?\]_reg$} [$neighbour getName]]} {
+                set best [list 0 {*}[halfway_to_loads $neighbour [lindex $best 1] [lindex $best 2]]]
+                incr word_registers
+            }
             if {$best ne ""} {
                 $neighbour setLocation [lindex $best 1] [lindex $best 2]
                 $neighbour setPlacementStatus FIRM
@@ -249,6 +319,7 @@ foreach macro [$block getInsts] {
     }
 }
 utl::report "cells held beside the SRAMs: [llength $anchors]"
+utl::report "observation word registers held halfway to their loads: $word_registers"
 
 global_placement -density 0.5 -pad_left 1 -pad_right 1
 foreach driver $anchors {

@@ -164,17 +164,34 @@ dict for {row sinks} $ram_rows {
     # root by the pin drives one load at the row as before: with the root driving
     # both repeaters, the north row's west repeater, 2 mm from the root, had
     # 1.53 ns of slew at ss on a routed trial
+    # The row driver is an inverter behind a second inverter halfway along the
+    # trunk from the pin, which keeps the branch's polarity: on 8ee406f the
+    # gain row's row driver was a clkbuf_16 at the end of a 2.6 mm trunk from
+    # its root by the pin, with 0.889 ns of slew at ss on its input against the
+    # 0.75 ns limit, and the row came 0.14 ns late for its offset with no delay
+    # cell in front. On that layout's tree stage, the inverter pair made the
+    # gain row's pins 0.127 ns earlier and the row driver's input slew
+    # 0.36 ns on placement estimates
     set repeater_input $net
     if {$span > 1000000 && [llength $leaves] > 1} {
         set half [expr {[llength $leaves] / 2}]
         set parts [list "" [lrange $leaves 0 [expr {$half - 1}]] _east [lrange $leaves $half end]]
-        set row_driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_row_driver]
+        set row_x [expr {([lindex $leaves 0 0] + [lindex $leaves end 0]) / 2}]
+        set row_y [expr {([lindex $leaves 0 1] + [lindex $leaves end 1]) / 2}]
+        set pin [[$block findBTerm clk_core] getBBox]
+        set trunk_inverter [odb::dbInst_create $block $inverter ${name}_trunk_inverter]
+        set trunk [odb::dbNet_create $block ${name}_trunk_half]
+        $trunk setSigType CLOCK
+        [$trunk_inverter findITerm A] connect $net
+        [$trunk_inverter findITerm Y] connect $trunk
+        place_at $trunk_inverter [expr {(([$pin xMin] + [$pin xMax]) / 2 + $row_x) / 2}] \
+            [expr {([$pin yMin] + $row_y) / 2}]
+        set row_driver [odb::dbInst_create $block $inverter ${name}_row_driver]
         set repeater_input [odb::dbNet_create $block ${name}_split]
         $repeater_input setSigType CLOCK
-        [$row_driver findITerm A] connect $net
-        [$row_driver findITerm X] connect $repeater_input
-        place_at $row_driver [expr {([lindex $leaves 0 0] + [lindex $leaves end 0]) / 2}] \
-            [expr {([lindex $leaves 0 1] + [lindex $leaves end 1]) / 2}]
+        [$row_driver findITerm A] connect $trunk
+        [$row_driver findITerm Y] connect $repeater_input
+        place_at $row_driver $row_x $row_y
     } else {
         set parts [list "" $leaves]
     }
@@ -280,9 +297,9 @@ tune_offsets $clusters ss
 # 55 antenna diodes at global route, was routed 414 um on met2 and 202 um on met1
 # in the tenth pass (met3 and met4 only in the ninth), and the extraction of its
 # final layout put 0.78 ns of slew at ss on its 56 load pins. A trunk longer than
-# 800 um that ends on a delay cell gets a clkbuf_16 halfway, which halves the
-# wire behind each driver; the trims below take the delay it adds off the row's
-# delay cells
+# 800 um gets a clkbuf_16 halfway, which halves the wire behind each driver; the
+# trims below take the delay it adds off the row's delay cells. A wide row's
+# trunk has its inverter halfway already (ram rows above)
 set trunk_repeaters 0
 foreach root $ram_roots {
     set net [[$root getFirstOutput] getNet]
@@ -296,7 +313,7 @@ foreach root $ram_roots {
         continue
     }
     set load [lindex $loads 0]
-    if {[[[$load getInst] getMaster] getName] ni $delay_cells} {
+    if {[string match *_trunk_inverter [[$load getInst] getName]]} {
         continue
     }
     lassign [[$root getFirstOutput] getAvgXY] found root_x root_y
