@@ -579,6 +579,8 @@ kept, and without a message once the rule was taken off).
 The tree stage puts no buffer on a trunk; in each round but the last, a
 trunk whose far load has more than 0.70 ns of extracted slew at ss gets one
 buf_16 halfway along its route, and its far half keeps the rule.
+Any other clock net whose far load is over the 0.75 ns limit at ss gets the
+same buffer.
 In every round the driver of a clock cell input over 0.6 ns at ss is sized
 up where a larger cell exists.
 Early subtrees carry delay cells so that the regions arrive together.
@@ -586,9 +588,9 @@ The SRAM clock pins and the advance loop have branches of their own for
 their scheduled offsets, one for each SRAM row, driven and repeated by
 inverter pairs, with a buf_12 beside each SRAM clock pin.
 A row wider than 1 mm (the north row and the gain row) has a repeater for
-each half, both driven by a clkbuf_16 at the middle of the row.
-A row trunk longer than 800 um that ends on a delay cell has a clkbuf_16
-halfway along it.
+each half, both driven by a clkinv_16 at the middle of the row, behind a
+second clkinv_16 halfway along the row's trunk from the pin.
+Another row trunk longer than 800 um has a clkbuf_16 halfway along it.
 The advance branch is a tree of buf_16 stages; a leaf whose registers span
 more than 250 um is cut at its widest gap into two leaves, each on a copy of
 the leaf driver, so every advance register keeps the same buffer depth.
@@ -682,9 +684,13 @@ In shift all four clock ports run at 25 MHz, and scan_en and scan_mode are 1.
 Every flip-flop is a scan flip-flop, and the chains never mix clock domains.
 There are nine chains: six on clk_core and one each on clk_cfg, clk_chip and
 clk_obs.
-No chain ends on a synchronizer's first stage, nor on a flip-flop without a
-reset pin where the chain has one with it, so that the scan outputs are
-known after reset in func mode.
+No chain ends on a synchronizer stage, and each chain ends on a flip-flop
+that is known in every cycle after reset in func mode with the inputs held,
+so that the scan outputs are known: the stitching step finds these by a
+four-valued analysis of the netlist (constant 0 or 1, known, possibly
+unknown), with the gates' Liberty functions, every SRAM output and every
+flip-flop without a reset pin unknown, and the resets held and then
+released.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the
 test enable driven by scan_en.
 scan_mode forces every reset synchronizer output inactive.
@@ -941,8 +947,8 @@ that asked for it:
   single register did, each only when its bank is read and each from its
   own SRAM's read data only, so the selected word equals that register's
   content in every cycle; the half-cycle read ends at a register that
-  placement holds beside its macro, and the selected word reaches the
-  multiplier's pre-add register in a full cycle.
+  placement holds between its macro and the LMS engine, and the selected
+  word reaches the multiplier's pre-add register in a full cycle.
   The transmit words stay in one register, since both transmit SRAMs sit in
   the north row beside the LMS engine.
   Placement holds a flip-flop beside its SRAM when read data load it
@@ -952,6 +958,12 @@ that asked for it:
   registers; a register that several SRAMs reach, such as the LMS gain
   word, goes beside the one whose centre lies nearest the centre of all
   of them.
+  An observation word register goes instead halfway from that place to the
+  centre of its loads in the first placement, 30 um clear of every macro:
+  held beside cap_obs1 in the south-east corner, a word of that bank
+  crossed the die into the multiplier's pre-add logic and missed setup at
+  ss by 0.158 ns on release 1.2's second layout (run record "Release 1.2"),
+  while the words' inputs had 2.70 ns to spare.
   Synthesis gives 87,275 cells with 7,455 flip-flops, 33 more.
 - The access handler reads the phase table one cycle after it sets the
   table address (phase ``TABLE_READ`` after ``TABLE``), and the functional
