@@ -174,23 +174,15 @@ dict for {name macros} $read_sources {
 utl::report "read registers reached from more than one SRAM: $shared_registers"
 
 # observation words
-# an observation word register is loaded from its capture SRAM after the
-# SRAM's falling edge and read by the LMS engine's multiplier in the next
-# cycle. Held beside the SRAM, the word of cap_obs1's bank in the south-east
-# corner crossed the die through 16 wire buffers into the multiplier's
-# pre-add logic and missed setup at ss by 0.158 ns on the second layout of
-# release 1.2 (8ee406f), while the words' inputs had 2.70 ns to spare. Held
-# halfway to their loads (17a8fd1), the words' path to the multiplier had
-# 0.53 ns on the first routed extraction, but the half-cycle read had
-# -0.47 ns and the AXI read data register capture_rdata[116] -0.74 ns, since
-# the inverter that the read data pin shares among both registers' gates
-# went with the words, 18 wire buffers from the SRAM. Each word register now
-# goes a fifth of the way from its place beside the SRAM to the centre of its
-# loads in the first placement, about 0.5 mm for cap_obs1's bank, which at
-# 0.23 ns for each 160 um wire buffer at ss moves about 0.7 ns from the read
-# to the multiplier path; the point keeps 30 um clear of every macro
-set word_fraction 0.2
-proc toward_loads {register x y} {
+# an observation word register is loaded from its capture SRAM and read by the
+# LMS engine's multiplier in the next cycle. Held beside the SRAM, the word of
+# cap_obs1's bank in the south-east corner crossed the die through 16 wire
+# buffers into the multiplier's pre-add logic and missed setup at ss by
+# 0.158 ns on the second layout of release 1.2, while the words' inputs had
+# 2.70 ns to spare. Each word register goes halfway from its place beside the
+# SRAM to the centre of its loads in the first placement, 30 um clear of every
+# macro, so that the two paths share the distance
+proc halfway_to_loads {register x y} {
     set sx 0.0
     set sy 0.0
     set count 0
@@ -211,8 +203,8 @@ proc toward_loads {register x y} {
     if {!$count} {
         return [list $x $y]
     }
-    set hx [expr {round($x + ($sx / $count - $x) * $::word_fraction)}]
-    set hy [expr {round($y + ($sy / $count - $y) * $::word_fraction)}]
+    set hx [expr {round(($x + $sx / $count) / 2)}]
+    set hy [expr {round(($y + $sy / $count) / 2)}]
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set clear 30000
@@ -315,7 +307,7 @@ foreach macro [$block getInsts] {
                 }
             }
             if {$best ne "" && [regexp {\.obs_words\\?\[[0-9]+\\?\]_reg$} [$neighbour getName]]} {
-                set best [list 0 {*}[toward_loads $neighbour [lindex $best 1] [lindex $best 2]]]
+                set best [list 0 {*}[halfway_to_loads $neighbour [lindex $best 1] [lindex $best 2]]]
                 incr word_registers
             }
             if {$best ne ""} {
@@ -327,7 +319,7 @@ foreach macro [$block getInsts] {
     }
 }
 utl::report "cells held beside the SRAMs: [llength $anchors]"
-utl::report "observation word registers held a fifth of the way to their loads: $word_registers"
+utl::report "observation word registers held halfway to their loads: $word_registers"
 
 global_placement -density 0.5 -pad_left 1 -pad_right 1
 foreach driver $anchors {
