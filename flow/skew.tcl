@@ -1,19 +1,22 @@
 # useful skew on the routed database
 # After the four routed rounds, a flip-flop whose data input still misses setup
-# at ss, and whose own output paths have time to spare, gets a delay cell in
-# front of its clock pin, so that it captures later. On the layout of 17a8fd1
-# two endpoints behind one read data bit of cap_obs1 were left:
-# adaptation.u_lms_engine.obs_words[52]_reg/D at -0.45 ns and
-# adaptation.capture_rdata[116]_reg/D at -0.34 ns on the fourth round's
+# at ss in func, and whose own output paths have time to spare, gets delay
+# cells in front of its clock pin, so that it captures later. On the layout of
+# 17a8fd1 two endpoints behind one read data bit of cap_obs1 were left:
+# adaptation.u_lms_engine.obs_words[52]_reg/D at -0.44 ns and
+# adaptation.capture_rdata[116]_reg/D at -0.42 ns on the fourth round's
 # extraction, while the paths from them had 1.01 and 5.21 ns to spare, and the
 # rounds' sizing and buffering could not mend the 18 wire buffers between the
 # SRAM pin and their shared inverter.
-# For each such flip-flop the cells below are tried in order, each measured on
-# the fourth round's extraction (the new net has no parasitics), and the first
-# is kept that leaves at least 0.05 ns of setup at ss on the flip-flop's data
-# input and on the paths from it, and at least 0.05 ns of hold at ff on its D
-# and SCD inputs. A
-# flip-flop that no cell serves is left as it is, and the sign-off shows it.
+# For each such flip-flop the chains of cells below are tried in order of
+# delay, each measured on the fourth round's extraction (the new nets have no
+# parasitics), with the test controls held as in func; the first is kept that
+# leaves at least 0.05 ns of setup at ss on the flip-flop's D input and on the
+# paths from it. Then, with the test controls free so that the scan paths
+# count, the flip-flop's D input must keep 0.05 ns of hold at ff, or its chain
+# goes again; and where its SCD input has less, a chain goes in front of SCD
+# too, the shortest that gives it 0.05 ns. A flip-flop that no chain serves is
+# left as it is, with a warning, and the sign-off shows it.
 read_db $::env(PREVIOUS)
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/tree_sdc.tcl
@@ -27,15 +30,17 @@ set block [ord::get_db_block]
 read_spef -corner ss $stage/routed_ss.spef
 read_spef -corner ff $stage/routed_ff.spef
 
-set delay_cells {
-    sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkdlybuf4s15_1
-    sky130_fd_sc_hd__clkdlybuf4s18_1
-    sky130_fd_sc_hd__clkdlybuf4s25_1
-    sky130_fd_sc_hd__clkdlybuf4s50_1
-    sky130_fd_sc_hd__dlymetal6s2s_1
-    sky130_fd_sc_hd__dlymetal6s4s_1
-    sky130_fd_sc_hd__dlymetal6s6s_1
+# chains in order of their delay at ss, measured in front of predistorter
+# registers on this layout: clkbuf_2 0.14 ns, clkdlybuf4s15_1 0.29 ns,
+# clkdlybuf4s25_1 0.43 ns, clkdlybuf4s50_1 0.74 ns
+set chains {
+    {sky130_fd_sc_hd__clkbuf_2}
+    {sky130_fd_sc_hd__clkdlybuf4s15_1}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1}
+    {sky130_fd_sc_hd__clkdlybuf4s50_1}
+    {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2}
 }
 set margin 0.05
 
@@ -48,41 +53,49 @@ proc worst {paths} {
             set slack $value
         }
     }
-    return $slack
+    return [expr {$slack eq "" ? 1e3 : $slack}]
 }
-proc setup_in {inst} {
-    return [worst [find_timing_paths -path_delay max -scenes ss -to [get_pins [$inst getName]/D] -group_path_count 1]]
+proc setup_to {pin} {
+    return [worst [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin] -group_path_count 1]]
 }
-proc setup_out {inst} {
-    return [worst [find_timing_paths -path_delay max -scenes ss -from [get_pins [$inst getName]/CLK] \
-        -group_path_count 1]]
+proc setup_from {name} {
+    return [worst [find_timing_paths -path_delay max -scenes ss -from [get_pins $name/CLK] -group_path_count 1]]
 }
-proc hold_in {inst} {
-    set pins [get_pins [$inst getName]/D]
-    if {[$inst findITerm SCD] ne "NULL"} {
-        lappend pins [get_pins [$inst getName]/SCD]
-    }
-    return [worst [find_timing_paths -path_delay min -scenes ff -to $pins -group_path_count 1]]
+proc hold_to {pin} {
+    return [worst [find_timing_paths -path_delay min -scenes ff -to [get_pins $pin] -group_path_count 1]]
 }
 
-# the test controls stay free throughout, so that the scan paths into a
-# flip-flop's SCD input count for hold and each measurement needs no new case
-# analysis
-free_test_controls
-utl::teeFileBegin $stage/skew.rpt
-set registers {}
-foreach end [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    if {![$end is_check]} continue
-    set pin [sta::sta_to_db_pin [$end pin]]
-    if {$pin eq "NULL" || [[$pin getMTerm] getName] ne "D"} continue
-    set inst [$pin getInst]
-    if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
-        dict set registers [$inst getName] $inst
+# a chain of cells in front of a pin, and its removal
+set cell_index 0
+proc add_chain {pin chain} {
+    global block cell_index
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [[$iterm getInst] getLocation] x y
+    set unit [$block getDbUnitsPerMicron]
+    set cells {}
+    foreach master $chain {
+        insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
+            -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+            -buffer_name skew_delay_$cell_index -net_name skew_net_$cell_index
+        incr cell_index
+        set cell [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+        lappend cells [$cell getInst]
     }
+    return $cells
 }
-utl::report "flip-flops whose data input misses setup at ss: [dict size $registers]"
+proc remove_chain {pin cells} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set upstream [[[lindex $cells 0] findITerm A] getNet]
+    $iterm disconnect
+    foreach cell $cells {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    $iterm connect $upstream
+}
 
-# decap and fill go, as in the rounds, and come back at the end
+# the fill goes, as in the rounds, and comes back at the end
 foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__(decap|fill)_[0-9]+$} [[$inst getMaster] getName]]} {
         odb::dbInst_destroy $inst
@@ -102,52 +115,90 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-set added {}
-set index 0
+utl::teeFileBegin $stage/skew.rpt
+hold_test_controls
+set registers {}
+foreach end [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    if {![$end is_check]} continue
+    set pin [sta::sta_to_db_pin [$end pin]]
+    if {$pin eq "NULL" || [[$pin getMTerm] getName] ne "D"} continue
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+        dict set registers [$inst getName] $inst
+    }
+}
+utl::report "flip-flops whose D input misses setup at ss in func: [dict size $registers]"
+
+# clock chains, judged in func
+set clock_chains {}
 dict for {name inst} $registers {
-    set in_before [setup_in $inst]
-    set out_before [setup_out $inst]
-    set hold_before [hold_in $inst]
-    lassign [$inst getLocation] x y
-    set unit [$block getDbUnitsPerMicron]
-    set cell_name skew_delay_$index
-    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $name/CLK] \
-        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-        -buffer_name $cell_name -net_name skew_clk_$index
-    set cell [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]
-    set cell [[$cell getFirstOutput] getInst]
-    set chosen ""
-    foreach master $delay_cells {
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        set in [setup_in $inst]
-        set out [setup_out $inst]
-        set hold [hold_in $inst]
-        utl::report [format "%s with %s: setup in %.3f, out %.3f ns at ss, hold %.3f ns at ff" \
-            $name $master $in $out $hold]
-        if {$in >= $margin && $out >= $margin && $hold >= $margin} {
-            set chosen $master
+    set in_before [setup_to $name/D]
+    set out_before [setup_from $name]
+    set kept ""
+    foreach chain $chains {
+        set cells [add_chain $name/CLK $chain]
+        set in [setup_to $name/D]
+        set out [setup_from $name]
+        utl::report [format "%s, clock chain %s: setup %.3f ns in, %.3f ns out at ss" $name [join $chain +] $in $out]
+        if {$in >= $margin && $out >= $margin} {
+            set kept $cells
             break
         }
+        remove_chain $name/CLK $cells
     }
-    if {$chosen eq ""} {
-        # no cell serves: the clock pin goes back to its net, the cell goes
-        set input_net [[$cell findITerm A] getNet]
-        set output_net [[$cell findITerm X] getNet]
-        [$inst findITerm CLK] disconnect
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $output_net
-        [$inst findITerm CLK] connect $input_net
-        utl::warn FLW 16 [format "%s: no delay cell meets setup and hold (setup in %.3f, out %.3f ns, hold %.3f ns before)" \
-            $name $in_before $out_before $hold_before]
+    if {$kept eq ""} {
+        utl::warn FLW 16 [format "%s: no clock chain leaves %.2f ns of setup in and out (%.3f and %.3f ns before)" \
+            $name $margin $in_before $out_before]
         continue
     }
-    $cell setPlacementStatus PLACED
-    lappend added $cell
-    utl::report [format "%s: %s in front of its clock pin; setup in %.3f to %.3f ns, out %.3f to %.3f ns at ss, hold %.3f to %.3f ns at ff" \
-        $name $chosen $in_before $in $out_before $out $hold_before $hold]
-    incr index
+    dict set clock_chains $name [list $kept $in_before $in $out_before $out]
 }
-utl::report "delay cells put in front of clock pins: [llength $added]"
+
+# hold, with the test controls free
+free_test_controls
+set added {}
+dict for {name record} $clock_chains {
+    lassign $record cells in_before in out_before out
+    set hold_d [hold_to $name/D]
+    if {$hold_d < $margin} {
+        remove_chain $name/CLK $cells
+        utl::warn FLW 17 [format "%s: its clock chain leaves %.3f ns of hold at ff on D, so it goes" $name $hold_d]
+        continue
+    }
+    lappend added {*}$cells
+    set scd_note ""
+    set scd [dict get $registers $name]
+    if {[$scd findITerm SCD] ne "NULL" && [[$scd findITerm SCD] getNet] ne "NULL"} {
+        set hold_scd [hold_to $name/SCD]
+        if {$hold_scd < $margin} {
+            set scd_cells ""
+            foreach chain $chains {
+                set trial [add_chain $name/SCD $chain]
+                set hold [hold_to $name/SCD]
+                set setup [setup_to $name/SCD]
+                if {$hold >= $margin && $setup >= $margin} {
+                    set scd_cells $trial
+                    break
+                }
+                remove_chain $name/SCD $trial
+            }
+            if {$scd_cells eq ""} {
+                utl::warn FLW 18 [format "%s: no chain gives SCD %.2f ns of hold at ff (%.3f ns)" $name $margin $hold_scd]
+            } else {
+                lappend added {*}$scd_cells
+                set scd_note [format ", SCD hold %.3f to %.3f ns behind %s" $hold_scd $hold \
+                    [join [lmap cell $scd_cells {[$cell getMaster] getName}] +]]
+            }
+        }
+    }
+    utl::report [format "%s: %s in front of its clock pin; setup at ss %.3f to %.3f ns in, %.3f to %.3f ns out; D hold at ff %.3f ns%s" \
+        $name [join [lmap cell $cells {[$cell getMaster] getName}] +] $in_before $in $out_before $out $hold_d $scd_note]
+}
+hold_test_controls
+foreach cell $added {
+    $cell setPlacementStatus PLACED
+}
+utl::report "delay cells added: [llength $added]"
 utl::teeFileEnd
 
 # legalize only the new cells
