@@ -2,11 +2,11 @@ ANTENNA_LEF := $(FLOW)/lib/$(SRAM).lef
 RCX_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RCX_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
-.PHONY: route eco skew final
+.PHONY: route eco chains final
 
 route: $(FLOW)/6_route/tributary.odb
 eco: $(FLOW)/6_eco4/tributary.odb
-skew: $(FLOW)/6_skew/tributary.odb
+chains: $(FLOW)/6_chains/tributary.odb
 final: $(FLOW)/6_final/tributary.odb $(FLOW)/6_final/tributary.gds
 
 # run-time SRAM abstract
@@ -85,21 +85,21 @@ $(FLOW)/6_eco/tributary.odb $(FLOW)/6_eco2/tributary.odb $(FLOW)/6_eco3/tributar
 	cp $(SDC) $(@D)/tributary.sdc
 	cat $(@D)/drc.rpt
 
-# useful skew on the routed database (flow/skew.tcl): a flip-flop that still
-# misses setup after the rounds gets a delay cell in front of its clock pin,
-# measured on the fourth round's extraction; the route and the resume loop are
-# those of the rounds
-SKEW_SCRIPTS := $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/skew.tcl flow/eco_route.tcl
+# serial buffer chains on the routed database (flow/chains.tcl): a path that
+# still misses setup after the rounds has its long chain of single-load
+# buffers replaced by buffers every 250 um or less, judged on the fourth
+# round's extraction; the route and the resume loop are those of the rounds
+CHAIN_SCRIPTS := $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/eco_extract.tcl flow/chains.tcl flow/eco_route.tcl
 
-$(FLOW)/6_skew/inputs.sha: FORCE $(FLOW)/6_eco4/tributary.odb $(SKEW_SCRIPTS)
+$(FLOW)/6_chains/inputs.sha: FORCE $(FLOW)/6_eco4/tributary.odb $(CHAIN_SCRIPTS)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(FLOW)/6_eco4/tributary.odb $(SKEW_SCRIPTS)
+	@$(STAMP) $@ $(FLOW)/6_eco4/tributary.odb $(CHAIN_SCRIPTS)
 
-$(FLOW)/6_skew/tributary.odb: $(FLOW)/6_skew/inputs.sha
+$(FLOW)/6_chains/tributary.odb: $(FLOW)/6_chains/inputs.sha
 	rm -f $(@D)/time.txt
 	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco4/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,eco_extract.tcl) $(OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
 	rm -f $(@D)/resume.odb $(@D)/session_*.out
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco4/tributary.odb $(call timed,skew.tcl) $(OPENROAD) -log $(@D)/skew.log flow/skew.tcl \
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_eco4/tributary.odb $(call timed,chains.tcl) $(OPENROAD) -log $(@D)/chains.log flow/chains.tcl \
 		> $(@D)/session_0.out 2>&1; \
 	status=$$?; attempt=1; \
 	while [ $$status -eq 3 ] && [ $$attempt -le 4 ]; do \
@@ -110,10 +110,10 @@ $(FLOW)/6_skew/tributary.odb: $(FLOW)/6_skew/inputs.sha
 	done; \
 	test $$status -eq 0
 	cp $(SDC) $(@D)/tributary.sdc
-	cat $(@D)/skew.rpt $(@D)/drc.rpt
+	cat $(@D)/chains.rpt $(@D)/drc.rpt
 
 # final views
-FINAL_INPUTS := $(FLOW)/6_skew/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
+FINAL_INPUTS := $(FLOW)/6_chains/tributary.odb $(SDC) $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) flow/common.tcl flow/tree_sdc.tcl flow/final.tcl flow/route_image.py
 
 $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 	@mkdir -p $(@D)
@@ -121,7 +121,7 @@ $(FLOW)/6_final/inputs.sha: FORCE $(FINAL_INPUTS)
 
 $(FLOW)/6_final/tributary.odb: $(FLOW)/6_final/inputs.sha
 	rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_skew/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) PREVIOUS=$(FLOW)/6_chains/tributary.odb RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) $(call timed,final.tcl) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	cp $(SDC) $(@D)/tributary.sdc
 	STAGE_DIR=$(@D) $(call timed,route_image.py) $(OPENROAD_PYTHON) flow/route_image.py
 
