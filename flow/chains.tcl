@@ -66,7 +66,8 @@ foreach end [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_pa
     incr failing
     set run {}
     set best {}
-    foreach pin [[$end path] pins] {
+    # a path lists its pins from the endpoint back to the startpoint
+    foreach pin [lreverse [[$end path] pins]] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
         set inst [$iterm getInst]

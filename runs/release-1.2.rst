@@ -449,7 +449,8 @@ from the first edge after the release until the first memory request; the
 chain-end rule (a flip-flop with a reset pin) is not enough.
 
 
-Next steps, none of them tried:
+Next steps as they stood after the second layout (each tried in the third
+run, below):
 
 - Setup: hold the observation words of cap_obs1's bank between the SRAM and
   the LMS engine rather than beside the SRAM, so that the half-cycle read
@@ -461,3 +462,103 @@ Next steps, none of them tried:
   not depend on a flip-flop without reset.
 - Ram offset at tt: measure the offset groups at tt as well as ss in the
   routed rounds and trim to the worse of the two.
+
+
+Third run
+---------
+
+Four changes answer the second layout's misses (commit 17a8fd1 for the
+flow, 9ec92fb for the specification):
+
+- Global placement holds each observation word register halfway from its
+  place beside its capture SRAM to the centre of its loads in the first
+  placement, 30 um clear of every macro.
+  On 8ee406f's synthesis at seven threads the placement's worst clk_core
+  setup (ideal clocks, ss) went from -0.20 to -0.05 ns, with 0.43 ns on the
+  words' paths to the multiplier and 0.20 ns on their inputs.
+- The tree stage drives a ram row wider than 1 mm from a clkinv_16 at the
+  row's middle, behind a second clkinv_16 halfway along the trunk from the
+  pin, in place of a clkbuf_16 at the end of the trunk.
+  On 8ee406f's tree-stage database this made the gain row's pins 0.127 ns
+  earlier (tap 0's clk0 2.666 against 2.793 ns at ss) and the row driver's
+  input slew 0.36 ns, on placement estimates; a clkbuf_16 halfway made the
+  row 0.194 ns later, and a pair of clkinv_16 at a third and two thirds
+  0.094 ns later.
+- A routed round gives any clock net without the trunk rule whose far load
+  is over 0.75 ns at ss the halfway buffer that the trunks get.
+- Scan stitching ends each chain on a flip-flop that a four-valued analysis
+  of the netlist finds known in every cycle after reset with the inputs
+  held as the four-state check holds them (specification, "Resets and
+  modes"). On 8ee406f's global placement it counts 450 of 7,465 flip-flops
+  as possibly unknown, ``adaptation.pending_read[0]`` among them, and every
+  chain ends on a known one; the four-state check passed on that stitched
+  netlist (12 s).
+
+.. table:: Runs of the third layout (``make signoff RECORD=1`` in clean clones)
+
+   =========  =======  =====================================================================================
+   commit     threads  result
+   =========  =======  =====================================================================================
+   17a8fd1    8        placement: clk_core -0.04 ns at ss (ideal clocks); tree stage: clk_core mean
+                       3.238 ns, ram2 2.599 ns against 2.548 ns with no delay cell (0.14 ns late
+                       on 8ee406f); route stage -1.08 ns; routed round 1: ram2 mean offset 0.504 ns
+                       at ss, the south-west trunk (0.806 ns) and ram1's delay-cell net (0.777 ns,
+                       a clkbuf_1 in front of ram1's repeater) each given a buffer, setup -0.74 ns
+                       before and -1.03 ns after repair at ``adaptation.capture_rdata[116]``;
+                       rounds 2 to 4: -0.505, -0.433 and -0.447 ns after repair at
+                       ``adaptation.u_lms_engine.obs_words[52]``; sign-off below
+   a9237b6    7        17a8fd1 with the words a fifth of the way to their loads, from 17a8fd1's
+                       stages 1 to 3: placement clk_core 0.00 ns (ideal clocks), the words' paths
+                       0.09 ns out and 2.56 ns in, capture_rdata 1.02 ns; tree stage: the advance
+                       group 2.654 ns against 2.341 ns with no delay cell; routed round 1: the
+                       advance group's mean offset 0.421 ns at ss against 0.80 ns, and the round
+                       stopped in its incremental global route on GRT-0183 (heap underflow) on
+                       net1779, to which the detour rule had given a buffer (route 1,428 um
+                       against 497 um); not continued, and its global placement change reverted
+                       (c3c0e79)
+   =========  =======  =====================================================================================
+
+Sign-off of 17a8fd1 (``make signoff RECORD=1``, 15:52 to 16:28):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 250 s
+           fail pending/slew/*: nothing fails under the pending row tributary:electrical:slew/*: remove the row
+   OPEN  slack        47 of 48 items passed, 253 s
+           fail setup/func/ss_100C_1v60: -0.43838 ns (at least 0), adaptation.u_cap_obs1.u_macro/dout0[20] to adaptation.u_lms_engine.obs_words[52]_reg/D; 2 of 15247 endpoints miss, by 0.8539 ns in all
+   SIGNOFF FAIL tributary (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   clock report: PASS, 0 misses
+     clk_core insertion 3.296 ns at ss (clk_cfg 3.218 ns); skew 0.594 ns at ss, 0.382 ns at tt,
+     0.286 ns at ff; ram offsets 0.409 to 0.672 ns at ss, 0.229 to 0.393 ns at tt, 0.162 to
+     0.262 ns at ff; advance offsets 0.845 to 0.887 ns at ss; SRAM output-hold margin 0.475 ns
+     at ss and 0.278 ns at ff; 141 hold buffers (0.18% of the cell area)
+   scan shift check: PASS, 9 chains of 7465 flip-flops shift 2468 cycles without a wrong bit (37 s)
+   four-state reset check: PASS, 10 outputs known for 400 clk_core cycles after reset (13 s)
+   reset order: PASS, 7 macros, 301 port registers, 37 answer registers
+   floorplan check: 0 misses
+
+The slew, four-state and ram-offset misses of the second layout are gone;
+the electrical check failed only because signoff/pending still held the
+slew row.
+The two setup misses lie behind one read data bit of cap_obs1: the SRAM
+pin ``dout0[20]`` reaches the inverter that it shares among the gates of
+``obs_words[52]`` and ``capture_rdata[116]`` through 18 wire buffers
+(4.6 ns at ss), since the words now stand between cap_obs1 and the LMS
+engine and the inverter went with them; the other 31 bits kept at least
+0.09 ns.
+On the fourth round's extraction the paths from the two registers had 1.01
+and 5.21 ns to spare, so a flip-flop that still misses setup gets delay
+cells in front of its clock pin in a scripted stage after the fourth round
+(``make skew``, flow/skew.tcl, commits a010dd1 and 2a7aec3; specification,
+"Clocking").
+Its first version judged the misses with the test controls free, which took
+in 21 predistorter registers that miss only through scan paths, and it had
+no cell between 0.43 and 0.74 ns; it was stopped before routing.
+The second, on 17a8fd1's fourth-round database:
+
+.. code-block:: text
+
+   flip-flops whose D input misses setup at ss in func: 2
+   adaptation.u_lms_engine.obs_words\[52\]_reg: sky130_fd_sc_hd__clkdlybuf4s25_1+sky130_fd_sc_hd__clkbuf_2 in front of its clock pin; setup at ss -0.438 to 0.140 ns in, 1.007 to 0.381 ns out; D hold at ff 0.309 ns
+   adaptation.capture_rdata\[116\]_reg: sky130_fd_sc_hd__clkdlybuf4s25_1+sky130_fd_sc_hd__clkbuf_2 in front of its clock pin; setup at ss -0.417 to 0.157 ns in, 5.212 to 4.591 ns out; D hold at ff 0.997 ns, SCD hold 0.015 to 0.054 ns behind sky130_fd_sc_hd__clkbuf_2
+   delay cells added: 5

@@ -341,8 +341,8 @@ The full sign-off is a separate target, because it routes the whole block:
     make signoff
 
 It builds the flow to GDS (clock trees, repair, routing, four repair rounds on
-the routed database with its extracted parasitics, final views and
-stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
+the routed database with its extracted parasitics, a useful-skew stage on
+the last round's database, final views and stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
 beside the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the reset-order check, the
 clock report with its offset table, the floorplan check and the hand-off
@@ -372,7 +372,7 @@ script from the parasitics that the pass's clock report extracted, with the
 run and commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make repair`, `make route`, `make eco` (the routed repair rounds), `make final`, `make views`, `make clock-report`,
+`make cts`, `make repair`, `make route`, `make eco` (the routed repair rounds), `make skew` (delay cells in front of the clock pins of flip-flops that still miss setup), `make final`, `make views`, `make clock-report`,
 `make early`, `make check-floorplan`, `make four-state`, `make check-reset-order`, `make vectors`
 (regenerates tests/cases from the model), `make model-check`, `make abstract-trial`
 (the abstract routed in a small chip with a stand-in for the PLL, outside CI).
