@@ -3,7 +3,7 @@
 # and runs through a serial chain of ten or more buffers, each driving the next
 # alone, gets the chain replaced: its buffers go, and new buffers stand every
 # 250 um or less along an L-shaped path from the chain's driver to its loads
-# that keeps 15 um clear of every macro, buf_8 and a buf_12 last.
+# that keeps 5 um clear of every macro, buf_8 and a buf_12 last.
 # On the layout of 17a8fd1 the rounds left two endpoints,
 # adaptation.u_lms_engine.obs_words[52]_reg/D (-0.44 ns) and
 # adaptation.capture_rdata[116]_reg/D (-0.42 ns), behind one chain of 18 wire
@@ -31,7 +31,7 @@ hold_test_controls
 
 set min_chain 10
 set spacing [expr {250 * $unit}]
-set clearance [expr {15 * $unit}]
+set clearance [expr {5 * $unit}]
 
 proc is_diode {iterm} {
     return [string match *diode* [[[$iterm getInst] getMaster] getName]]
