@@ -3,7 +3,8 @@
 # and runs through a serial chain of ten or more buffers, each driving the next
 # alone, gets the chain replaced: its buffers go, and new buffers stand every
 # 250 um or less along an L-shaped path from the chain's driver to its loads
-# that keeps 5 um clear of every macro, buf_8 and a buf_12 last.
+# that keeps 5 um clear of every macro, the first 20 um from the driver,
+# buf_8 and a buf_12 last.
 # On the layout of 17a8fd1 the rounds left two endpoints,
 # adaptation.u_lms_engine.obs_words[52]_reg/D (-0.44 ns) and
 # adaptation.capture_rdata[116]_reg/D (-0.42 ns), behind one chain of 18 wire
@@ -174,8 +175,13 @@ dict for {first chain} $chains {
         utl::warn FLW 19 "chain from [[$source getFirstOutput] getInst] ([llength $chain] buffers): no L-shaped path clear of the macros, left"
         continue
     }
+    # the first buffer stands beside the driver, since an SRAM output may
+    # drive only 27.56 fF (the first try put it 211 um out, and the sign-off
+    # read 52.21 fF at ss on dout0[20]); the others share the rest evenly
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {max(1, int(ceil($length / double($spacing))) - 1)}]
+    set lead [expr {min(20 * $unit, $length / 4)}]
+    set rest [expr {$length - $lead}]
+    set count [expr {1 + max(1, int(ceil($rest / double($spacing))) - 1)}]
 
     # the old chain goes, with the diodes on its inner nets
     set inner {}
@@ -186,7 +192,15 @@ dict for {first chain} $chains {
     foreach inst $chain {
         odb::dbInst_destroy $inst
     }
+    # the diodes of the inner nets go, and those on the driver's net, which
+    # stood beside the chain's first buffer and would now lengthen that net
     set diodes 0
+    foreach iterm [$source getITerms] {
+        if {[is_diode $iterm]} {
+            odb::dbInst_destroy [$iterm getInst]
+            incr diodes
+        }
+    }
     foreach net $inner {
         foreach iterm [$net getITerms] {
             if {[is_diode $iterm]} {
@@ -209,7 +223,7 @@ dict for {first chain} $chains {
         }
         [$inst findITerm A] connect $upstream
         [$inst findITerm X] connect $net
-        lassign [point_along $path [expr {$i * $length / double($count + 1)}]] px py
+        lassign [point_along $path [expr {$lead + ($i - 1) * $rest / double($count)}]] px py
         $inst setLocation $px $py
         $inst setPlacementStatus PLACED
         lappend added $inst
