@@ -625,17 +625,18 @@ group roots, and a trim takes a root's large input off that net and makes
 its edge faster, which moved the north-east region 0.15 ns earlier in a
 trial; the next round's region check sees that move, and the next round's
 offset check sees the register mean that the region cells move.
-After the fourth round, a stage of useful skew (``make skew``) gives a
-flip-flop whose D input still misses setup at ss in func a chain of delay
-cells in front of its clock pin, the shortest of a list (clkbuf_2 up to
-clkdlybuf4s50_1 with clkbuf_2) that leaves 0.05 ns of setup at ss on its
-input and on the paths from it, measured on the fourth round's extraction.
-The flip-flop's D input must keep 0.05 ns of hold at ff with the test
-controls free, and an SCD input with less gets a chain of its own.
-On release 1.2 the stage delays the clocks of
+After the fourth round, a last stage (``make chains``) looks at every path
+that still misses setup at ss in func: a serial chain of ten or more
+buffers on it, each driving the next alone, is taken out with the diodes
+on its inner nets, and new buffers (buf_8, a buf_12 last) stand every
+250 um or less along an L-shaped path from the chain's driver to its loads,
+5 um clear of every macro; only their nets, those of the cells beside them
+and the trunks are routed again.
+On release 1.2 it replaces the 18 wire buffers between cap_obs1's read data
+pin dout0[20] and the inverter that the pin shares among the gates of
 ``adaptation.u_lms_engine.obs_words[52]_reg`` and
-``adaptation.capture_rdata[116]_reg``, the two registers behind cap_obs1's
-read data bit 20, whose route from the SRAM pin runs through 18 wire buffers.
+``adaptation.capture_rdata[116]_reg`` (45 to 110 um apart, and 200 um east
+of the pin and back) by five buffers along 1,266 um.
 
 .. table:: Scheduled clock offsets (clock early against the tree)
 

@@ -547,18 +547,46 @@ pin ``dout0[20]`` reaches the inverter that it shares among the gates of
 engine and the inverter went with them; the other 31 bits kept at least
 0.09 ns.
 On the fourth round's extraction the paths from the two registers had 1.01
-and 5.21 ns to spare, so a flip-flop that still misses setup gets delay
-cells in front of its clock pin in a scripted stage after the fourth round
-(``make skew``, flow/skew.tcl, commits a010dd1 and 2a7aec3; specification,
-"Clocking").
-Its first version judged the misses with the test controls free, which took
-in 21 predistorter registers that miss only through scan paths, and it had
-no cell between 0.43 and 0.74 ns; it was stopped before routing.
-The second, on 17a8fd1's fourth-round database:
+and 5.21 ns to spare, so a scripted stage after the fourth round first gave
+a flip-flop that still missed setup delay cells in front of its clock pin
+(commits a010dd1 and 2a7aec3).
+Its first version judged the misses with the test controls free, which
+took in 21 predistorter registers that miss only through scan paths, and it
+had no cell between 0.43 and 0.74 ns; it was stopped before routing.
+The second met setup on the extraction of its own stage
+(``obs_words[52]`` -0.438 to +0.140 ns behind a clkdlybuf4s25_1 and a
+clkbuf_2, ``capture_rdata[116]`` -0.417 to +0.157 ns, with a clkbuf_2 on
+its scan input for hold), but on its final layout the clock report missed
+three targets (the sign-off command was stopped then):
 
 .. code-block:: text
 
-   flip-flops whose D input misses setup at ss in func: 2
-   adaptation.u_lms_engine.obs_words\[52\]_reg: sky130_fd_sc_hd__clkdlybuf4s25_1+sky130_fd_sc_hd__clkbuf_2 in front of its clock pin; setup at ss -0.438 to 0.140 ns in, 1.007 to 0.381 ns out; D hold at ff 0.309 ns
-   adaptation.capture_rdata\[116\]_reg: sky130_fd_sc_hd__clkdlybuf4s25_1+sky130_fd_sc_hd__clkbuf_2 in front of its clock pin; setup at ss -0.417 to 0.157 ns in, 5.212 to 4.591 ns out; D hold at ff 0.997 ns, SCD hold 0.015 to 0.054 ns behind sky130_fd_sc_hd__clkbuf_2
-   delay cells added: 5
+   insertion delay clk_core (ns) at ss: 3.660 (<= 3.5), at adaptation.capture_rdata[116]_reg/CLK
+   skew clk_core and clk_cfg (ns) at ss: 0.958 (<= 0.6)
+   SRAM output-hold margin (ns) at ss: -0.026 (>= 0)
+
+Both registers take SRAM read data, whose hold window after the SRAM's
+edge bounds how late they may capture, and the skew among the registers
+without an offset was 0.594 ns before the stage, so no register had room
+for a later clock.
+The stage was replaced (commits 1a74646, 1c9fd63 and 9f62e2f)
+by one that rebuilds the chain itself (``make chains``, flow/chains.tcl;
+specification, "Clocking"): a path that still misses setup at ss in func
+and runs through a serial chain of ten or more single-load buffers has the
+chain taken out and new buffers put every 250 um or less along an L-shaped
+path clear of the macros.
+On 17a8fd1's fourth-round database:
+
+.. code-block:: text
+
+   adaptation.u_lms_engine.obs_words[52]_reg/D: -0.438 ns at ss, longest serial buffer chain 18
+   adaptation.capture_rdata[116]_reg/D: -0.417 ns at ss, longest serial buffer chain 18
+   paths missing setup at ss in func: 2, chains of 10 buffers or more on them: 1
+   chain from adaptation.u_cap_obs1.u_macro: 18 buffers (wire15926 ... wire13183) and 1 diodes replaced by 5 buffers along 1266 um (vertical first corner at 2721, 1019 um)
+   paths missing setup at ss in func after the change, new nets without parasitics: 0
+   router violations 0, antenna violations 0 (302 s)
+   final stage: setup at ss clk_core +0.04 ns, hold at ff clk_core +0.04 ns
+
+Its first two versions found no chain (a path lists its pins from the
+endpoint back) and no path (a 15 um clearance shut the second leg, which
+runs 16 um above tap 2's gain SRAM).

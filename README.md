@@ -341,8 +341,9 @@ The full sign-off is a separate target, because it routes the whole block:
     make signoff
 
 It builds the flow to GDS (clock trees, repair, routing, four repair rounds on
-the routed database with its extracted parasitics, a useful-skew stage on
-the last round's database, final views and stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
+the routed database with its extracted parasitics, a stage that rebuilds
+long serial buffer chains on paths still missing setup, final views and
+stream-out) and runs `signoff run signoff/tributary.toml` in both modes,
 beside the project's own checks on the final layout: the scan shift
 simulation, the four-state reset simulation, the reset-order check, the
 clock report with its offset table, the floorplan check and the hand-off
@@ -367,12 +368,12 @@ build/views/, none of which is committed:
 
 The clock report writes the table of planned against extracted clock
 offsets to build/signoff/steps/offsets.rst; [doc/offsets.rst](doc/offsets.rst)
-holds that of the fourteenth pass (release 1.0), written by the same
-script from the parasitics that the pass's clock report extracted, with the
-run and commit named.
+holds that of release 1.2's final layout, written by the same script from
+the parasitics that the run's clock report extracted, with the run and
+commit named.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make repair`, `make route`, `make eco` (the routed repair rounds), `make skew` (delay cells in front of the clock pins of flip-flops that still miss setup), `make final`, `make views`, `make clock-report`,
+`make cts`, `make repair`, `make route`, `make eco` (the routed repair rounds), `make chains` (long buffer chains on failing paths rebuilt), `make final`, `make views`, `make clock-report`,
 `make early`, `make check-floorplan`, `make four-state`, `make check-reset-order`, `make vectors`
 (regenerates tests/cases from the model), `make model-check`, `make abstract-trial`
 (the abstract routed in a small chip with a stand-in for the PLL, outside CI).
