@@ -590,3 +590,51 @@ On 17a8fd1's fourth-round database:
 Its first two versions found no chain (a path lists its pins from the
 endpoint back) and no path (a 15 um clearance shut the second leg, which
 runs 16 um above tap 2's gain SRAM).
+The third (9f62e2f) met setup at sign-off (+0.0387 ns at ss, 28 checks
+passed), but the electrical check read 52.21 fF at ss on cap_obs1's
+``dout0[20]`` against its 27.56 fF limit: its first new buffer stood 211 um
+from the pin, and the diode that had stood beside the old first buffer,
+80 um east, stayed on the net.
+The fourth (908580c) puts the first buffer 20 um from the driver, spreads
+the others evenly over the rest, and takes the driver net's diodes out too
+(2 diodes, 5 buffers along 1,266 um; router violations 0, antenna
+violations 0).
+
+Sign-off of the third layout (``make signoff RECORD=1`` in the clone of
+17a8fd1 brought to 908580c: stages 1 to 6_eco4 from 17a8fd1's run, whose
+inputs are byte-equal at 908580c, then 6_chains, final views and the
+sign-off; 18:48 to 19:20):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 223 s
+   PASS  slack        48 of 48 items passed, 225 s
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 1882 s
+   figures: bench_epoch_latency_cycles=30 bench_dac_samples_per_cycle=1 synth_cells=86871 cell_area_um2=8.3014e+05 wire_length_um=4.1134e+06 power_mw=152.58 period_ns=12.218 setup_slack_ns=0.038722 hold_slack_ns=0.042138 timed_endpoints=37011 ...
+   SIGNOFF PASS tributary: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   every sign-off step passed
+   record check: tributary: the file holds the run's 18 figures
+   clock report: PASS, 0 misses
+     clk_core latest register 3.297 ns at ss (clk_cfg 3.218 ns); clk_core mean 3.017 ns; skew
+     0.595 ns at ss, 0.382 ns at tt, 0.286 ns at ff; ram offsets 0.409 to 0.672 ns at ss,
+     0.229 to 0.394 ns at tt, 0.162 to 0.263 ns at ff; advance offsets 0.845 to 0.887 ns at
+     ss; SRAM output-hold margin 0.474 ns at ss and 0.278 ns at ff; 141 hold buffers (0.18%
+     of the cell area)
+   scan shift check: PASS, 9 chains of 7465 flip-flops shift 2468 cycles without a wrong bit (33 s)
+   four-state reset check: PASS, 10 outputs known for 400 clk_core cycles after reset (12 s)
+   reset order: PASS, 7 macros, 301 port registers, 37 answer registers
+   floorplan check: 0 misses
+
+.. image:: release-1.2-third-run.png
+   :width: 100%
+
+Release 1.2 is signed off at 908580c, with signoff/pending empty; its rows
+of runs/signoff.csv are those of this run.
+Against the second layout: cell area 830,140 um2 (840,500), wire length
+4,113,400 um (4,200,100), power 152.58 mW (152.54), hold +0.0421 ns
+(+0.0458).
+Weak points: the skew among the registers without an offset is 0.595 ns
+against 0.6 ns, setup is met by 39 ps, and the chain stage and the words'
+placement were judged on this layout alone.

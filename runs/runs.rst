@@ -61,4 +61,8 @@ clocks.
    release 1.2 317850  eco round3  -2.16      n/a         n/a         0         0    n/a           release-1.2.rst
    release 1.2 1c6a95  eco round2  -0.03      n/a         n/a         0         0    n/a           release-1.2.rst
    release 1.2 second  sign-off    -0.16      -0.22       0.03 (ff)   0         0    2.83 mm2 48%  release-1.2.rst
+   release 1.2 a9237b  eco round1  stopped    n/a         n/a         n/a       n/a  n/a           release-1.2.rst
+   release 1.2 17a8fd  sign-off    -0.44      -0.85       0.04        0         0    n/a           release-1.2.rst
+   release 1.2 9f62e2  sign-off    +0.04      0.00        0.04        0         0    n/a           release-1.2.rst
+   release 1.2 third   sign-off    +0.04      0.00        0.04        0         0    n/a           release-1.2.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

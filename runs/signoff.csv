@@ -1,22 +1,22 @@
 name,figure,value
 tributary,bench_dac_samples_per_cycle,1
 tributary,bench_epoch_latency_cycles,30
-tributary,cell_area_um2,846783
+tributary,cell_area_um2,830136
 tributary,core_area_um2,5.93428e+06
 tributary,die_area_um2,6.12012e+06
 tributary,die_aspect_ratio,1.5
 tributary,epoch_latency_spread_cycles,0
 tributary,excepted_endpoints,455
 tributary,exceptions,14
-tributary,hold_slack_ns,0.030631
+tributary,hold_slack_ns,0.042138
 tributary,max_delays_ns,12.218
 tributary,multicycles,3
 tributary,period_ns,12.218
-tributary,power_mw,152.914
-tributary,setup_slack_ns,0.005657
-tributary,synth_cells,87189
-tributary,timed_endpoints,37292
-tributary,wire_length_um,4.22538e+06
+tributary,power_mw,152.577
+tributary,setup_slack_ns,0.038722
+tributary,synth_cells,86871
+tributary,timed_endpoints,37011
+tributary,wire_length_um,4.11337e+06
 tributary-eco,bench_dac_samples_per_cycle,1
 tributary-eco,bench_epoch_latency_cycles,30
 tributary-eco,cell_area_um2,847258

@@ -28,48 +28,44 @@ Run records are in [runs/](runs/runs.rst).
 Status
 ------
 
-Closed: releases 1.0 (commit bc98595), 1.0.1 (b64ec13) and 1.1 (7e6ca23)
-are signed off, each by `make signoff` at its own commit (sections below).
+Closed: releases 1.0 (commit bc98595), 1.0.1 (b64ec13), 1.1 (7e6ca23)
+and 1.2 (908580c) are signed off, each by `make signoff` at its own commit
+(sections below).
 
-Open: release 1.2 is not signed off.
-It mends three faults of the release 1.1 RTL (section "Release 1.2"): the
-mute after a chip fault, and the core reset's order at the SRAM port-0
-inputs and at the AXI answer.
-The RTL, model, bench, reset-order check and documents of the change are
-in place: the bench passes on the mended RTL (18 of 18) and fails on the
-release 1.1 RTL, and the reset-order check passes on the mended synthesized
-and final netlists and fails on the release 1.1 netlist.
-Its second layout (commit 8ee406f, `make signoff RECORD=1` in a clean clone
-at eight threads; run record "Release 1.2",
-[runs/release-1.2.rst](runs/release-1.2.rst)) meets the clk_core insertion
-delay (3.278 ns at ss, at most 3.5) and the skew, and passes scan shift,
-reset order and floorplan; the sign-off command gives SIGNOFF FAIL (27
-passed; slack and electrical failed; drc, lvs, antenna, routing, clocks,
-gatesim and rtl pass).
-Four misses stay open, each in signoff/pending with its figure and cause:
-
-- setup at ss, -0.158 ns on 2 endpoints: the observation word of cap_obs1's
-  bank starts beside that SRAM in the south-east corner and crosses the die
-  in one cycle into the LMS multiplier's pre-add logic;
-- slew at ss, 0.889 ns against 0.75 at the input of the gain row's ram
-  clock driver (`ram2_row_driver`), whose trunk from the pin has no
-  repeater;
-- the four-state reset check of the final netlist: scan chain 3 ends on a
-  flip-flop that loads a register without reset at every edge, so
-  scan_out[3] is unknown until the first memory request;
-- the clock report's ram offset at tt: tap 0's clk0 at 0.138 ns against
-  0.35 +/- 0.2 ns (0.358 ns at ss against 0.50 ns; the routed rounds trim
-  the offsets at ss only).
-
-The first layout (commit e6d37f5) missed setup (-0.147 ns), slew (1.25 ns
-on reset-tree buffers), the insertion delay (3.702 ns) and the four-state
-check; the second layout's changes answer the first three of those causes
-(section "Release 1.2").
+Release 1.2 mends three faults of the release 1.1 RTL (section "Release
+1.2"): the mute after a chip fault, and the core reset's order at the SRAM
+port-0 inputs and at the AXI answer.
+The bench passes on the mended RTL (18 of 18) and fails on the release 1.1
+RTL, and the reset-order check passes on the mended synthesized and final
+netlists and fails on the release 1.1 netlist.
+Its third layout ends with SIGNOFF PASS from the sign-off command
+(29 checks passed, among them slack with +0.039 ns of setup at ss and +0.042 ns of hold, electrical, clocks, antenna, routing, lvs, drc, IR drop, gate-level simulation and equivalence), and every project check on its final layout passes: the
+clock report (clk_core insertion 3.297 ns at ss, skew among the clk_core
+and clk_cfg registers 0.595 ns, ram offsets 0.409 to 0.672 ns at ss and
+0.229 to 0.394 ns at tt), scan shift (9 chains, 7,465 flip-flops), the
+four-state reset check, the reset-order check and the floorplan check, with
+signoff/pending empty (run record "Release 1.2", section "Third run",
+[runs/release-1.2.rst](runs/release-1.2.rst)).
+The run: `make signoff RECORD=1` in a clean clone of 17a8fd1 at eight
+threads built stages 1 to 6_eco4 from an empty build folder; the clone was
+then brought to 908580c, whose flow inputs to those stages are byte-equal
+(their stamps matched and make reused them), and the same make ran the new
+chain stage, the final views and the sign-off.
 The flow, constraints and RTL at the head of the tree are those of
-8ee406f, so `make` builds that layout again.
+908580c, so `make` builds that layout again.
+The first and second layouts (commits e6d37f5 and 8ee406f) are not signed
+off; the run record gives their misses and the changes that answer them.
 The released design of release 1.1 is unchanged: its layout is built at
-commit 7e6ca23.
-Other open points of release 1.2: the third surviving mutant (below).
+commit 7e6ca23, and its ECO stays in eco/.
+
+Open and weak points of release 1.2, none of which fails a target:
+
+- The skew among the clk_core and clk_cfg registers without an offset is
+  0.595 ns at ss against 0.6 ns, and setup at ss is met by 39 ps.
+- The chain stage and the global placement's hold of the observation words
+  were each judged on this one layout; a change that moves the placement
+  can leave another long chain or move the words' paths.
+- The third surviving mutant (below).
 
 The fourteenth pass, `make signoff RECORD=1` from an empty build folder in a
 clean clone of commit bc98595 with eight threads, ended with SIGNOFF PASS
@@ -246,9 +242,18 @@ report of the first layout or of a trial:
 | the offset stage's clock net repair has no length limit, and a routed repair round but the last gives a trunk over 0.70 ns of slew one buffer halfway | the repair had put 2 and 3 buf_16 stages on the mapper gate's and the south-west region's trunks; latest register 3.807 ns at the tree stage of 317850c |
 | routed repair: a net over the slew limit itself gets a buffer halfway along its route from a 1.25 times detour, the driver of a slow clock cell input is sized up, and a late offset group has its delay cells swapped for faster ones | first layout: net16032 at 1.25 ns (1,094 um route against 730 um), ram1_trim1_delay1 at 0.77 ns; a trial's ram1 group at 0.12 ns against its 0.50 ns plan |
 
-The second layout meets the insertion delay and misses setup, one slew,
-the four-state check and one ram offset at tt (section "Status"); what
-each needs is in the run record.
+The second layout met the insertion delay and missed setup, one slew,
+the four-state check and one ram offset at tt.
+The third layout (17a8fd1, with the chain stage of 908580c) follows these
+changes, and is signed off (section "Status"):
+
+| change | report that asked for it |
+|---|---|
+| global placement holds each observation word register halfway from its SRAM to the centre of its loads | second layout, setup at ss: -0.158 ns from a cap_obs1 word held in the south-east corner into the multiplier |
+| a ram row wider than 1 mm is driven by an inverter at its middle behind a second inverter halfway along its trunk | second layout, slew at ss: 0.889 ns on ram2_row_driver/A, and the gain row 0.14 ns late with no delay cell |
+| a routed round gives any clock net over the 0.75 ns limit a buffer halfway along its route | the same slew, which no round could mend by sizing |
+| scan chains end on a flip-flop that a four-valued analysis finds known after reset | second layout, four-state check: chain 3 ended on a flip-flop that loads a register without reset |
+| after the rounds, a serial chain of ten or more buffers on a path that misses setup is rebuilt with buffers every 250 um | third layout before the stage: -0.438 ns behind 18 wire buffers from cap_obs1's dout0[20] |
 
 Targets against results
 -----------------------
@@ -289,8 +294,8 @@ Targets against results
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed), clock report PASS with 0 misses | met | fourteenth pass |
 
 The table gives the figures of release 1.0 (fourteenth pass) where its run
-column says so; release 1.2's second layout misses four of them (section
-"Status").
+column says so; release 1.2's third layout meets every one of them (section
+"Status" and the run record).
 
 On the release 1.2 RTL the mutants check catches 28 of 30 and 19 of 20 in
 control logic, and coverage is 98.8% of lines and 98.4% of branches
@@ -324,13 +329,16 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit 6fefd2a
-took 11.5 minutes (exit status 0) on the machine of release 1.2 with no
-other run beside it; one of b0b04bb took 17.0 minutes at the lowest
+A run of `.ci/run` with an empty HOME on a clean clone of commit 3e172cf
+took 11.5 minutes (exit status 0) on the machine of release 1.2 beside the
+sign-off of the third layout, and one of 9ec92fb 12.0 minutes beside that
+layout's flow; one of 6fefd2a took 11.5 minutes with no other run beside
+it, one of b0b04bb took 17.0 minutes at the lowest
 priority beside two runs of the flow, one of f80462d 13.7 minutes beside
 the drc step of the first layout's sign-off, and one of 94627b7 18.3
 minutes beside the flow.
-The commits after 6fefd2a change the run record and the README only.
+The commits after 3e172cf change the run records, the generated offset
+and pin tables and the README only.
 Earlier times: 20.2 minutes on a clean clone of bc98595 and 18.8 minutes on
 one of 1363e2f on the machine of release 1.0, and 40.8 minutes on one of
 395db29, which also ran the patched bench of release 1.1, on the slower
