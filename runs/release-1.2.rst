@@ -632,6 +632,10 @@ sign-off; 18:48 to 19:20):
 
 Release 1.2 is signed off at 908580c, with signoff/pending empty; its rows
 of runs/signoff.csv are those of this run.
+``signoff run signoff/tributary.toml --release`` on the same build, after
+the run (19:20 to 19:55): ``SIGNOFF PASS tributary: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` (the record check compared
+the figures with the rows just written).
 Against the second layout: cell area 830,140 um2 (840,500), wire length
 4,113,400 um (4,200,100), power 152.58 mW (152.54), hold +0.0421 ns
 (+0.0458).

@@ -50,7 +50,9 @@ The run: `make signoff RECORD=1` in a clean clone of 17a8fd1 at eight
 threads built stages 1 to 6_eco4 from an empty build folder; the clone was
 then brought to 908580c, whose flow inputs to those stages are byte-equal
 (their stamps matched and make reused them), and the same make ran the new
-chain stage, the final views and the sign-off.
+chain stage, the final views and the sign-off; `signoff run
+signoff/tributary.toml --release` on that build then gave SIGNOFF PASS (30
+passed).
 The flow, constraints and RTL at the head of the tree are those of
 908580c, so `make` builds that layout again.
 The first and second layouts (commits e6d37f5 and 8ee406f) are not signed
