@@ -1004,6 +1004,16 @@ ties, against 85,005) with 7,400 flip-flops, 222 more: 224 read data
 registers without reset in place of the 32 of ``mem_rdata``, and 32 select
 copies in place of the two bits of ``r1_phase``, before the capture change,
 which adds 12 flip-flops (the start flag and the observation offset).
+With the register copies, synthesis gives 86,913 cells with 7,422
+flip-flops, 10 more than the 7,412 before them: two more select copies in
+the predistorter, five more ``epoch_load`` flip-flops and three more write
+flags.
+The delay-oriented mapping moves the count by several hundred cells between
+runs of nearly the same logic (86,277 and 86,836 for two runs that differed
+in a wire's name only).
+The core reset was left as it was: its recovery miss (-0.06 ns on the second
+pass, -0.02 ns after repair round 2) comes from the serial slew buffers on
+its net and is left to a buffer tree in the flow.
 
 Two releases changed the RTL after the freeze.
 Release 1.1 added the DAC word format select (interface reference, "DAC
@@ -1030,13 +1040,3 @@ adaptation.u_lms_engine.obs_words[25]_reg/D ... -0.1469 slack
 (VIOLATED)``).
 The words loaded are the same in every cycle.
 Synthesis of the release 1.2 RTL gives 86,878 cells.
-With the register copies, synthesis gives 86,913 cells with 7,422
-flip-flops, 10 more than the 7,412 before them: two more select copies in
-the predistorter, five more ``epoch_load`` flip-flops and three more write
-flags.
-The delay-oriented mapping moves the count by several hundred cells between
-runs of nearly the same logic (86,277 and 86,836 for two runs that differed
-in a wire's name only).
-The core reset was left as it was: its recovery miss (-0.06 ns on the second
-pass, -0.02 ns after repair round 2) comes from the serial slew buffers on
-its net and is left to a buffer tree in the flow.
