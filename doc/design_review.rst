@@ -41,7 +41,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - An SRAM clocked 1 ns early drives its read data to X before the late capture flip-flop samples it; static timing has no arc for it.
      - The ram offset is 0.5 ns at ss, and the clock report checks the capture window at every corner (see C5).
-     - clock report: output-hold margin 0.42, 0.33 and 0.21 ns at ss, tt and ff after the tree (clock tree 1), 0.82, 0.48 and 0.40 ns on the final layout (second pass, extracted at ss and ff), 0.72, 0.52 and 0.35 ns on the routed fourth pass before repair, 0.77, 0.50 and 0.31 ns on the final layout of the sixth pass and 0.40, 0.35 and 0.23 ns on that of the eighth pass (both extracted at each corner); the margin rests on the SRAM's typical-only model and is an estimate
+     - clock report at ss, tt and ff on the final layout extracted at each corner: output-hold margin 0.474, 0.400 and 0.278 ns on that of release 1.2 (``make signoff RECORD=1`` at commit 908580c); the margin rests on the SRAM's typical-only model and is an estimate, and the figures of earlier layouts are in their run records
    * - R6
      - high
      - Observation words become visible after 2 or 3 cycles, so a read-when-not-empty reader slips a sample silently.
@@ -71,7 +71,7 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - One planned figure per offset cannot hold at every corner within 0.2 ns, because buffer delays scale.
      - Each offset is planned at ss, tt and ff and checked at each.
-     - clock report at ss, tt and ff (second pass, extracted at ss and ff): the advance offset meets its plan at tt only and the ram offset at no corner; on the final layout of the sixth pass, extracted at each corner, the advance offset meets its plan at ss, tt and ff and the ram offset at ff only (gain0's clk0 at ss and tt); on that of the eighth pass the advance offset meets its plan at every corner and the ram offset at tt and ff and at ss for 13 of 14 pins (cap_obs1's clk1 0.285 ns against at least 0.30 ns), which was listed in signoff/pending; on that of the twelfth pass, after the routed offset trim, both offsets meet their plans at ss, tt and ff (ram 0.410 to 0.673 ns at ss, advance 0.764 to 0.884 ns); on that of the fourteenth pass (release 1.0, commit bc98595), with the routed entry trims between the clock entry net and each group root, both meet their plans at ss, tt and ff (ram 0.459 to 0.669 / 0.283 to 0.375 / 0.202 to 0.262 ns, advance 0.786 to 0.905 / 0.464 to 0.530 / 0.331 to 0.371 ns)
+     - clock report at ss, tt and ff on the final layout extracted at each corner: on that of release 1.2 (``make signoff RECORD=1`` at commit 908580c) both offsets meet their plans at every corner (ram 0.409 to 0.672 / 0.229 to 0.396 / 0.162 to 0.264 ns, advance 0.845 to 0.887 / 0.497 to 0.525 / 0.350 to 0.370 ns at ss / tt / ff); the figures of earlier layouts, some of which missed a plan, are in their run records
    * - R12
      - medium
      - A core sized on the synthesized netlist starts near 46 to 47%, because taps and scan flip-flops are left out.
@@ -106,7 +106,7 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - The SRAM output-hold check used a typical 1 ns window at every corner, which leaves 0.1 ns at ff.
      - The window is scaled by corner and reduced by derates, hold uncertainty and flip-flop hold, about 0.45 ns at ff.
-     - clock report at ss, tt and ff (clock tree 1: margin 0.21 ns at ff; second pass: 0.40 ns at ff)
+     - clock report at ss, tt and ff: margin 0.278 ns at ff on the final layout of release 1.2 (``make signoff RECORD=1`` at commit 908580c)
 
 
 Release 1.1

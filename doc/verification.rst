@@ -85,7 +85,7 @@ Other checks
      - in CI on the placed database; seen to fail on a copy of the placed database with its die 4.6 um wider
    * - ``scripts/scan_shift_sim.py``
      - a pattern flushed through every chain of the stitched netlist
-     - in ``make signoff`` on the final netlist; passed on the final netlist of the second pass (nine chains, 7,178 flip-flops)
+     - in ``make signoff`` on the final netlist; passed on that of release 1.2 (nine chains, 7,465 flip-flops, 2,468 shift cycles; ``make signoff RECORD=1`` at commit 908580c)
    * - clock report (``scripts/clock_report.py``)
      - insertion delay, skew, scheduled offsets, SRAM output hold, hold-buffer area and utilization (see Clock report)
      - on the clock-tree database with placement parasitics, and in ``make signoff`` on the final database extracted at each corner
@@ -94,7 +94,7 @@ Other checks
      - in ``make signoff``
    * - coverage
      - 90% of lines and branches over all runs
-     - in CI through the sign-off command's coverage check: 98.7% of lines and 98.2% of branches
+     - in CI through the sign-off command's coverage check: 98.8% of lines and 98.4% of branches on the release 1.2 RTL (the sign-off run of commit 908580c)
 
 
 Clock report
@@ -216,17 +216,26 @@ layers of their masters and, for core cells, the wells).
 It failed on the abstract of release 1.0 (the keep-out obstructed on all
 eight layers and all 693 pin shapes under obstructions) and passed on the
 new one, both from the final database of release 1.0 (run record "Release
-1.0.1").
+1.0.1"), and it passed on the abstract of release 1.2 in the views step of
+that release's signed-off run.
 The other views are not checked against anything else, since the sign-off
 judges the database that they are written from.
 
 
-Release 1.1 bench
------------------
+DAC word format checks
+----------------------
 
-The change of release 1.1 is tested by the patched bench (``eco/bench.patch``)
-on the patched RTL, in the same twelve runs, with the sign-off configuration
-``signoff/tributary_eco.toml``; ``make ci`` runs it.
+The DAC word format of release 1.1 is checked by the top-level testbench
+``tb/tributary_tb.sv`` in the runs of the table below, so ``make ci`` runs
+these checks through the sign-off command's bench check, and ``make
+signoff`` runs them on the RTL and on the synthesized and final netlists.
+The testbench of release 1.2 is that of commit 7e6ca23 with
+``eco/bench.patch`` applied and lines added (the chip fault sweep of
+``reset_chip``); no line of the patched bench is changed or removed.
+``eco/bench.patch`` itself runs only at commit 7e6ca23, where ``make ci``
+and ``make signoff`` apply it to a copy of the sources and run it with the
+sign-off configuration ``signoff/tributary_eco.toml``; from release 1.2 on
+no target applies it.
 The bench keeps its own copy of CONTROL.OFFSET_BINARY, taken from each
 write answered with OKAY, copies it at each epoch it drives and expects it at
 the port from that epoch's first marked sample.
@@ -262,8 +271,8 @@ port word by the format expected, and every STATUS read checks FORMAT.
      - a capture with offset binary in use whose transmit slots still equal the model's two's complement samples
      -
 
-Each of these checks failed on the released RTL, and each of the following
-copies of the patched RTL failed at least one of them: the format applied at
+Each of these checks failed on the RTL of release 1.0.1, and each of the
+following copies of the release 1.1 RTL failed at least one of them: the format applied at
 the write, the epoch-load copy applied at once, FORMAT not wired to STATUS,
 STATUS showing the epoch-load copy, the copy taken only when the port is not
 muted, the copy not cleared by rst_core_n, the copy cleared by a chip fault,

@@ -619,7 +619,7 @@ sign-off; 18:48 to 19:20):
    clock report: PASS, 0 misses
      clk_core latest register 3.297 ns at ss (clk_cfg 3.218 ns); clk_core mean 3.017 ns; skew
      0.595 ns at ss, 0.382 ns at tt, 0.286 ns at ff; ram offsets 0.409 to 0.672 ns at ss,
-     0.229 to 0.394 ns at tt, 0.162 to 0.263 ns at ff; advance offsets 0.845 to 0.887 ns at
+     0.229 to 0.396 ns at tt, 0.162 to 0.264 ns at ff; advance offsets 0.845 to 0.887 ns at
      ss; SRAM output-hold margin 0.474 ns at ss and 0.278 ns at ff; 141 hold buffers (0.18%
      of the cell area)
    scan shift check: PASS, 9 chains of 7465 flip-flops shift 2468 cycles without a wrong bit (33 s)
@@ -642,3 +642,39 @@ Against the second layout: cell area 830,140 um2 (840,500), wire length
 Weak points: the skew among the registers without an offset is 0.595 ns
 against 0.6 ns, setup is met by 39 ps, and the chain stage and the words'
 placement were judged on this layout alone.
+
+The clock report lines above summarize the report's own summary table of
+this run (``clock_report.txt``), from which the offset table of the
+documents was also written.
+An earlier version of this record gave the upper ends of the ram offsets
+at tt and ff as 0.394 and 0.263 ns; the report prints 0.396 and 0.264 ns.
+
+Abstract trial
+--------------
+
+``scripts/abstract_trial.tcl``, with the environment that ``make
+abstract-trial`` gives it (kit technology LEF, four threads), on the
+abstract that the views step of the sign-off run above wrote (SHA-256
+5803ffa1...):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   7 nets routed, 0 not
+
+The abstract check of the same views step printed these clearances from
+the keep-out to the nearest shape of the final database:
+
+.. code-block:: text
+
+   info nwell: nearest shape 2.005 um west of the keep-out, 2.265 um south of it
+   info pwell: nearest shape 2.005 um west of the keep-out, 2.265 um south of it
+   info li1: nearest shape 2.005 um west of the keep-out, 2.265 um south of it
+   info met1: nearest shape 0.695 um west of the keep-out, 1.285 um south of it
+   info met2: nearest shape 0.725 um west of the keep-out, 0.380 um south of it
+   info met3: nearest shape 0.895 um west of the keep-out, 0.400 um south of it
+   info met4: nearest shape 0.920 um west of the keep-out, 2.025 um south of it
+   info met5: nearest shape 2.815 um west of the keep-out, 6.905 um south of it
+   abstract check passed
