@@ -268,20 +268,11 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit 3e172cf
-took 11.5 minutes (exit status 0) on the machine of release 1.2 beside the
-sign-off of the third layout, and one of 9ec92fb 12.0 minutes beside that
-layout's flow; one of 6fefd2a took 11.5 minutes with no other run beside
-it, one of b0b04bb took 17.0 minutes at the lowest
-priority beside two runs of the flow, one of f80462d 13.7 minutes beside
-the drc step of the first layout's sign-off, and one of 94627b7 18.3
-minutes beside the flow.
-The commits after 3e172cf change the run records, the generated offset
-and pin tables and the README only.
-Earlier times: 20.2 minutes on a clean clone of bc98595 and 18.8 minutes on
-one of 1363e2f on the machine of release 1.0, and 40.8 minutes on one of
-395db29, which also ran the patched bench of release 1.1, on the slower
-machine of release 1.1.
+A run of `.ci/run` with an empty HOME on a clean clone of commit f5e2ae5
+took 12.0 minutes (exit status 0) on the machine of release 1.2 with no
+other run beside it; beside a run of the flow it has taken up to 18.3
+minutes (commit 94627b7).
+The commits after f5e2ae5 change the README only.
 
 The full sign-off is a separate target, because it routes the whole block:
 
