@@ -1446,6 +1446,14 @@ module tributary_tb;
     expect_word(CONTROL, 32'h1, "two's complement ahead of its epoch");
     wait_for_cycle(next + MARK_LINE + 4);
     expect_format(1, "offset binary");
+
+    // a ratio written in traffic and restored before the next epoch load leaves the stream as it is:
+    // the step takes RATIO only at the load
+    wait_for_cycle(next + MARK_LINE + 40);
+    write_word(RATIO, 32'h9000_0000);
+    expect_word(RATIO, 32'h9000_0000, "ratio ahead of its epoch");
+    write_word(RATIO, 32'hC000_0000);
+    check(core_cycle < next + CODE_CYCLES - 80, "stimulus: ratio restore ran into the epoch");
     expect_format_switch(next + CODE_CYCLES, 1, 0, "two's complement");
 
     // on again, written just before the load
