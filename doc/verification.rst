@@ -25,7 +25,7 @@ Testbench runs
      - sustained 3:4 traffic with the predistorter on, DAC bit-exact over 16,384 cycles, a capture whose 1,024 transmit slots equal the model and whose observation slots are consecutive, ``dac_samples_per_cycle`` and the power activity
      - R1, R2, R8
    * - start_phase
-     - DAC bit-exact with START_PHASE 0x12345678, which sets the low bits of the Farrow's squared fraction
+     - DAC bit-exact with START_PHASE 0x12345678, which sets the low bits of the Farrow's squared fraction; RATIO written to 0x90000000 in traffic, read back and restored to 0xC0000000 before the next epoch load, with the DAC stream unchanged (the step takes RATIO only at the epoch load)
      -
    * - phase_a, phase_b
      - clk_chip phases and a period off by a few hundred ppm, so that epoch words appear one cycle early or late against the advance pattern; faults and resets make new muted epochs, each with its latency; an off-nominal RATIO reaches CHIP_UNDERFLOW, mutes the DAC and recovers at the next epoch
@@ -94,7 +94,7 @@ Other checks
      - in ``make signoff``
    * - coverage
      - 90% of lines and branches over all runs
-     - in CI through the sign-off command's coverage check: 98.8% of lines and 98.4% of branches on the release 1.2 RTL (the sign-off run of commit 908580c)
+     - in CI through the sign-off command's coverage check: 98.8% of lines and 98.4% of branches on the release 1.2 RTL (the sign-off run of commit 908580c, and the same with the bench of commit 12c9417 in ``make function-signoff`` and ``make signoff`` at that commit)
 
 
 Clock report
@@ -231,7 +231,10 @@ these checks through the sign-off command's bench check, and ``make
 signoff`` runs them on the RTL and on the synthesized and final netlists.
 The testbench of release 1.2 is that of commit 7e6ca23 with
 ``eco/bench.patch`` applied and lines added (the chip fault sweep of
-``reset_chip``); no line of the patched bench is changed or removed.
+``reset_chip``); commit 12c9417 adds the RATIO check of ``start_phase``
+(run record "Bench check of the step's load").
+A diff of the bench at 12c9417 against the patched bench of 7e6ca23 shows
+80 added lines and no changed or removed line.
 ``eco/bench.patch`` itself runs only at commit 7e6ca23, where ``make ci``
 and ``make signoff`` apply it to a copy of the sources and run it with the
 sign-off configuration ``signoff/tributary_eco.toml``; from release 1.2 on

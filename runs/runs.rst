@@ -65,4 +65,5 @@ clocks.
    release 1.2 17a8fd  sign-off    -0.44      -0.85       0.04        0         0    n/a           release-1.2.rst
    release 1.2 9f62e2  sign-off    +0.04      0.00        0.04        0         0    n/a           release-1.2.rst
    release 1.2 third   sign-off    +0.04      0.00        0.04        0         0    n/a           release-1.2.rst
+   ratio check         sign-off    +0.04      0.00        0.04        0         0    n/a           ratio-check.rst
    ==================  ==========  =========  ==========  ==========  ========  ===  ============  ==============================

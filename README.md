@@ -59,8 +59,26 @@ row names another source: the sign-off command's log and its report on the
 run's build (the report was written by the release run, whose figures the
 record check found equal to those of `make signoff RECORD=1`), and the
 run's clock report, scan shift, four-state and views steps.
-The commits after 908580c change the documents, the run records and the
-run's rows in runs/signoff.csv, and no input of the flow.
+The commits after 908580c change the documents, the run records, the
+run's rows in runs/signoff.csv and, at 12c9417, the bench, and no input of
+the flow.
+
+Commit 12c9417 adds a check to the bench's start_phase run: RATIO written
+in traffic and restored before the next epoch load must leave the DAC
+stream bit-exact, since the step takes RATIO only at the epoch load.
+Before it, a step register that takes RATIO outside the epoch load (the
+Farrow's step load condition inverted) passed every run; with the check the
+start_phase run fails on it (run record "Bench check of the step's load",
+[runs/ratio-check.rst](runs/ratio-check.rst)).
+`make function-signoff` at 12c9417 gives the bench, coverage and mutant
+figures of the table below unchanged.
+`make signoff` in a clean clone of 12c9417 at eight threads rebuilt the
+release 1.2 layout from an empty build folder (the final picture is
+byte-equal to the one above, and the record check found the figures equal
+to release 1.2's rows of runs/signoff.csv) and gave SIGNOFF PASS (29
+checks passed, the gate-level simulation of both netlists with the new
+check among them), with every project step passed; the run record gives
+the excerpts.
 
 Open and weak points of release 1.2, none of which fails a target:
 
