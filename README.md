@@ -286,11 +286,11 @@ synthesized netlist, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed
 database.
 `.ci/run` calls it.
-A run of `.ci/run` with an empty HOME on a clean clone of commit f5e2ae5
-took 12.0 minutes (exit status 0) on the machine of release 1.2 with no
-other run beside it; beside a run of the flow it has taken up to 18.3
-minutes (commit 94627b7).
-The commits after f5e2ae5 change the README only.
+A run of `.ci/run` with an empty HOME on a clean clone of commit ca17c9a
+took 16.3 minutes (exit status 0) with no other run beside it; on the
+machine of release 1.2 a run at f5e2ae5 took 12.0 minutes, and beside a
+run of the flow a run has taken up to 18.3 minutes (commit 94627b7).
+The commits after ca17c9a change the README only.
 
 The full sign-off is a separate target, because it routes the whole block:
 
